@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it and who worked concrete cases through it. A
+second reading of the plan and the requirements added the cases S1 to S4. The
+plan was then fixed as below. A run named here is a run of the top-level
+testbench (Lundy-STC verification plan), of the formal proof of the
+accumulate stage, or of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - test or run that covers it
+   * - R1
+     - Fully matched data with LANES = 6 leaves two pairs over at the end of
+       an output tile. Taking the next tile's first step then needs ten
+       pairs in a seven-entry buffer, or mixes two tiles in one lane group.
+     - serious
+     - The first step of an output tile is taken only when no pair is left
+       over.
+     - bench run ``matched`` over 16 and 32 output tiles against the model;
+       PE assertion that the leftover count never exceeds seven
+   * - R2
+     - With the flush at each output-tile boundary, 64 fully matched steps
+       take 86 cycles, so the job runs at 744 per thousand, not 750.
+     - minor
+     - The rate is stated as LANES/8 within an output tile and
+       K_WORDS / ceil(8 K_WORDS / LANES) over a job.
+     - bench run ``matched`` checks both rates exactly (K_WORDS 48 and 64)
+   * - R3
+     - A NaN activation whose index finds no matching weight formed no
+       product, so the result stayed finite.
+     - serious
+     - Any kept NaN of the row or column in a taken step sets the flag,
+       matched or not.
+     - bench run ``special`` (unmatched NaN activations and weights); the
+       model applies the same rule
+   * - R4
+     - A step FIFO entry had no room for the first and last bits.
+     - minor
+     - Entries are 322 bits.
+     - bench run ``backpressure`` holds the result port for 2,000 cycles so
+       every FIFO fills
+   * - R5
+     - A reset of one domain alone left the START toggles unequal, so the
+       old job ran again, or a START was lost while the compute side entered
+       reset.
+     - serious
+     - Each reset is synchronized into both domains, both ends of every
+       crossing are cleared while either is seen, a START during a reset gets
+       ERROR, and the minimum reset length covers both synchronizers.
+     - bench runs ``reset_compute``, ``reset_fabric``, ``reset_both`` and
+       ``reset_sweep``
+   * - R6
+     - With K_WORDS = 1 a PE popped two last steps before the first sum
+       reached its holding register, so the second overwrote it and the
+       drain waited for a result that never came.
+     - serious
+     - A result-pending flag blocks the next last step until the held result
+       is on the bus.
+     - bench run ``short`` with the result port stalled; PE assertion that
+       the holding register is never written while full
+   * - R7
+     - The size limits allow twice the estimated cell counts.
+     - serious as reported
+     - No change. The counts are estimates that synthesis settings alone
+       move by half. LANES holds the tile near its estimate and the counts
+       are recorded.
+     - synthesis counts for each LANES value in runs/ and the README
+   * - R8
+     - Shapes other than 4 x 4 output tiles lost the four-fold reuse of each
+       word and the throughput target.
+     - serious
+     - The shape is fixed at 4 x 4 output tiles with K_WORDS from 1 to 64.
+       The 4,096-product accumulator width is shown by proof.
+     - SBY proof on smtbmc with z3 (``make formal``); bench runs ``special``
+       (largest magnitudes at K_WORDS = 64) and ``refused``
+   * - R9
+     - Neighbouring tiles 100 ps apart fail hold by about 30 ps on every
+       tile-to-tile bit at the fast corner, and the channels take no cells.
+     - serious
+     - Neighbouring tile clock pins within 30 ps at both corners, and a
+       minimum delay on the tile's edge paths that holds the hop against it.
+     - flat timing at FF on every tile-to-tile path and the neighbour-skew
+       report (after the clock tree; not yet run)
+   * - R10
+     - The tile core was sized without scan flops and would sit near 65%.
+     - minor
+     - The core is sized with every flop counted as SDFHx1.
+     - CI floorplan check of the tile's utilization after the flop swap
+   * - R11
+     - SLVT counted over both levels together lets each tile exceed 35%.
+     - minor
+     - At most 35% of cells in each level.
+     - SLVT share reported per level by the synthesis reports and the
+       sign-off script (not yet run on the final netlists)
+   * - S1
+     - The top's IR-drop figure counts the ten SRAMs but no tile current,
+       although the tiles hold most of the cells and draw through the top's
+       grid.
+     - serious
+     - Each tile's power from its own sustained-workload run is applied at
+       its M5 supply pins in the top's drop analysis, which is the sign-off
+       command's default for a hardened block, and the top grid is sized
+       with it.
+     - top IR-drop run (not yet run; the top grid is in progress)
+   * - S2
+     - A fabric reset alone in mid-job left the compute side running while
+       the status showed idle, so the next START was dropped or took the old
+       job's completion.
+     - serious
+     - A fabric reset also resets the whole compute side, and the fill and
+       result ports close meanwhile.
+     - bench run ``reset_fabric``
+   * - S3
+     - Fill beats sent for the next job before its START were counted with
+       the running job's K_WORDS, and both sides waited for ever.
+     - serious
+     - Fill beats belong to a started job. Both fill ports hold ready low
+       until a START has been taken and again after the job's last buffer.
+     - bench run ``refused`` presents a fill beat before START
+   * - S4
+     - A START answered with OKAY during the synchronizer delay of a compute
+       reset was cleared with the crossing and never ran, with no error.
+     - serious
+     - A sticky ABORTED status bit is set when the fabric side sees a compute
+       reset with a job outstanding, including such a START.
+     - bench run ``reset_sweep``
+
+The reviewers found these sound: product and sum widths, FP32 range, the
+pruner's order of zeros, subnormals and ties, bus and word widths, fill
+against compute for the nominal job, the seven-cycle bank-to-tile latency,
+D = 12 against the 11-cycle credit loop, the two single-cycle loops at
+889 ps, the two-slot drain under back-pressure, tile pin counts against the
+M4 and M5 tracks, macro orientations, clock insertion near 470 ps to the far
+banks, and the IR split.

@@ -1,0 +1,256 @@
+Lundy-STC design plan
+=====================
+
+Lundy-STC is the eight-tile array of a two-sided 2:4-sparse FP8 tensor core
+for ASAP7 at 1.125 GHz. It is hardened at two levels: ``stc_tile``, a
+logic-only partition placed eight times, and ``stc_top``, which holds the
+operand banks with ten SRAMs, the pruner, the sequencer, the feeders, the
+drain, the AHB-Lite registers and the 2 x 4 tile array. The behaviour at the
+ports is specified in the interface document (Lundy-STC interface). This plan
+gives the structure, the clocking and the floorplan, and derives the main
+sizes and margins.
+
+Arithmetic
+----------
+
+A product of two E4M3 values is exact on a fixed-point grid with its LSB at
+2^-18. Each operand is written as ``M x 2^(E - 10)`` with ``M = {e != 0, m}``
+(4 bits) and ``E = max(e, 1)``. The product is ``Ma x Mb`` (8 bits) shifted
+left by ``Ea + Eb - 2`` (0 to 28), which needs 36 magnitude bits and a sign.
+The largest product, 448 squared, is below 2^18.
+
+The accumulator holds 4,096 largest products exactly in 49 bits two's
+complement (2^36 x 2^12 = 2^48 magnitude, plus the sign). A job sums at most
+64 x 8 = 512 products into one output, so the width holds with a factor of
+eight to spare. The largest sum, ``4096 x 448^2`` = 822,083,584, converts to
+FP32 without overflow.
+
+The conversion to FP32 finds the leading one of the magnitude, keeps 24
+significant bits and rounds to nearest even on the rest. The exponent is
+``position - 18 + 127``. No result is subnormal in FP32, because the
+smallest non-zero magnitude is 2^-18.
+
+The NaN flag of an output is sticky over its output tile. It is set by a taken
+step that holds a NaN among the eight kept activations of the output's row or
+the eight weights of its column, matched or not. The pruner ranks NaN above
+every number, so a NaN in a group always survives pruning and is seen.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - level, region
+     - clock
+   * - AHB-Lite registers and job crossing
+     - ``stc_ahb_regs``
+     - top, north-west
+     - ``fclk``
+   * - pruner
+     - ``stc_pruner``
+     - top, west
+     - ``clk``
+   * - activation bank
+     - ``stc_act_bank``
+     - top, west
+     - ``clk``
+   * - weight bank
+     - ``stc_wgt_bank``
+     - top, north
+     - ``clk``
+   * - sequencer
+     - ``stc_sequencer``
+     - top, north-west
+     - ``clk``
+   * - activation feeder
+     - ``stc_act_feeder``
+     - top, west
+     - ``clk``
+   * - weight feeder
+     - ``stc_wgt_feeder``
+     - top, north
+     - ``clk``
+   * - tile, eight copies
+     - ``stc_tile``
+     - tile
+     - ``clk``
+   * - drain
+     - ``stc_drain``
+     - top, east
+     - ``clk``
+
+Wrappers hold every cell that is not plain logic: ``stc_sram_256x256``,
+``stc_sram_256x64`` and ``stc_sram_256x128`` around the kit's
+``fakeram7_256x256``, ``fakeram_256x64`` and ``fakeram_256x128``;
+``stc_clock_gate`` around ``ICGx1_ASAP7_75t_R`` with its SE pin on
+``test_mode``; and ``stc_sync``, a two-stage synchronizer.
+
+The SRAMs have a typical view only. Every figure that rests on their timing
+or power is an estimate.
+
+Banks
+~~~~~
+
+Each buffer has a 256 x 256 activation value macro, a 256 x 64 activation
+index macro, two 256 x 256 weight value macros (columns 0 to 3 and 4 to 7) and
+a 256 x 128 weight index macro. Two buffers make the ten SRAMs. An address is
+``64 x block + word``: ``block`` is the row block for activations and the
+column block for weights, ``word`` the K word.
+
+An activation word holds rows 0 to 3 of a row block, row ``r`` in bits
+``64r+63 : 64r`` of the value word and ``16r+15 : 16r`` of the index word. The
+pruner turns two fill beats into one word, holding the first beat's half
+until the second arrives, because the macros have no bit mask. A weight word
+needs no holding: each of its three beats writes its own macro.
+
+The fakeram read data is valid only in the cycle after a read with the chip
+enable high, so every consumer captures it in that cycle.
+
+Sequencer
+~~~~~~~~~
+
+The sequencer owns the job. It latches K_WORDS and BUFFERS when the START
+toggle arrives, counts fill beats on both ports, gives each beat its bank
+address, and tracks which buffer is filled and which is free. A port fills
+buffer ``n`` (in bank buffer ``n mod 2``) once buffer ``n - 2`` has been read
+for the last time.
+
+A buffer is computed as 16 output tiles in ascending ``t = 4 rb + cb``, each
+K_WORDS steps with K innermost, so each buffered word is read four times. A
+step is issued when:
+
+* the buffer is filled on both ports,
+* every tile's credit counter is above zero,
+* for the first step of output tile ``t``, the drain has sent output tile
+  ``t - 2``.
+
+The credit counters start at the step FIFO depth D = 12. Issue decrements all
+eight, and each tile's credit pulse increments its own.
+
+Issue and feeders
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - address register in the sequencer, with valid, first and last
+   * - 1
+     - SRAM read data, buffer select, feeder output register captures
+   * - 1 + r + c
+     - activation feeder output for tile row ``r`` (one extra register for
+       row 1), weight feeder output for tile column ``c`` (``c`` extra
+       registers)
+   * - 2 + r + c
+     - input registers of tile ``(r, c)`` capture the step
+
+Tile ``(1, 3)`` captures its step seven cycles after the address register, one
+inside the eight that the requirements allow. Activations travel east through
+one input register per tile, weights south, so the skews above make both
+operands of a step meet in every tile.
+
+Tile
+~~~~
+
+Each tile registers its west bus (``act_in``, ``act_ctl_in``, ``res_in``,
+``pos_in``) and its north bus (``wgt_in``, ``wgt_vld_in``) at the edge. The
+input registers feed the step FIFO and, through buffers across the tile, the
+matching east or south output pins. A tile row's activation bus carries two
+rows of 80 bits (64 value bits, then 16 index bits), low row first, and a tile
+column's weight bus two columns the same way.
+
+The step FIFO holds D = 12 entries of 322 bits: both operand buses, first and
+last. D covers the credit round trip of tile ``(1, 3)``: seven cycles from
+the address register to its input register, one to pop, two for the credit to
+reach the sequencer, one to issue, and one spare. The four PEs pop together,
+when each of them can take the step, and each pop sends one credit pulse.
+
+A PE computes one output element in six stages:
+
+#. intersect: compare indices per group and compact up to eight matched
+   pairs;
+#. pack: issue ``min(LANES, L + n)`` pairs from the ``L`` leftover and ``n``
+   new pairs, keep the rest as leftover;
+#. multiply the lanes' mantissas and add exponents;
+#. align each product to the 2^-18 grid with its sign;
+#. reduce the lanes in a carry-save tree;
+#. accumulate into 49 bits.
+
+Pack and accumulate are single-cycle loops. The pack stage takes a new step
+only while ``L < LANES``, and takes the first step of an output tile only when
+``L = 0``, because pairs of two output tiles never share a lane group. The
+leftover buffer therefore holds at most seven pairs. The lane group that
+carries the last pair of an output tile is marked, and the accumulator then
+moves the sum and NaN flag into a holding register and restarts from zero.
+
+A result-pending flag is set when a last step is popped and cleared when the
+holding register is inserted on the result bus. A PE does not pop another last
+step while the flag is set, so the holding register is never written while
+full, even with K_WORDS = 1.
+
+Results drain east on one 55-bit bus per PE row: valid, 3-bit column, output
+tile parity, NaN and the 49-bit sum, from bit 54 down. A PE inserts its result
+when the slot arriving from the west is empty. The column is ``2 x pos + j``
+for the PE in tile column ``j`` of the tile, where ``pos`` is the tile column,
+registered from ``pos_in`` and passed east as ``pos + 1``.
+
+Drain
+~~~~~
+
+The drain takes the four result buses from tile column 3 and files each result
+by row, column and parity into one of two slots. When the slot of the next
+output tile in order is full, four converters turn it into eight result beats.
+The sequencer starts output tile ``t`` only when the slot of tile ``t - 2``
+has been sent, so a result is never refused on the buses.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+     - registers
+   * - ``clk``
+     - 889 ps
+     - 27 ps
+     - 8 ps
+     - everything but the AHB-Lite registers
+   * - ``fclk``
+     - 2.0 ns
+     - 60 ps
+     - 8 ps
+     - AHB-Lite registers and their end of the crossing
+
+Job registers cross to ``clk`` as held data qualified by a synchronized START
+toggle. Completion crosses back as a toggle. The held registers cannot change
+while BUSY, because a write then gets an ERROR.
+
+Each reset port is synchronized into both clock domains. The compute side is
+reset while either synchronized reset is low in ``clk``, so a fabric reset
+alone also clears the sequencer, the fill logic, the tiles and the drain. This
+keeps the AHB-Lite status and the compute side in step: after any reset both
+sides are idle. The fabric side clears its end of the crossing while either
+reset is seen in ``fclk``, and sets ABORTED when a job was outstanding.
+
+Every register has a synchronous reset or none. The compute reset reaches
+each tile through a reset register beside the tile's clock pin and one
+register inside the tile, so all tiles leave reset in the same cycle.
+
+The minimum reset length of 14 ns covers three ``fclk`` cycles for the
+synchronizer and edge detection in ``fclk`` and eight ``clk`` cycles for the
+two synchronizer stages and the reset pipeline to the tiles.
+
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with
+``scan_en`` and ``test_mode`` high. Every flop is on a scan chain. A chain
+stays within one clock, never ends on a synchronizer's first stage, and
+leaves each tile through a lockup latch. Each tile has four chains that run
+west to east through its tile row.
