@@ -32,7 +32,7 @@ accumulate stage, or of the flow.
      - minor
      - The rate is stated as LANES/8 within an output tile and
        K_WORDS / ceil(8 K_WORDS / LANES) over a job.
-     - bench run ``matched`` checks both rates exactly (K_WORDS 48 and 64)
+     - bench run ``matched`` checks both rates exactly (K_WORDS 40 and 64)
    * - R3
      - A NaN activation whose index finds no matching weight formed no
        product, so the result stayed finite.

@@ -227,9 +227,13 @@ Registers
 ---------
 
 The registers are 32 bits wide at word-aligned byte addresses. Only word
-transfers (``ahb_hsize`` = 3'b010) are legal. Every transfer completes with no
-wait state unless it gets an ERROR, which takes the usual two cycles
-(``ahb_hreadyout`` low with ``ahb_hresp`` high, then both high).
+transfers (``ahb_hsize`` = 3'b010) are legal, and address bits 1 and 0 are
+ignored. A write to CTRL takes one wait state (``ahb_hreadyout`` low with
+``ahb_hresp`` OKAY in the first cycle of its data phase), because its
+response depends on the write data. Every other transfer completes with no
+wait state. An ERROR takes the usual two cycles (``ahb_hreadyout`` low with
+``ahb_hresp`` high, then both high), after the wait state where there is one.
+Every AHB-Lite output is driven from a register.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +341,7 @@ Responses
      - address 0x014 or above, or ``ahb_hsize`` not word
      - ERROR, no effect
 
-A write is judged in its data phase, against the state at that cycle.
+A write is judged against the state in the first cycle of its data phase.
 K_WORDS and BUFFERS are read out as written, also when their values are
 illegal; the check is made only at START.
 
@@ -363,7 +367,7 @@ rate on random 2:4 data, with both fill ports and the result port always
 ready, is at least 950 steps per 1,000 cycles. Fully matched data, where every
 kept activation index equals a kept weight index, runs at exactly LANES/8
 within an output tile and ``K_WORDS / ceil(8 K_WORDS / LANES)`` over a job.
-LANES is 6.
+LANES is 5, set from the first synthesis of the tile (design plan, Budgets).
 
 A job ends when its last result beat is taken. BUSY then falls, DONE is set and
 JOBS counts up. Up to two output tiles wait in the design while ``res_ready``
@@ -394,14 +398,17 @@ periods). Either reset may be applied alone at any time, also in mid-job.
      - every register is cleared
      - every register returns to its reset value
 
-No port accepts a transfer while the logic behind it is in reset. While the
-compute side is in reset ``act_ready``, ``wgt_ready`` and ``res_valid`` are
-low. A START reaching the fabric side while it sees the compute side in reset
+No port accepts a transfer while the logic behind it is in reset. The
+compute side enters reset at the fourth ``clk`` edge after a reset port falls,
+and from then until it leaves reset ``act_ready``, ``wgt_ready`` and
+``res_valid`` are low. A beat taken before that edge belongs to the job that
+the reset ends. A START reaching the fabric side while it sees the compute side in reset
 gets an ERROR. A START that got OKAY just before the fabric side saw a compute
 reset is not lost silently: it sets ABORTED, like a running job.
 
-The compute side leaves reset within 4 ``clk`` cycles after the later of the
-two reset ports rises, and the fill ports raise ready only after a START. The
+The compute side leaves reset within six ``clk`` cycles after the later of
+the two reset ports rises (the tiles at the fifth edge), and the fill ports
+raise ready only after a START. The
 fabric side leaves ``frst_n`` within three ``fclk`` cycles of the port rising,
 so the host may begin an AHB-Lite transfer in the third ``fclk`` cycle after
 ``frst_n`` rises; IN_RESET then reads 1 until the compute side is out of reset.

@@ -37,12 +37,12 @@ def random_buffer(rng, k_words, code=uniform_code):
 
 
 # with skip_group the columns hold the other two indices in one group of each
-# word, which leaves six matches per step
+# word and share only one index in another, which leaves five matches per step
 def matched_buffer(rng, k_words, act_code, wgt_code, skip_group=False):
     activations = [[0] * (WORD_K * k_words) for _ in range(ROWS)]
     weights = [[[] for _ in range(k_words)] for _ in range(COLUMNS)]
     for word in range(k_words):
-        skipped = rng.randrange(GROUPS) if skip_group else None
+        skipped, halved = rng.sample(range(GROUPS), 2) if skip_group else (None, None)
         for group in range(GROUPS):
             pair = random_index_pair(rng)
             other = [index for index in range(4) if index not in pair]
@@ -50,7 +50,11 @@ def matched_buffer(rng, k_words, act_code, wgt_code, skip_group=False):
             for i in range(ROWS):
                 for index in range(4):
                     activations[i][base + index] = act_code(rng, i, index in pair)
-            held = other if group == skipped else pair
+            held = pair
+            if group == skipped:
+                held = other
+            if group == halved:
+                held = sorted([pair[0], other[0]])
             for j in range(COLUMNS):
                 weights[j][word] += [(index, wgt_code(rng, j)) for index in held]
     return Buffer(k_words, activations, weights)
@@ -254,7 +258,7 @@ def at_most_lanes(buffers, matches):
 CASES = {
     "workload": dict(seed=0x1A0001, k_words=64, buffers=4,
                      build=lambda rng, k, n: random_buffer(rng, k)),
-    "matched48": dict(seed=0x1A0002, k_words=48, buffers=1,
+    "matched40": dict(seed=0x1A0002, k_words=40, buffers=1,
                       build=lambda rng, k, n: matched_buffer(rng, k, matched_act, nonzero_code),
                       property=fully_matched,
                       interval=interval_checked(lambda k: -(-8 * k // LANES))),

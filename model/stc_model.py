@@ -1,6 +1,6 @@
 from dataclasses import dataclass
 
-LANES = 6
+LANES = 5
 ROWS = 16
 COLUMNS = 32
 ROW_BLOCK = 4

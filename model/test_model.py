@@ -235,12 +235,15 @@ def test_beat_positions():
 
 
 def test_pack_rate():
-    assert stc.pack_cycles([8] * 48) == 64
-    assert stc.pack_cycles([8] * 64) == 86
-    assert stc.pack_cycles([6] * 64) == 64
+    assert stc.pack_cycles([8] * 40, 5) == 64
+    assert stc.pack_cycles([8] * 64, 5) == 103
+    assert stc.pack_cycles([5] * 64, 5) == 64
+    assert stc.pack_cycles([8] * 48, 6) == 64
+    assert stc.pack_cycles([8] * 64, 6) == 86
+    assert stc.pack_cycles([6] * 64, 6) == 64
     assert stc.pack_cycles([0] * 5) == 5
-    assert stc.pack_cycles([0, 8]) == 3
-    assert stc.pack_cycles([8]) == 2
+    assert stc.pack_cycles([0, 8], 6) == 3
+    assert stc.pack_cycles([8], 6) == 2
 
 
 if __name__ == "__main__":

@@ -1,0 +1,186 @@
+Lundy-STC verification
+======================
+
+The testbench ``stc_top_tb`` checks ``stc_top`` at its ports against the
+Lundy-STC interface document. It plays the host on AHB-Lite, the two fill
+sources and the result sink, and compares every result beat with the reference
+model's expected beats. It never looks inside the design.
+
+Test cases
+----------
+
+Each run loads one or more cases from ``tests/cases/NAME`` with
+``$readmemh``. A case holds ``job.hex`` (K_WORDS, BUFFERS, the three beat
+counts, the expected output tile interval and LANES), ``act.hex``, ``wgt.hex``
+and ``res.hex``. The bench refuses a case whose LANES is not 5, whose beat
+counts do not follow from K_WORDS and BUFFERS, or whose files hold more or
+fewer beats than ``job.hex`` states.
+
+Bench structure
+---------------
+
+``clk`` takes its period from ``+period_ns`` (0.889 ns when absent) and
+``fclk`` runs at 2.0 ns with an offset, so the two clocks drift against each
+other. Inputs change 0.1 ns after the clock edge of their own domain, and
+outputs are sampled at the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - behaviour
+   * - AHB-Lite master
+     - Issues pipelined transfers, holds the next address phase while
+       ``ahb_hready`` is low and holds ``ahb_hwdata`` over the whole data
+       phase. A write to CTRL (any write at 0x000 to 0x003, whatever its size)
+       must start its data phase with exactly one wait state, ``ahb_hreadyout``
+       low and ``ahb_hresp`` OKAY. Every other transfer must have none. After
+       the wait state, or at once, the response must be an OKAY or an ERROR of
+       exactly two cycles. With no transfer of its own in the data phase the
+       port must show ``ahb_hreadyout`` high and OKAY.
+   * - AHB-Lite output monitor
+     - Fails a change of ``ahb_hreadyout``, ``ahb_hresp`` or ``ahb_hrdata``
+       away from a rising ``fclk`` edge while ``frst_n`` is high, because every
+       AHB-Lite output is driven from a register.
+   * - fill drivers
+     - Present beats in port order at a set rate, hold valid and data until
+       the beat is taken, and drive random data while valid is low.
+   * - result sink
+     - Drives ``res_ready`` at a set rate or holds it low, compares each beat
+       taken with ``res.hex``, and records the cycle of the first beat of every
+       output tile.
+   * - port monitor
+     - Fails ``act_ready``, ``wgt_ready`` or ``res_valid`` high when no beat is
+       owed. Beats are owed from an accepted START until the job's last beat on
+       that port, and never from the fifth ``clk`` edge after a reset falls.
+       A beat taken at the first four edges is checked like any other.
+   * - fabric reset monitor
+     - Requires ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY from the fourth
+       ``fclk`` edge of a low ``frst_n``.
+   * - watchdog
+     - Ends the run with BENCH FAIL when simulated time passes the run's limit.
+
+A run fails on any mismatch, protocol error or timeout, prints BENCH FAIL for
+each, and stops after eight. A mismatch prints the beat index with the
+expected and received beats. Every run ends by checking that no beat is
+outstanding on any port, that STATUS shows neither BUSY nor IN_RESET, and that
+all three ports stay quiet.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (``+test=``)
+     - cases
+     - stimulus
+     - checks
+   * - ``workload``
+     - workload
+     - Both fill ports valid whenever a beat is left, ``res_ready`` high.
+     - Every result beat. Prints ``FIGURE cycles`` (W) and ``FIGURE
+       sustained_permille`` and fails below 950.
+   * - ``matched``
+     - matched40, matched64
+     - As workload.
+     - Every result beat, and every interval between first beats of
+       consecutive output tiles from tile 2 onwards equal to ``job.hex``
+       word 5. Prints and checks the rate within an output tile (LANES/8)
+       and over the job (K_WORDS / ceil(8 K_WORDS / LANES)).
+   * - ``lanes``
+     - lanes
+     - As workload.
+     - Every result beat and an interval of exactly K_WORDS.
+   * - ``special``
+     - special, maxmag
+     - As workload.
+     - Every result beat (NaN, signed zeros, subnormals, pruner ties, repeated
+       weight indices, largest sums).
+   * - ``short``
+     - short
+     - Fill at 70 and 80 percent, ``res_ready`` low for 300 cycles and then in
+       stretches of 50 to 400 cycles between random stalls.
+     - Every result beat, BUSY held and nothing taken while the result port
+       is held.
+   * - ``backpressure``
+     - backpressure
+     - ``res_ready`` low for 2,000 cycles after 24 beats, then ready 40
+       percent of cycles.
+     - Every result beat, BUSY during the hold, no beat lost or repeated.
+   * - ``refused``
+     - small, small3
+     - Fill beats presented before any START. START with K_WORDS 0, with
+       K_WORDS 65 written plainly and as 0xFFFFFFC1, and with BUFFERS 0
+       written plainly and as 0x100. Byte, halfword
+       and doubleword accesses, among them a halfword write to CTRL,
+       addresses 0x014, 0x800 and 0xFFC, writes to
+       JOBS and CTRL bit 0 clear, BUFFERS written at 0x00B and read at
+       0x009, transfers with ``ahb_hsel`` low, IDLE and
+       BUSY. A START as a SEQ transfer whose address phase another slave
+       stretches for two cycles. START, K_WORDS and BUFFERS writes while
+       BUSY. STATUS write-1-to-clear.
+     - Responses and wait states of each access, STATUS after each access,
+       register values read back with unused bits at 0, the port ready and
+       OKAY while another slave stretches the address phase, no fill beat
+       taken and no result without an accepted START, JOBS count, and two
+       correct jobs.
+   * - ``reset_compute``
+     - small3
+     - ``rst_n`` alone for 14 ns in mid-job after one and after two completed
+       jobs. Fill beats presented from the first ``clk`` cycle after the rise,
+       START in the cycle after the first STATUS read with IN_RESET 0. A
+       60 ns ``rst_n`` with a START while IN_RESET reads 1.
+     - IN_RESET seen during the reset, ABORTED alone in STATUS after it,
+       K_WORDS and BUFFERS kept, ports quiet during the reset, the START
+       accepted and its job correct. The START during reset gets ERROR and
+       sets REFUSED alone.
+   * - ``reset_fabric``
+     - small3
+     - ``frst_n`` alone for 14 ns in mid-job, the first transfer (a write to
+       BUFFERS) in the third ``fclk`` cycle after the rise.
+     - No result beat and no fill ready after the reset is seen, the AHB-Lite
+       port silent during ``frst_n``, K_WORDS, JOBS and STATUS at their reset
+       values, the early write kept, then a correct job.
+   * - ``reset_both``
+     - small
+     - Both resets for exactly 14 ns from time 0, then both again in mid-job.
+     - Reset values after each, then a correct job.
+   * - ``reset_sweep``
+     - small
+     - A START followed by a 14 ns ``rst_n`` at each ``clk`` offset from 0 to
+       12 after the START's data phase. A START whose address phase falls in
+       each ``fclk`` cycle from 3 before to 3 after the cycle in which
+       ``rst_n`` falls (shift -3 to 3).
+     - Every START at a ``clk`` offset, and every START up to shift 0, gets
+       OKAY and leaves ABORTED alone in STATUS after the reset. From shift 1
+       the START gets either OKAY with the same result, or ERROR with REFUSED
+       set and BUSY and ABORTED clear. A correct job follows every trial.
+
+The workload figure uses W, the number of ``clk`` cycles from the cycle in
+which the first buffer's last fill beat is taken (the later of the two ports)
+to the cycle in which the job's last result beat is taken. The figure is
+``floor(1000 x 16 x K_WORDS x BUFFERS / W)``.
+
+Limits
+------
+
+The bench sees the design only at its ports, so some rules are checked
+indirectly or not at all:
+
+* A STATUS write-1-to-clear in the cycle a bit is set, and a START in the
+  same ``fclk`` cycle as the compute reset is first seen, cannot be placed
+  from the ports. The reset sweep crosses those cycles. Up to shift 0 the
+  first data phase cycle of the START begins less than 2 ns after
+  ``rst_n`` falls, before the fourth ``clk`` edge at which the compute side
+  enters reset, so OKAY is required there. From shift 1 the interface gives
+  no bound on when the fabric side sees the reset, and either outcome is
+  accepted.
+* That an AHB-Lite output comes straight from a flip-flop is checked only
+  as far as the ports show it, by the output monitor.
+* JOBS after ``rst_n`` alone may read its old value or zero. Only the
+  increment across the next job is checked.
+* The rate within an output tile is taken from the steady tile interval,
+  because the lane use inside a tile is not visible.
+* Scan chains and ``test_mode`` are not exercised, and ``scan_out`` is not
+  checked.

@@ -1,0 +1,178 @@
+module stc_pe #(
+  parameter int LANES = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic [79:0] act,
+  input  logic [79:0] wgt,
+  input  logic        first,
+  input  logic        last,
+  input  logic        pop,
+  output logic        ready,
+  input  logic [2:0]  column,
+  input  logic [54:0] slot_in,
+  output logic [54:0] slot_out
+);
+
+  logic                   step_valid;
+  logic                   step_first;
+  logic                   step_last;
+  logic                   step_nan;
+  logic [3:0]             step_count;
+  logic [7:0][15:0]       step_pairs;
+  logic                   take;
+  logic                   group_valid;
+  logic                   group_end;
+  logic                   group_nan;
+  logic [LANES-1:0][15:0] group_pairs;
+  logic                   product_valid;
+  logic                   product_end;
+  logic                   product_nan;
+  logic [LANES-1:0][7:0]  product_mantissa;
+  logic [LANES-1:0][4:0]  product_shift;
+  logic [LANES-1:0]       product_sign;
+  logic                   term_valid;
+  logic                   term_end;
+  logic                   term_nan;
+  logic [LANES-1:0][35:0] term_value;
+  logic [LANES-1:0]       term_sign;
+  logic [2:0]             term_negatives;
+  logic                   reduced_valid;
+  logic                   reduced_end;
+  logic                   reduced_nan;
+  logic [48:0]            reduced_sum;
+  logic [48:0]            reduced_carry;
+  logic                   result_valid;
+  logic                   result_parity;
+  logic                   result_nan;
+  logic [48:0]            result_sum;
+  logic                   result_pending;
+  logic                   insert;
+
+  // step admission
+  // A last step waits while the previous result is pending. This keeps the
+  // holding register free for the end mark of the new output tile.
+  assign ready = (!step_valid || take) && !(last && result_pending);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_pending <= 1'b0;
+    end else if (pop && last) begin
+      result_pending <= 1'b1;
+    end else if (insert) begin
+      result_pending <= 1'b0;
+    end
+  end
+
+  // pipeline
+  stc_pe_intersect u_intersect (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .act        (act),
+    .wgt        (wgt),
+    .first      (first),
+    .last       (last),
+    .load       (pop),
+    .consume    (take),
+    .step_valid (step_valid),
+    .step_first (step_first),
+    .step_last  (step_last),
+    .step_nan   (step_nan),
+    .step_count (step_count),
+    .step_pairs (step_pairs)
+  );
+
+  stc_pe_pack #(
+    .LANES (LANES)
+  ) u_pack (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .step_valid  (step_valid),
+    .step_first  (step_first),
+    .step_last   (step_last),
+    .step_nan    (step_nan),
+    .step_count  (step_count),
+    .step_pairs  (step_pairs),
+    .take        (take),
+    .group_valid (group_valid),
+    .group_end   (group_end),
+    .group_nan   (group_nan),
+    .group_pairs (group_pairs)
+  );
+
+  stc_pe_multiply #(
+    .LANES (LANES)
+  ) u_multiply (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .group_valid      (group_valid),
+    .group_end        (group_end),
+    .group_nan        (group_nan),
+    .group_pairs      (group_pairs),
+    .product_valid    (product_valid),
+    .product_end      (product_end),
+    .product_nan      (product_nan),
+    .product_mantissa (product_mantissa),
+    .product_shift    (product_shift),
+    .product_sign     (product_sign)
+  );
+
+  stc_pe_align #(
+    .LANES (LANES)
+  ) u_align (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .product_valid    (product_valid),
+    .product_end      (product_end),
+    .product_nan      (product_nan),
+    .product_mantissa (product_mantissa),
+    .product_shift    (product_shift),
+    .product_sign     (product_sign),
+    .term_valid       (term_valid),
+    .term_end         (term_end),
+    .term_nan         (term_nan),
+    .term_value       (term_value),
+    .term_sign        (term_sign),
+    .term_negatives   (term_negatives)
+  );
+
+  stc_pe_reduce #(
+    .LANES (LANES)
+  ) u_reduce (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .term_valid     (term_valid),
+    .term_end       (term_end),
+    .term_nan       (term_nan),
+    .term_value     (term_value),
+    .term_sign      (term_sign),
+    .term_negatives (term_negatives),
+    .reduced_valid  (reduced_valid),
+    .reduced_end    (reduced_end),
+    .reduced_nan    (reduced_nan),
+    .reduced_sum    (reduced_sum),
+    .reduced_carry  (reduced_carry)
+  );
+
+  stc_pe_accumulate u_accumulate (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .reduced_valid (reduced_valid),
+    .reduced_end   (reduced_end),
+    .reduced_nan   (reduced_nan),
+    .reduced_sum   (reduced_sum),
+    .reduced_carry (reduced_carry),
+    .result_taken  (insert),
+    .result_valid  (result_valid),
+    .result_parity (result_parity),
+    .result_nan    (result_nan),
+    .result_sum    (result_sum)
+  );
+
+  // result insertion into an empty slot
+  assign insert   = result_valid && !slot_in[54];
+  assign slot_out = insert ? {1'b1, column, result_parity, result_nan, result_sum} : slot_in;
+
+endmodule

@@ -1,0 +1,90 @@
+include = "signoff/stc_top.limits.toml"
+design = "designs/stc_top.json"
+
+[files]
+synth = "build/top/1_synth.v"
+odb = "build/top/6_final.odb"
+gds = "build/top/6_final.gds"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stc_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by location after placement"
+
+# ports the locked limits leave out; without them sdc fails on driver,
+# load and delay (seen in an early run)
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# the tile needs slow, typical and fast views; with slow and fast alone the
+# sdc and timing checks stop with "a macro's lib has no entry for TT"
+[[macro]]
+name = "stc_tile"
+lef = "build/tile/stc_tile.lef"
+lib = { slow = "build/tile/stc_tile_ss.lib", typical = "build/tile/stc_tile_tt.lib", fast = "build/tile/stc_tile_ff.lib" }
+
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "frst_n"]
+modes = ["func"]
+reason = "both reset ports are asynchronous and reach only the reset synchronizers of clk and fclk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "frst_n"]
+modes = ["shift"]
+reason = "with scan_en high every flop takes its scan input, so neither reset reaches a register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.start_toggle"]
+reason = "START toggle from fclk, two stages in clk (u_sequencer.u_start_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.done_toggle"]
+reason = "completion toggle back to fclk, two stages (u_ahb_regs.u_done_sync)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.k_words", "u_ahb_regs.buffers"]
+reason = "job registers are held while BUSY and taken in clk on the synchronized START toggle"
+
