@@ -1,5 +1,5 @@
 module stc_tile #(
-  parameter int LANES = 6
+  parameter int LANES = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,
