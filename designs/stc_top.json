@@ -56,7 +56,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/stc_model.py",
-  "macros": ["fakeram7_256x256", "fakeram_256x64", "fakeram_256x128"],
+  "macros": ["fakeram7_256x256", "fakeram_256x64", "fakeram_256x128", "stc_tile"],
   "platform": "asap7",
   "flow": {"config": "Makefile", "sdc": ["constraints/stc_top.func.sdc"]},
   "goal": {"figure": "bench_sustained_permille", "claimed": null},

@@ -157,10 +157,13 @@ operands of a step meet in every tile.
 Tile
 ~~~~
 
-Each tile registers its west bus (``act_in``, ``act_ctl_in``, ``res_in``,
-``pos_in``) and its north bus (``wgt_in``, ``wgt_vld_in``) at the edge. The
-input registers feed the step FIFO and, through buffers across the tile, the
-matching east or south output pins. A tile row's activation bus carries two
+Each tile registers its west bus (``act_in``, ``act_ctl_in``, ``pos_in``)
+and its north bus (``wgt_in``, ``wgt_vld_in``) at the edge. The input
+registers feed the step FIFO and, through buffers across the tile, the
+matching east or south output pins. The result buses are the exception: the
+PEs insert into the slots arriving on ``res_in``, and the slots are registered
+at the east edge, so the insert logic falls in the receiving side of the hop
+budget. A tile row's activation bus carries two
 rows of 80 bits (64 value bits, then 16 index bits), low row first, and a tile
 column's weight bus two columns the same way.
 

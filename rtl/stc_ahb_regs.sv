@@ -101,10 +101,20 @@ module stc_ahb_regs (
     end
   end
 
+  // checks start once a reset has been seen, so a random power-up state
+  // cannot fire them before the reset has acted
+  logic checking = 1'b0;
+
+  always_ff @(posedge fclk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // the bus must hold hready low through these wait states, since an address
   // phase taken then would be dropped
   always_ff @(posedge fclk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (hreadyout | !hready);
     end
   end

@@ -152,10 +152,20 @@ module stc_drain (
     end
   end
 
+  // checks start once a reset has been seen, so a random power-up state
+  // cannot fire them before the reset has acted
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // A slot must be empty before the next tile of its parity sends a result,
   // because nothing on the result buses can be held back.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       for (int i = 0; i < 4; i++) begin
         assert (!(file_valid[i] && count[file_parity[i]][5]));
       end

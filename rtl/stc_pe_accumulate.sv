@@ -61,8 +61,18 @@ module stc_pe_accumulate (
     end
   end
 
+  // checks start once a reset has been seen, so a random power-up state
+  // cannot fire them before the reset has acted
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(close && result_valid));
     end
   end

@@ -94,8 +94,18 @@ module stc_pe_pack #(
     end
   end
 
+  // checks start once a reset has been seen, so a random power-up state
+  // cannot fire them before the reset has acted
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (remaining <= 4'd7);
     end
   end

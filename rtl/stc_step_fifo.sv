@@ -94,9 +94,19 @@ module stc_step_fifo #(
     head_data <= ring_empty ? push_data : ring_head;
   end
 
+  // checks start once a reset has been seen, so a random power-up state
+  // cannot fire them before the reset has acted
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // credits keep the fifo from overflowing
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checking) begin
       assert (!(ring_write && !ring_read && ring_count == COUNT_BITS'(RING)));
       assert (!(pop && !head_valid));
     end

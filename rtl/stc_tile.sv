@@ -27,7 +27,6 @@ module stc_tile #(
   logic [2:0]   act_ctl;
   logic [159:0] wgt;
   logic         wgt_valid;
-  logic [109:0] res;
   logic [1:0]   pos;
   logic         head_valid;
   logic [321:0] head;
@@ -47,21 +46,15 @@ module stc_tile #(
     act <= act_in;
     wgt <= wgt_in;
     pos <= pos_in;
-    res[53:0]   <= res_in[53:0];
-    res[108:55] <= res_in[108:55];
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       act_ctl   <= '0;
       wgt_valid <= 1'b0;
-      res[54]   <= 1'b0;
-      res[109]  <= 1'b0;
     end else begin
       act_ctl   <= act_ctl_in;
       wgt_valid <= wgt_vld_in;
-      res[54]   <= res_in[54];
-      res[109]  <= res_in[109];
     end
   end
 
@@ -94,15 +87,19 @@ module stc_tile #(
   end
 
   // processing elements, row i by column j
+  // The result slots are registered after both inserts, at the east edge,
+  // because a combinational path across the tile missed the 310 ps that the
+  // hop budget leaves the sending tile.
   for (genvar i = 0; i < 2; i++) begin : g_row
     logic [54:0] slot;
+    logic [54:0] slot_east;
 
     for (genvar j = 0; j < 2; j++) begin : g_column
       logic [54:0] slot_in;
       logic [54:0] slot_out;
 
       if (j == 0) begin : g_west
-        assign slot_in = res[55*i +: 55];
+        assign slot_in = res_in[55*i +: 55];
       end else begin : g_east
         assign slot_in = slot;
       end
@@ -127,14 +124,36 @@ module stc_tile #(
       if (j == 0) begin : g_pass
         assign slot = slot_out;
       end else begin : g_drive
-        assign res_out[55*i +: 55] = slot_out;
+        assign slot_east = slot_out;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      res_out[55*i +: 54] <= slot_east[53:0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        res_out[55*i + 54] <= 1'b0;
+      end else begin
+        res_out[55*i + 54] <= slot_east[54];
+      end
+    end
+  end
+
+  // checks start once a reset has been seen, so a random power-up state
+  // cannot fire them before the reset has acted
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
     end
   end
 
   // both operands of a step arrive together
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checking) begin
       assert (act_ctl[0] == wgt_valid);
     end
   end

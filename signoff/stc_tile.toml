@@ -19,3 +19,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location after placement"
+
+# hop budgets of the design plan: 310 ps for the sending tile, about 40 ps
+# for the channel and 512 ps for the receiving tile; the minimum delays hold
+# the hop against 30 ps of neighbour clock skew
+[[timing.port]]
+name = "*"
+input_ns = [0.040, 0.350]
+output_ns = [-0.062, 0.552]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4

@@ -57,8 +57,9 @@ load_ff = 10
 # sdc and timing checks stop with "a macro's lib has no entry for TT"
 [[macro]]
 name = "stc_tile"
-lef = "build/tile/stc_tile.lef"
-lib = { slow = "build/tile/stc_tile_ss.lib", typical = "build/tile/stc_tile_tt.lib", fast = "build/tile/stc_tile_ff.lib" }
+lef = "build/tile/views/stc_tile.lef"
+gds = "build/tile/6_final.gds"
+lib = { slow = "build/tile/views/stc_tile_SS.lib", typical = "build/tile/views/stc_tile_TT.lib", fast = "build/tile/views/stc_tile_FF.lib" }
 
 
 [[crossing]]
