@@ -1,0 +1,116 @@
+NUM_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+YOSYS ?= yosys
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+export FLOW_HOME
+
+OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit -threads $(NUM_THREADS)
+
+TILE_BUILD := build/tile
+TILE_REPORTS := $(TILE_BUILD)/reports
+TILE_LOGS := $(TILE_BUILD)/logs
+TILE_STAMPS := $(TILE_BUILD)/stamps
+TILE_RTL := $(shell python3 -c 'import json; print(*json.load(open("designs/stc_tile.json"))["files"])')
+TILE_SDC := constraints/stc_tile.func.sdc
+COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
+TILE_VIEWS := $(addprefix $(TILE_BUILD)/views/,stc_tile.lef stc_tile_SS.lib stc_tile_TT.lib stc_tile_FF.lib)
+export TILE_BUILD
+
+.DELETE_ON_ERROR:
+.PHONY: synth-tile floorplan-tile place-tile tile-views tile-flow-ci synth-tile-trial \
+  check-floorplan-tile early-tile formal ci FORCE
+
+synth-tile: $(TILE_BUILD)/1_synth.v
+floorplan-tile: $(TILE_BUILD)/3_pdn.odb
+place-tile: $(TILE_BUILD)/4_place.odb
+tile-views: $(TILE_VIEWS)
+
+# content stamps
+# A stamp holds the hash of a stage's inputs and is replaced only when that
+# hash changes, so a stage reruns on new content and never on a new date.
+define stamp
+@mkdir -p $(@D) $(dir $(@D))logs $(dir $(@D))reports
+@{ sha256sum $(2); echo '$(1)'; } | sha256sum > $@.next
+@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "$(@F): inputs changed"; fi
+endef
+
+# synthesis
+$(TILE_STAMPS)/synth: FORCE
+	$(call stamp,,designs/stc_tile.json $(TILE_RTL) flow/synth.tcl flow/common/platform.tcl)
+
+$(TILE_BUILD)/1_synth.v: $(TILE_STAMPS)/synth
+	SYNTH_TOP=stc_tile SYNTH_FILES="$(TILE_RTL)" SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TILE_REPORTS) \
+	  $(YOSYS) -q -c flow/synth.tcl -l $(TILE_LOGS)/1_synth.log
+	cat $(TILE_REPORTS)/synth_cells.txt
+
+# A trial overrides LANES to count cells and never feeds the layout.
+synth-tile-trial:
+	test -n "$(LANES)"
+	mkdir -p $(TILE_BUILD)/lanes$(LANES)
+	SYNTH_TOP=stc_tile SYNTH_FILES="$(TILE_RTL)" SYNTH_PARAMS="LANES=$(LANES)" \
+	  SYNTH_NETLIST=$(TILE_BUILD)/lanes$(LANES)/1_synth.v SYNTH_REPORTS=$(TILE_BUILD)/lanes$(LANES) \
+	  $(YOSYS) -q -c flow/synth.tcl -l $(TILE_BUILD)/lanes$(LANES)/1_synth.log
+	cat $(TILE_BUILD)/lanes$(LANES)/synth_cells.txt
+
+# floorplan and power grid
+$(TILE_STAMPS)/floorplan: $(TILE_BUILD)/1_synth.v FORCE
+	$(call stamp,,$< flow/tile/floorplan.tcl $(COMMON_TCL) $(TILE_SDC))
+
+$(TILE_BUILD)/2_floorplan.odb: $(TILE_STAMPS)/floorplan
+	$(OPENROAD_RUN) -log $(TILE_LOGS)/2_floorplan.log flow/tile/floorplan.tcl
+
+$(TILE_STAMPS)/pdn: $(TILE_BUILD)/2_floorplan.odb FORCE
+	$(call stamp,,$< flow/tile/pdn.tcl $(COMMON_TCL) $(TILE_SDC))
+
+$(TILE_BUILD)/3_pdn.odb: $(TILE_STAMPS)/pdn
+	$(OPENROAD_RUN) -log $(TILE_LOGS)/3_pdn.log flow/tile/pdn.tcl
+
+# placement
+$(TILE_STAMPS)/place: $(TILE_BUILD)/3_pdn.odb FORCE
+	$(call stamp,$(PLACE_DENSITY),$< flow/tile/place.tcl flow/tile/scan.tcl $(COMMON_TCL) $(TILE_SDC) flow/common/layout_image.py)
+
+$(TILE_BUILD)/4_place.odb: $(TILE_STAMPS)/place
+	$(OPENROAD_RUN) -log $(TILE_LOGS)/4_place.log flow/tile/place.tcl
+	IMAGE_BOXES=$(TILE_REPORTS)/4_place.boxes IMAGE_PNG=$(TILE_REPORTS)/4_place.png \
+	  $(KLAYOUT) -b -r flow/common/layout_image.py
+
+# timing and abstract views
+$(TILE_STAMPS)/views: $(TILE_BUILD)/4_place.odb FORCE
+	$(call stamp,,$< flow/tile/views.tcl $(COMMON_TCL) $(TILE_SDC))
+
+$(TILE_BUILD)/views/stc_tile.lef: $(TILE_STAMPS)/views
+	TILE_VIEW=lef $(OPENROAD_RUN) -log $(TILE_LOGS)/5_views_lef.log flow/tile/views.tcl
+
+$(TILE_BUILD)/views/stc_tile_%.lib: $(TILE_STAMPS)/views
+	TILE_VIEW=$* $(OPENROAD_RUN) -log $(TILE_LOGS)/5_views_$*.log flow/tile/views.tcl
+
+# CI check after global placement
+# A constraint that names nothing shows only as an STA "not found" warning
+# while the SDC is read, so the log is searched for it.
+tile-flow-ci: $(TILE_BUILD)/3_pdn.odb
+	$(OPENROAD_RUN) -log $(TILE_LOGS)/ci.log flow/tile/ci.tcl
+	@if grep -E 'STA-[0-9]+\].* not found' $(TILE_LOGS)/ci.log; then \
+	  echo "tile-flow-ci: the SDC names objects that do not exist"; exit 1; fi
+	@grep -q '^tile-flow-ci: clean$$' $(TILE_LOGS)/ci.log
+
+check-floorplan-tile: $(TILE_BUILD)/4_place.odb
+	CHECK_DB=$< CHECK_SETTINGS=flow/tile/floorplan.tcl $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+early-tile: $(TILE_BUILD)/4_place.odb
+	signoff run signoff/stc_tile.toml --early $<
+
+include flow/top/top.mk
+
+# proofs
+# SymbiYosys takes the paths in the script from the working folder, so it is
+# started beside the script and writes its work folder into the build.
+formal:
+	rm -rf build/formal/accumulate
+	mkdir -p build/formal
+	cd formal && sby -f -d $(CURDIR)/build/formal/accumulate accumulate.sby
+
+ci:
+	scripts/ci.sh
+
+FORCE:

@@ -1,0 +1,94 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name clk -period 889 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+create_clock -name fclk -period 2000 [get_ports fclk]
+set_clock_uncertainty -setup 60 [get_clocks fclk]
+set_clock_uncertainty -hold 8 [get_clocks fclk]
+
+# test controls
+# scan_en and test_mode are low in functional mode, which selects the data
+# input of every scan flop and hands the clock gates to their enables
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the rams have a typical view only, so they carry 10% in place of 5%
+foreach ram {fakeram7_256x256 fakeram_256x64 fakeram_256x128} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$ram]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$ram]
+}
+
+# port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# activation fill port
+set clk_outside [at_mean_arrival clk]
+set act_in [get_ports {act_valid act_data*}]
+set_input_delay {*}$clk_outside -max 400 $act_in
+set_input_delay {*}$clk_outside -min 0 $act_in
+set_output_delay {*}$clk_outside -max 400 [get_ports act_ready]
+set_output_delay {*}$clk_outside -min 0 [get_ports act_ready]
+
+# weight fill port
+set wgt_in [get_ports {wgt_valid wgt_data*}]
+set_input_delay {*}$clk_outside -max 445 $wgt_in
+set_input_delay {*}$clk_outside -min 0 $wgt_in
+set_output_delay {*}$clk_outside -max 445 [get_ports wgt_ready]
+set_output_delay {*}$clk_outside -min 0 [get_ports wgt_ready]
+
+# result port
+set res_out [get_ports {res_valid res_data*}]
+set_output_delay {*}$clk_outside -max 355 $res_out
+set_output_delay {*}$clk_outside -min 0 $res_out
+set_input_delay {*}$clk_outside -max 355 [get_ports res_ready]
+set_input_delay {*}$clk_outside -min 0 [get_ports res_ready]
+
+# scan chains on clk
+# the scan ports carry no functional data, so they get a small outside
+# budget that keeps them timed without pulling chain ends to the pins
+set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
+set_input_delay {*}$clk_outside -max 100 $clk_scan_in
+set_input_delay {*}$clk_outside -min 0 $clk_scan_in
+set_output_delay {*}$clk_outside -max 100 $clk_scan_out
+set_output_delay {*}$clk_outside -min 0 $clk_scan_out
+
+# AHB-Lite
+set fclk_outside [at_mean_arrival fclk]
+set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set_input_delay {*}$fclk_outside -max 1000 $ahb_in
+set_input_delay {*}$fclk_outside -min 0 $ahb_in
+set_output_delay {*}$fclk_outside -max 1000 $ahb_out
+set_output_delay {*}$fclk_outside -min 0 $ahb_out
+
+# scan chain on fclk
+set_input_delay {*}$fclk_outside -max 100 [get_ports {scan_in[11]}]
+set_input_delay {*}$fclk_outside -min 0 [get_ports {scan_in[11]}]
+set_output_delay {*}$fclk_outside -max 100 [get_ports {scan_out[11]}]
+set_output_delay {*}$fclk_outside -min 0 [get_ports {scan_out[11]}]
+
+# resets
+# rst_n and frst_n are asynchronous at the ports and reach only the reset
+# synchronizers of both domains, so they get a one clk period bound and no hold
+set_max_delay -ignore_clock_latency 889 -from [get_ports {rst_n frst_n}]
+set_false_path -hold -from [get_ports {rst_n frst_n}]
+
+# clock domain crossing
+# job registers cross as held data behind a synchronized toggle and status
+# returns as a toggle, so each direction is bounded to one clk period and
+# left without a hold check
+set_max_delay -ignore_clock_latency 889 -from [get_clocks fclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks fclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 889 -from [get_clocks clk] -to [get_clocks fclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks fclk]
