@@ -257,3 +257,98 @@ Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with
 stays within one clock, never ends on a synchronizer's first stage, and
 leaves each tile through a lockup latch. Each tile has four chains that run
 west to east through its tile row.
+
+Floorplan
+---------
+
+The tile is logic only. Its core is sized from the synthesized cell area at
+58% utilization with every flop counted as SDFHx1: 5,311 um2 of cells at
+LANES 5 gives 9,157 um2, and the core is rounded to 95.04 um square, a whole
+number of rows, sites and M4 and M5 tracks (58.8% at the floorplan). The die
+adds a 1.08 um margin on each side, so the tile is 97.20 um square, a
+multiple of 2.16 um that keeps every tile pin on the top's track grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile edge
+     - layer
+     - pins
+   * - west
+     - M4
+     - ``act_in``, ``act_ctl_in``, ``res_in``, ``pos_in``, ``scan_in``
+   * - east
+     - M4
+     - ``act_out``, ``act_ctl_out``, ``res_out``, ``pos_out``, ``scan_out``
+   * - north
+     - M5
+     - ``wgt_in``, ``wgt_vld_in``
+   * - south
+     - M5
+     - ``wgt_out``, and near the centre ``wgt_vld_out``, ``clk``, ``rst_n``,
+       ``scan_en``, ``test_mode``, ``credit``
+
+Each east pin has the y of its mating west pin, and each south pin the x of
+its mating north pin, so every tile-to-tile net is one straight wire on one
+layer. The tile routes M1 to M5. Its grid is M1 and M2 rails with M5 straps
+at a 5.4 um pitch, and those straps are its supply pins.
+
+The top places the tiles unmirrored in two rows of four, row 0 to the north,
+with channels under 10 um. The vertical channels are blocked for cells,
+because their short rows get no taps. The middle channel runs the full width
+of the array and holds the clock, reset and credit buffers of row 0, and a
+south band does the same for row 1. The west strip holds the four activation
+macros in one column, mirrored so that their pins face the array, with the
+pruner and the activation feeder between them and the array. The north strip
+holds the six weight macros in facing pairs above the tile columns they
+serve, with the index macros between the pairs and the weight feeder in a
+band under them. The sequencer and the AHB-Lite registers sit at the
+north-west corner and the drain fills an east strip. Both fill ports and
+AHB-Lite are on the north edge, the result port on the east edge, and the
+clock pin near the south-east corner.
+
+The top routes signals to M7, over the tiles on M6 and M7, and carries power
+on M8 and M9. M5 to M7 straps reach down to the tiles' M5 pins and the
+macros' M4 pins. The supply is fed from bumps modelled as one per rail every
+50 um, each as three points on the nearest M9 strap of its net, standing for
+a 16 um pad.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - tile cells
+     - LANES 5 gives 28,070 cells at the first synthesis, against an
+       estimate of 27,000 (29,656 at LANES 6, 32,288 at LANES 7)
+   * - step FIFO depth
+     - 12 entries against an 11-cycle credit loop
+   * - bank read to capture in tile (1, 3)
+     - 7 cycles of the 8 allowed
+   * - tile-to-tile hop, setup
+     - 862 ps after uncertainty: 310 ps in the sending tile, 40 ps of
+       channel, 512 ps in the receiving tile
+   * - tile-to-tile hop, hold
+     - inputs change no earlier than 40 ps after the clock, and the sending
+       tile holds its outputs 70 ps against 30 ps of neighbour skew and 8 ps
+       of hold uncertainty
+   * - clock insertion at SS
+     - at most 595 ps: about 400 ps in the top and 180 ps in the tile
+   * - clock skew
+     - 100 ps over all registers of both levels, 30 ps between neighbouring
+       tile clock pins
+   * - static IR drop
+     - 3%: 1.0% in the tile and 2.0% in the top, with each tile's power from
+       its own workload run applied at its M5 pins and 6 mW per SRAM
+   * - SLVT
+     - at most 35% of cells in each level
+   * - reset length
+     - 14 ns: three ``fclk`` cycles and eight ``clk`` cycles
+
+The tile's port budgets are stated in its own sign-off configuration. In the
+tile's constraints the hop inputs arrive 350 ps after the clock and the hop
+outputs are required 552 ps before it, with minimum delays of 40 ps and
+-62 ps.
