@@ -228,9 +228,10 @@ Registers
 
 The registers are 32 bits wide at word-aligned byte addresses. Only word
 transfers (``ahb_hsize`` = 3'b010) are legal, and address bits 1 and 0 are
-ignored. A write to CTRL takes one wait state (``ahb_hreadyout`` low with
-``ahb_hresp`` OKAY in the first cycle of its data phase), because its
-response depends on the write data. Every other transfer completes with no
+ignored. A word write to CTRL takes one wait state (``ahb_hreadyout`` low
+with ``ahb_hresp`` OKAY in the first cycle of its data phase), because its
+response depends on the write data. A write of another size to CTRL gets the
+ERROR at once, like any illegal size. Every other transfer completes with no
 wait state. An ERROR takes the usual two cycles (``ahb_hreadyout`` low with
 ``ahb_hresp`` high, then both high), after the wait state where there is one.
 Every AHB-Lite output is driven from a register.

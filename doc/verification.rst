@@ -32,10 +32,10 @@ outputs are sampled at the edge.
    * - AHB-Lite master
      - Issues pipelined transfers, holds the next address phase while
        ``ahb_hready`` is low and holds ``ahb_hwdata`` over the whole data
-       phase. A write to CTRL (any write at 0x000 to 0x003, whatever its size)
-       must start its data phase with exactly one wait state, ``ahb_hreadyout``
-       low and ``ahb_hresp`` OKAY. Every other transfer must have none. After
-       the wait state, or at once, the response must be an OKAY or an ERROR of
+       phase. A word write to CTRL (at 0x000 to 0x003) must start its data
+       phase with exactly one wait state, ``ahb_hreadyout`` low and
+       ``ahb_hresp`` OKAY. Every other transfer must have none. After the
+       wait state, or at once, the response must be an OKAY or an ERROR of
        exactly two cycles. With no transfer of its own in the data phase the
        port must show ``ahb_hreadyout`` high and OKAY.
    * - AHB-Lite output monitor
@@ -51,9 +51,12 @@ outputs are sampled at the edge.
        output tile.
    * - port monitor
      - Fails ``act_ready``, ``wgt_ready`` or ``res_valid`` high when no beat is
-       owed. Beats are owed from an accepted START until the job's last beat on
-       that port, and never from the fifth ``clk`` edge after a reset falls.
-       A beat taken at the first four edges is checked like any other.
+       owed. Beats are owed from the end of the wait state of an accepted
+       START until the job's last beat on that port, and never from the fifth
+       ``clk`` edge after a reset falls. The START is judged at that edge and
+       the compute side may take it before its OKAY reaches the bus. A START
+       that then gets an ERROR owes nothing. A beat taken at the first four
+       edges after a reset falls is checked like any other.
    * - fabric reset monitor
      - Requires ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY from the fourth
        ``fclk`` edge of a low ``frst_n``.
@@ -178,6 +181,10 @@ indirectly or not at all:
   accepted.
 * That an AHB-Lite output comes straight from a flip-flop is checked only
   as far as the ports show it, by the output monitor.
+* The interface does not say whether a write of another size than word to
+  CTRL takes the wait state. The bench treats it as an illegal access, which
+  gets its ERROR with no wait state, because such a response does not depend
+  on the write data.
 * JOBS after ``rst_n`` alone may read its old value or zero. Only the
   increment across the next job is checked.
 * The rate within an output tile is taken from the steady tile interval,

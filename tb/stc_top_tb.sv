@@ -339,25 +339,38 @@ module stc_top_tb;
   int data_index = -1;
   bit data_waits = 0;
   bit data_error_head = 0;
+  bit data_opened = 0;
 
+  // the ports open when a START is judged, a cycle ahead of its OKAY, because
+  // the compute side may take the START before the response reaches the bus
+  bit start_opens = 0;
+
+  // an illegal size at CTRL is no register write and gets its ERROR at once
   function automatic void data_start(input int index);
     data_index = index;
-    data_waits = seq_write[index] && seq_addr[index][11:2] == 0;
+    data_waits = seq_write[index] && seq_addr[index][11:2] == 0 && seq_size[index] == WORD;
     data_error_head = 0;
+    data_opened = 0;
   endfunction
 
-  // one fclk edge of the data phase; returns 1 at the edge that ends it
+  // returns 1 at the fclk edge that ends the data phase
   function automatic bit data_edge();
     string name = $sformatf("AHB-Lite %s at 0x%03h", seq_write[data_index] ? "write" : "read",
                             seq_addr[data_index]);
     if (data_waits) begin
       data_waits = 0;
+      if (start_opens && seq_wdata[data_index][0]) begin
+        open_ports();
+        start_opens = 0;
+        data_opened = 1;
+      end
       if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b0) return 0;
       fail($sformatf("%s: CTRL write without its wait state", name));
     end
 
     if (data_error_head) begin
-      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1) fail($sformatf("%s: ERROR must take exactly two cycles", name));
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)
+        fail($sformatf("%s: ERROR must take exactly two cycles", name));
     end else if (ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1) begin
       data_error_head = 1;
       return 0;
@@ -370,6 +383,7 @@ module stc_top_tb;
     if (ahb_hreadyout !== 1'b1) return 0;
     seq_error[data_index] = data_error_head || ahb_hresp;
     seq_rdata[data_index] = ahb_hrdata;
+    if (data_opened && seq_error[data_index]) close_ports();
     data_index = -1;
     return 1;
   endfunction
@@ -518,14 +532,20 @@ module stc_top_tb;
     res_allow = 1;
   endfunction
 
+  function automatic void close_ports();
+    act_allow = 0;
+    wgt_allow = 0;
+    res_allow = 0;
+  endfunction
+
   // START with a STATUS read in its data phase
   task automatic start_job();
     arm_results();
     seq_add(CTRL, 1, 1);
     seq_add(STATUS, 0, 0);
+    start_opens = 1;
     seq_run();
     if (seq_error[0]) fail("START refused");
-    else open_ports();
     if (seq_rdata[1][4:0] !== 5'b00001)
       fail($sformatf("STATUS 0x%02h right after START, expected BUSY alone", seq_rdata[1][4:0]));
   endtask
@@ -818,6 +838,7 @@ module stc_top_tb;
     @(posedge fclk);
     #(SETTLE);
     foreign_wait = 1;
+    start_opens = 1;
     seq_add(CTRL, 1, 1, WORD, SEQ);
     bus_address(0);
     repeat (2) begin
@@ -834,7 +855,6 @@ module stc_top_tb;
     data_finish();
     seq_count = 0;
     if (seq_error[0]) fail("refused: START not OKAY");
-    open_ports();
     expect_status(5'b00001);
 
     // START and writes while BUSY
@@ -888,12 +908,12 @@ module stc_top_tb;
     drop_job();
     arm_results();
     arm_fill();
+    start_opens = 1;
     poll_then_start(status, start_error);
     if (!seen_in_reset) fail("IN_RESET did not read 1 during rst_n");
     if (status[4:0] !== 5'b01000)
       fail($sformatf("STATUS 0x%02h after the compute reset, expected ABORTED alone", status[4:0]));
     if (start_error) fail("START in the first cycle after IN_RESET cleared was refused");
-    else open_ports();
     expect_read(K_WORDS, k_words);
     expect_read(BUFFERS, buffers);
     ahb_read(JOBS, value);
@@ -1008,10 +1028,10 @@ module stc_top_tb;
       arm_fill();
       arm_results();
       seq_add(CTRL, 1, 1);
+      start_opens = 1;
       seq_run();
       start_error = seq_error[0];
       if (start_error) fail($sformatf("reset_sweep: START at clk offset %0d refused", offset));
-      else open_ports();
       wait_clk(offset);
       #(SETTLE);
       reset_pulse(1, 0);
@@ -1035,9 +1055,9 @@ module stc_top_tb;
         begin
           if (shift > 0) wait_fclk(shift);
           seq_add(CTRL, 1, 1);
+          start_opens = 1;
           seq_run();
           start_error = seq_error[0];
-          if (!start_error) open_ports();
         end
       join
       drop_job();
