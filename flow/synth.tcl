@@ -43,6 +43,14 @@ foreach module [env_list SYNTH_BLACKBOXES] {
 }
 setattr -set keep 1 t:ICG*
 
+# registers that must stay apart
+# Equal registers are merged unless kept, and the top's eight tile reset
+# registers must each sit beside their own tile.
+proc
+foreach pattern [env_list SYNTH_KEEP_REGISTERS] {
+  setattr -set keep 1 w:$pattern %ci1 t:\$dff %i
+}
+
 # generic synthesis
 # Carries use a Kogge-Stone prefix network. The default lookahead map ripples,
 # which left adder paths 400 ps over the period.

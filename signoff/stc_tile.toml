@@ -6,6 +6,16 @@ synth = "build/tile/1_synth.v"
 odb = "build/tile/6_final.odb"
 gds = "build/tile/6_final.gds"
 
+# the tile is tested where it stands, so the top's bench needs the rams
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/stc_tile.func.sdc"]
