@@ -101,6 +101,7 @@ early-tile: $(TILE_BUILD)/4_place.odb
 	signoff run signoff/stc_tile.toml --early $<
 
 include flow/top/top.mk
+include scripts/checks.mk
 
 # proofs
 # SymbiYosys takes the paths in the script from the working folder, so it is

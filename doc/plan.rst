@@ -262,11 +262,18 @@ Floorplan
 ---------
 
 The tile is logic only. Its core is sized from the synthesized cell area at
-58% utilization with every flop counted as SDFHx1: 5,311 um2 of cells at
-LANES 5 gives 9,157 um2, and the core is rounded to 95.04 um square, a whole
-number of rows, sites and M4 and M5 tracks (58.8% at the floorplan). The die
-adds a 1.08 um margin on each side, so the tile is 97.20 um square, a
-multiple of 2.16 um that keeps every tile pin on the top's track grid.
+58% utilization with every flop counted as SDFHx1. At LANES 5 the tile has
+5,056 um2 of such cells, and the core is the square of 92.88 um that holds
+them at 58.6%, a whole number of rows, sites and M4 and M5 tracks. The die
+adds 1.08 um on each side, so the tile is 95.04 um square, a multiple of
+2.16 um that keeps every tile pin on the top's track grid.
+
+The top's die follows from the tile and the macros. The array is four tiles
+at a pitch of 104.976 um by two rows at 103.68 um, which leaves vertical
+channels of 9.94 um and a middle channel of 8.64 um. The west strip adds the
+33.25 um activation macros and the pruner and feeder band, the north strip
+the 84 um weight macros and the weight feeder band, and the east strip the
+drain. The die is 513.65 by 315.36 um.
 
 .. list-table::
    :header-rows: 1

@@ -46,6 +46,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M5 -clock M2-M5
 
 # taps
 set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_L

@@ -2,7 +2,7 @@ source flow/top/setup.tcl
 source flow/top/scan.tcl
 
 read_design_views
-read_verilog $build/stc_top.synth.v
+read_verilog $build/1_synth.v
 link_design stc_top
 
 set block [ord::get_db_block]
@@ -258,4 +258,4 @@ line_up {clk} M5 south [on_track [to_um [expr {$die_width - [um 12]}]] 0.012 0.0
 # scan flops in place of the plain ones
 swap_scan_flops
 
-write_db $build/1_floorplan.odb
+write_db $build/2_floorplan.odb

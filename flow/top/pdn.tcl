@@ -1,6 +1,6 @@
 source flow/top/setup.tcl
 
-read_db $build/1_floorplan.odb
+read_db $build/2_floorplan.odb
 
 # supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -77,4 +77,4 @@ foreach {net offset} {VDD 25.0 VSS 50.0} {
 }
 close $sources
 
-write_db $build/2_pdn.odb
+write_db $build/3_pdn.odb

@@ -2,7 +2,7 @@ source flow/top/setup.tcl
 source flow/top/scan.tcl
 source flow/top/picture.tcl
 
-read_db $build/2_pdn.odb
+read_db $build/3_pdn.odb
 read_slow_libs
 read_sdc constraints/stc_top.func.sdc
 set_flow_rc
@@ -95,5 +95,5 @@ report_tns
 report_design_area
 
 write_layout_svg $build/reports/place.svg
-write_db $build/3_place.odb
-write_verilog $build/3_place.v
+write_db $build/4_place.odb
+write_verilog $build/4_place.v

@@ -1,0 +1,101 @@
+Runs
+====
+
+Each run that decided something, in order. Slack is setup at SS with the
+placement's estimated parasitics, 5% derates and the clock uncertainty unless
+the record says otherwise. Hold is not judged before the clock tree. Cell
+counts are from synthesis. Records of the runs are in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area or cells
+     - record
+   * - S1
+     - tile
+     - synthesis, LANES 5, 6, 7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28,070 / 29,656 / 32,288 cells
+     - ``lanes.rst``
+   * - P1
+     - tile
+     - placement, ripple adders, all Vt
+     - -410
+     - -146,000
+     - not run
+     - not run
+     - not run
+     - LANES 6
+     - ``tile_place.rst``
+   * - P2
+     - tile
+     - placement, prefix adders, all Vt
+     - -168
+     - -88,000
+     - not run
+     - not run
+     - not run
+     - LANES 6
+     - ``tile_place.rst``
+   * - P3
+     - tile
+     - placement, prefix adders, LVT and SLVT
+     - -14.6
+     - -251
+     - not run
+     - not run
+     - not run
+     - LANES 6
+     - ``tile_place.rst``
+   * - P4
+     - tile
+     - placement, result slots registered at the east edge, LANES 5
+     - +33.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,078 um2, 59%
+     - ``tile_place.rst``
+   * - T1
+     - top
+     - placement, provisional tile abstract
+     - clk +14.7, fclk -235.5
+     - -466.6
+     - not run
+     - not run
+     - not run
+     - 20,470 cells
+     - ``top_place.rst``
+   * - T2
+     - top
+     - placement with the tile's placed views
+     - clk -4.4, fclk +536.2
+     - -48.6
+     - not run
+     - not run
+     - not run
+     - 20,498 cells, die 513.65 x 315.36 um
+     - ``top_place.rst``
+   * - B1
+     - top
+     - bench, coverage and mutants on the RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 979 steps per 1,000 cycles
+     - ``function.rst``
