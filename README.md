@@ -1,0 +1,78 @@
+# Lundy-STC
+
+Lundy-STC is the eight-tile array of a two-sided 2:4-sparse FP8 (E4M3) tensor
+core for ASAP7 at 1.125 GHz. Dense activations are pruned to two of every four
+values on the fill path, weights arrive compressed, and each PE intersects the
+two index sets, packs the matched pairs into five multiply lanes and sums the
+products exactly in 49-bit fixed point before a round-to-nearest-even
+conversion to FP32. The design is hardened as `stc_tile` (a logic-only
+partition of four PEs, placed eight times in a 2 x 4 array) and `stc_top`
+(ten SRAMs, pruner, sequencer, feeders, drain and AHB-Lite registers).
+
+![Top level after placement (run T2)](runs/img/top_place_t2.png)
+
+The specification is in `doc/interface.rst` (ports, formats, registers,
+resets) and `doc/plan.rst` (structure, clocking, floorplan, budgets). The
+review of the plan is `doc/design_review.rst`, the test plan
+`doc/verification.rst`, and the runs are recorded in `runs/`.
+
+## Status
+
+The design is not signed off. Both levels are synthesized at full size and
+placed on their floorplans with setup timing at SS within 5% of the period.
+The clock trees, routing, GDS and whole sign-off runs are the next work.
+
+| target | specification | measured | run (commit) |
+|---|---|---|---|
+| compute clock | 889 ps | tile WNS +33.1 ps, top WNS -4.4 ps at SS after placement | P4, T2 (84de642) |
+| fabric clock | 2.0 ns | top WNS +536 ps at SS after placement | T2 (84de642) |
+| sustained throughput, random 2:4 | at least 950 per 1,000 cycles | 979 | B1 (84de642) |
+| fully matched rate | LANES/8 in an output tile | 64 cycles for 40 steps (5/8) | B1 (84de642) |
+| tile cells | about 27,000 | 28,070 at LANES 5 | S1 (84de642) |
+| top cells of its own | about 14,000 | 20,498 | S1 (84de642) |
+| tile utilization | 58% | 58.6% at the floorplan, flops as SDFHx1 | P4 (84de642) |
+| tile-to-tile pin offsets | all zero | 2,318 pairs at zero | T2 (84de642) |
+| SLVT share | at most 35% per level | tile 8.8%, top 5.6% (synthesis) | S1 (84de642) |
+| RTL coverage | 90% lines and branches | 100% and 100% | B1 (84de642) |
+| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | B1 (84de642) |
+| setup and hold at SS and FF, routed | no negative slack | not yet run | |
+| clock insertion and skew | 595 ps, 100 ps | not yet run | |
+| static IR drop | 3% (tile 1.0%, top 2.0%) | not yet run | |
+
+## Building
+
+The tools are those of the machine image: Yosys (with read_slang),
+OpenROAD and OpenSTA, Verilator, Icarus Verilog, SymbiYosys with Z3,
+KLayout, the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, and the sign-off
+command `signoff`, which the project needs for every check it does not make
+itself. Python 3 runs the reference model with its standard library only.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command that CI runs: model self-check, formal proof, bench and mutants at both levels, tile flow through global placement, early sign-off on both levels, floorplan check |
+| `make synth-tile`, `floorplan-tile`, `place-tile`, `tile-views` | the tile's stages, each with its checkpoint in `build/tile/` |
+| `make synth-top`, `floorplan-top`, `pdn-top`, `place-top` | the top's stages in `build/top/` |
+| `make synth-tile-trial LANES=n` | a cell count of the tile at another LANES |
+| `make formal` | the SBY proof that the accumulator holds 4,096 largest products |
+| `make own-checks` | the project's own checks: flat timing, clocks, SLVT share, pin offsets, utilization, scan shift, four-state simulation |
+
+Stages rerun when the content of their inputs changes. `build/` is meant to
+be a link to a folder outside the checkout. `python3 model/gen_cases.py`
+regenerates the test cases in `tests/cases/`.
+
+## Repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | the SystemVerilog, one module per file |
+| `tb/` | the self-checking top-level testbench |
+| `model/` | the bit-exact reference model and the case generator |
+| `tests/cases/` | generated test cases |
+| `formal/` | the accumulator proof |
+| `constraints/` | SDC for the func and shift modes of both levels |
+| `flow/` | synthesis and OpenROAD scripts by stage |
+| `scripts/` | the CI script and the project's own checks |
+| `signoff/` | sign-off configurations and the specification's limits |
+| `designs/` | design descriptions for sign-off |
+| `doc/` | specification, plan, review and test plan |
+| `runs/` | the run table and records |
