@@ -181,13 +181,41 @@ indirectly or not at all:
   accepted.
 * That an AHB-Lite output comes straight from a flip-flop is checked only
   as far as the ports show it, by the output monitor.
-* The interface does not say whether a write of another size than word to
-  CTRL takes the wait state. The bench treats it as an illegal access, which
-  gets its ERROR with no wait state, because such a response does not depend
-  on the write data.
+* A write of another size than word to CTRL gets its ERROR with no wait
+  state, as the Registers section states.
 * JOBS after ``rst_n`` alone may read its old value or zero. Only the
   increment across the next job is checked.
 * The rate within an output tile is taken from the steady tile interval,
   because the lane use inside a tile is not visible.
 * Scan chains and ``test_mode`` are not exercised, and ``scan_out`` is not
   checked.
+
+Checks outside the bench
+------------------------
+
+Some rules of the plan are shown by runs other than the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - check
+     - state
+   * - 4,096 largest products fit the 49-bit accumulator
+     - SBY proof on smtbmc with z3 (``make formal``)
+     - passes; the proof covers the sum, not the NaN flag
+   * - the leftover count never exceeds seven, and a holding register is
+       never written while full
+     - assertions in the PE, active in every bench run
+     - pass
+   * - the top's static IR drop counts each tile's own power at its M5 pins
+       as well as 6 mW per SRAM
+     - the top's sign-off drop analysis, with the tile's power from its own
+       workload run
+     - not yet run: the top grid has not been through a drop analysis
+   * - every scan chain shifts
+     - scan shift simulation of both levels (``make check-scan-shift``)
+     - on the tile's placed database
+   * - no control output is unknown after reset
+     - four-state simulation in Icarus (``make check-four-state``)
+     - passes on the RTL
