@@ -46,7 +46,7 @@ setattr -set keep 1 t:ICG*
 # registers that must stay apart
 # Equal registers are merged unless kept, and the top's eight tile reset
 # registers must each sit beside their own tile.
-proc
+yosys proc
 foreach pattern [env_list SYNTH_KEEP_REGISTERS] {
   setattr -set keep 1 w:$pattern %ci1 t:\$dff %i
 }

@@ -24,7 +24,7 @@ $(TOP_STAMPS)/synth: FORCE
 	$(call stamp,,designs/stc_top.json $(TOP_RTL) $(TOP_RAM_MODELS) flow/synth.tcl flow/common/platform.tcl)
 
 $(TOP_BUILD)/1_synth.v: $(TOP_STAMPS)/synth
-	SYNTH_TOP=stc_top SYNTH_FILES="$(TOP_RTL) $(TOP_RAM_MODELS)" SYNTH_BLACKBOXES="stc_tile $(TOP_RAMS)" \
+	SYNTH_TOP=stc_top SYNTH_FILES="$(TOP_RTL) $(TOP_RAM_MODELS)" SYNTH_BLACKBOXES="stc_tile $(TOP_RAMS)" SYNTH_KEEP_REGISTERS="tile_reset_n_*" \
 	  SYNTH_NETLIST=$(TOP_BUILD)/1_synth.yosys.v SYNTH_REPORTS=$(TOP_REPORTS) \
 	  $(YOSYS) -q -c flow/synth.tcl -l $(TOP_LOGS)/1_synth.log
 	perl -0pe 's/^(  (?:stc_tile|fakeram\w+)) #\(\n(?:    [^\n]*\n)*?  \) /$$1 /mg' $(TOP_BUILD)/1_synth.yosys.v > $@
