@@ -19,6 +19,8 @@ UTIL_TILE_STAGE ?= floorplan
 UTIL_TOP_DB ?= $(TOP_BUILD)/4_place.odb
 UTIL_TOP_STAGE ?= place
 SCAN_TILE_DB ?= $(TILE_BUILD)/4_place.odb
+SCAN_TOP_DB ?= $(TOP_BUILD)/4_place.odb
+SCAN_LEVELS ?= tile top
 
 FLAT_ENV = FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_DRY_RUN=$(FLAT_DRY_RUN) \
   FLAT_TILE_SPEF=$(FLAT_PARASITICS)/stc_tile/parasitics/$$corner.spef FLAT_TOP_SPEF=$(FLAT_PARASITICS)/stc_top/parasitics/$$corner.spef
@@ -68,7 +70,8 @@ check-utilization:
 	done; exit $$status
 
 check-scan-shift:
-	SCAN_DB=$(SCAN_TILE_DB) SCAN_BUILD=$(CHECKS_BUILD)/scan_shift NUM_THREADS=$(NUM_THREADS) \
+	SCAN_TILE_DB=$(SCAN_TILE_DB) SCAN_TOP_DB=$(or $(SCAN_TOP_DB),$(TOP_BUILD)/4_place.odb) \
+	  SCAN_LEVELS="$(or $(SCAN_LEVELS),tile top)" SCAN_BUILD=$(CHECKS_BUILD)/scan_shift NUM_THREADS=$(NUM_THREADS) \
 	  timeout $(CHECKS_TIMEOUT) scripts/scan_shift/run.sh
 
 check-four-state:
