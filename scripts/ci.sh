@@ -63,11 +63,11 @@ formal() {
 }
 
 signoff_top() {
-  verdict build/signoff/ci_top signoff/stc_top.toml --only lock,design,bench,mutants -j 4
+  verdict build/signoff/ci_top signoff/stc_top.toml --only lock,design,bench,coverage,mutants -j 4
 }
 
 signoff_tile() {
-  verdict build/signoff/ci_tile signoff/stc_tile.toml --only lock,design,bench,mutants -j 4
+  verdict build/signoff/ci_tile signoff/stc_tile.toml --only lock,design,bench,coverage,mutants -j 4
 }
 
 tile_flow() {

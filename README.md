@@ -49,7 +49,7 @@ itself. Python 3 runs the reference model with its standard library only.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command that CI runs: model self-check, formal proof, bench and mutants at both levels, tile flow through global placement, early sign-off on both levels, floorplan check |
+| `make ci` | the test command that CI runs: model self-check, formal proof, bench, coverage and mutants at both levels, tile flow through global placement, early sign-off on both levels, floorplan check |
 | `make synth-tile`, `floorplan-tile`, `place-tile`, `tile-views` | the tile's stages, each with its checkpoint in `build/tile/` |
 | `make synth-top`, `floorplan-top`, `pdn-top`, `place-top` | the top's stages in `build/top/` |
 | `make synth-tile-trial LANES=n` | a cell count of the tile at another LANES |
