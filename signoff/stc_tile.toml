@@ -39,3 +39,8 @@ input_ns = [0.040, 0.350]
 output_ns = [-0.062, 0.552]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+[[allow]]
+what = "latch"
+names = ["scan_out_lockup_*"]
+reason = "each scan chain leaves the tile through a lockup latch, so the next tile's first flop can be clocked later than this tile's last"
