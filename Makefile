@@ -101,6 +101,7 @@ early-tile: $(TILE_BUILD)/4_place.odb
 	signoff run signoff/stc_tile.toml --early $<
 
 include flow/top/top.mk
+include flow/tile/backend.mk
 include scripts/checks.mk
 
 # proofs

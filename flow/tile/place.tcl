@@ -21,6 +21,11 @@ scan_swap scan_en
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.66}]
 global_placement -timing_driven -density $density
 estimate_parasitics -placement
+
+# port buffers
+# Every switching port gets its own buffer, so the tile's edge timing does not
+# depend on the cells behind the pin.
+buffer_ports -inputs -outputs
 repair_design
 
 # scan chains
