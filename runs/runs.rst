@@ -89,6 +89,16 @@ counts are from synthesis. Records of the runs are in this folder.
      - not run
      - 20,498 cells, die 513.65 x 315.36 um
      - ``top_place.rst``
+   * - R1
+     - tile
+     - GDS and whole sign-off run
+     - +11.4 (SS, extracted)
+     - 0
+     - -15.4 ps at FF, 96 endpoints
+     - 0
+     - 0 router, 0 deck
+     - 5,744 um2, 67%
+     - ``tile_route.rst``
    * - B1
      - top
      - bench, coverage and mutants on the RTL
