@@ -102,6 +102,7 @@ early-tile: $(TILE_BUILD)/4_place.odb
 
 include flow/top/top.mk
 include flow/tile/backend.mk
+include flow/top/backend.mk
 include scripts/checks.mk
 
 # proofs
@@ -114,5 +115,39 @@ formal:
 
 ci:
 	scripts/ci.sh
+
+# top views, one corner a session
+TOP_VIEWS := $(TOP_BUILD)/views/stc_top.lef $(foreach corner,SS TT FF,$(TOP_BUILD)/views/stc_top_$(corner).lib)
+
+$(TOP_BUILD)/views/stc_top.lef: $(TOP_BUILD)/6_final.odb flow/top/views.tcl
+	TOP_VIEW=lef $(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_BUILD)/logs/7_views_lef.log flow/top/views.tcl
+
+$(TOP_BUILD)/views/stc_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef flow/top/views.tcl
+	TOP_VIEW=$* $(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_BUILD)/logs/7_views_$*.log flow/top/views.tcl
+
+# hand-off views of both levels
+HANDOFF := build/handoff
+
+handoff: $(TILE_VIEWS) $(TILE_BUILD)/6_final.gds $(TOP_VIEWS) $(TOP_BUILD)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $(TILE_BUILD)/6_final.gds $(HANDOFF)/stc_tile.gds
+	cp $(TILE_BUILD)/6_final.v $(HANDOFF)/stc_tile.v
+	cp $(TILE_BUILD)/views/stc_tile.lef $(TILE_BUILD)/views/stc_tile_*.lib $(HANDOFF)/
+	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/stc_top.gds
+	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/stc_top.v
+	cp $(TOP_BUILD)/views/stc_top.lef $(TOP_BUILD)/views/stc_top_*.lib $(HANDOFF)/
+	cp constraints/stc_tile.*.sdc constraints/stc_top.*.sdc $(HANDOFF)/
+	for corner in SS FF; do \
+	  cp build/signoff/stc_tile/parasitics/$$corner.spef $(HANDOFF)/stc_tile_$$corner.spef; \
+	  cp build/signoff/stc_top/parasitics/$$corner.spef $(HANDOFF)/stc_top_$$corner.spef; \
+	done
+	PIN_DB=$(TILE_BUILD)/6_final.odb PIN_ORDER=$(HANDOFF)/stc_tile.pins $(OPENROAD_RUN) flow/common/pin_order.tcl
+	PIN_DB=$(TOP_BUILD)/6_final.odb PIN_ORDER=$(HANDOFF)/stc_top.pins $(OPENROAD_RUN) flow/common/pin_order.tcl
+
+# sign-off
+# Every level is built to GDS, then the sign-off command and the project's own
+# checks run on the final databases.
+signoff: $(TILE_VIEWS) $(TILE_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds
+	NUM_THREADS=$(NUM_THREADS) scripts/signoff.sh
 
 FORCE:

@@ -28,7 +28,11 @@ foreach ram {fakeram7_256x256 fakeram_256x64 fakeram_256x128} {
 }
 
 # port environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the driving cell, because the model would
+# count it into every arc.
+if {![info exists ::views_without_driver] || !$::views_without_driver} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # activation fill port

@@ -76,16 +76,16 @@ reason = "with scan_en high every flop takes its scan input, so neither reset re
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.start_toggle"]
+from = ["start_toggle_reg"]
 reason = "START toggle from fclk, two stages in clk (u_sequencer.u_start_sync)"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sequencer.done_toggle"]
+from = ["done_toggle_reg"]
 reason = "completion toggle back to fclk, two stages (u_ahb_regs.u_done_sync)"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.k_words", "u_ahb_regs.buffers"]
+from = ["k_words*_reg", "buffers*_reg"]
 reason = "job registers are held while BUSY and taken in clk on the synchronized START toggle"
 

@@ -1,0 +1,119 @@
+Lundy-STC integration notes
+===========================
+
+``stc_top`` is delivered as a hard macro for core integration, built from
+eight copies of the hard macro ``stc_tile``. This note states what the
+integrator receives, how the block is placed, clocked, reset and powered, and
+what is not yet closed. Ports and behaviour are in the interface document
+(Lundy-STC interface), sizes and budgets in the design plan.
+
+Views
+-----
+
+``make handoff`` collects the views of both levels in ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - tile
+     - top
+   * - layout
+     - ``stc_tile.gds``
+     - ``stc_top.gds``, with the tile as a cell
+   * - abstract
+     - ``stc_tile.lef``
+     - ``stc_top.lef``
+   * - timing models
+     - ``stc_tile_SS.lib``, ``stc_tile_TT.lib``, ``stc_tile_FF.lib``
+     - ``stc_top_SS.lib``, ``stc_top_TT.lib``, ``stc_top_FF.lib``
+   * - netlist
+     - ``stc_tile.v``
+     - ``stc_top.v``
+   * - parasitics
+     - ``stc_tile_SS.spef``, ``stc_tile_FF.spef``
+     - ``stc_top_SS.spef``, ``stc_top_FF.spef``
+   * - constraints
+     - ``stc_tile.func.sdc``, ``stc_tile.shift.sdc``
+     - ``stc_top.func.sdc``, ``stc_top.shift.sdc``
+   * - pin order
+     - ``stc_tile.pins``
+     - ``stc_top.pins``
+
+Each timing model is written from the routed database with one corner
+loaded and from constraints without a driving cell, because a model would
+otherwise count the driver into every arc. The SRAMs have a typical view
+only, so every figure that rests on their timing is an estimate.
+
+Placement of the tile
+---------------------
+
+The tile is 95.04 um square and must be placed unmirrored (R0) on a
+2.16 um grid, which keeps every pin on the top's M4 and M5 tracks. East and
+west pins are on M4, north and south pins on M5, and each output pin has the
+track of its mating input, so abutting tiles at any x pitch on one row (or
+any y pitch in one column) join by straight wires on one layer. The top uses
+a pitch of 104.976 um by 103.68 um. The tile routes M1 to M5 and its supply
+pins are the M5 straps (VDD and VSS, 5.4 um pitch), which the parent must
+reach from M6.
+
+Clocks and resets
+-----------------
+
+The block has two asynchronous clocks: ``clk`` at 889 ps and ``fclk`` at
+2.0 ns. The clock pin is placed at the south-east corner, where the cluster
+spine ends. The specification allows at most 595 ps of insertion delay from
+``clk`` to any register at SS, to match the register file, and 100 ps of
+skew over the whole array.
+
+Both resets are asynchronous at the port and active low, and must be held
+for at least 14 ns. The block synchronizes them internally. Scan mode is
+entered with ``test_mode`` and ``scan_en`` high, with both clocks at most
+100 MHz.
+
+Port budgets
+------------
+
+The block's own constraints assume the budgets of the specification,
+measured from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``act_*``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - ``wgt_*``
+     - ``clk``
+     - 445 ps
+     - 445 ps
+   * - ``res_*``
+     - ``clk``
+     - 355 ps
+     - 355 ps
+   * - ``ahb_*``
+     - ``fclk``
+     - 1.0 ns
+     - 1.0 ns
+
+Every AHB-Lite output comes from a register, and a word write to CTRL takes
+one wait state.
+
+Power
+-----
+
+The block is powered from M8 and M9. Its static IR-drop share is 2.0% for
+the top and 1.0% for each tile, with 6 mW per SRAM and each tile's own
+workload power counted. The top's feed points assume one bump per rail every
+50 um.
+
+Open items
+----------
+
+The block is not signed off. The run table in ``runs/`` and the pending list
+in ``signoff/pending`` give the state of each check.

@@ -1,0 +1,45 @@
+TOP_CORNER_VIEWS := $(addprefix $(TOP_TILE_VIEWS)/,stc_tile_SS.lib stc_tile_FF.lib)
+TOP_BACKEND_TCL := flow/top/corners.tcl flow/top/picture.tcl $(TOP_TCL)
+TILE_GDS := $(TILE_BUILD)/6_final.gds
+
+.PHONY: cts-top route-top finish-top gds-top
+
+cts-top: $(TOP_BUILD)/5_cts.odb
+route-top: $(TOP_BUILD)/6_route.odb
+finish-top: $(TOP_BUILD)/6_final.odb
+gds-top: $(TOP_BUILD)/6_final.gds
+
+# clock tree and repair at both corners
+$(TOP_STAMPS)/cts: $(TOP_BUILD)/4_place.odb $(TOP_CORNER_VIEWS) FORCE
+	$(call stamp,,$< $(TOP_CORNER_VIEWS) $(TOP_SDC) flow/top/cts.tcl $(TOP_BACKEND_TCL))
+
+$(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/cts
+	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/5_cts.log flow/top/cts.tcl
+	cat $(TOP_REPORTS)/5_cts.slack.txt
+
+# routing
+$(TOP_STAMPS)/route: $(TOP_BUILD)/5_cts.odb FORCE
+	$(call stamp,,$< flow/top/route.tcl $(TOP_BACKEND_TCL))
+
+$(TOP_BUILD)/6_route.odb: $(TOP_STAMPS)/route
+	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_route.log flow/top/route.tcl
+
+# fill, final database and the routed reports
+$(TOP_STAMPS)/finish: $(TOP_BUILD)/6_route.odb FORCE
+	$(call stamp,,$< flow/top/finish.tcl $(TOP_BACKEND_TCL))
+
+$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/finish
+	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_final.log flow/top/finish.tcl
+	IMAGE_SVG=$(TOP_REPORTS)/6_final.svg IMAGE_PNG=$(TOP_REPORTS)/6_final.png \
+	  $(KLAYOUT) -b -r flow/common/svg_image.py
+	cat $(TOP_REPORTS)/6_final.slack.txt $(TOP_REPORTS)/6_final.clock.txt
+
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
+
+# stream out with the kit's cells and the tile
+$(TOP_STAMPS)/gds: $(TOP_BUILD)/6_final.def $(TILE_GDS) FORCE
+	$(call stamp,,$< $(TILE_GDS) $(TOP_TILE_VIEWS)/stc_tile.lef flow/top/gds.py)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_STAMPS)/gds
+	GDS_DEF=$(TOP_BUILD)/6_final.def GDS_OUT=$@ GDS_TILE=$(TILE_GDS) GDS_TILE_LEF=$(TOP_TILE_VIEWS)/stc_tile.lef \
+	  $(KLAYOUT) -b -r flow/top/gds.py

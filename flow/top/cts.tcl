@@ -1,0 +1,395 @@
+source flow/top/setup.tcl
+source flow/top/corners.tcl
+source flow/top/picture.tcl
+
+read_db $build/4_place.odb
+read_corner_libs
+read_sdc constraints/stc_top.func.sdc
+set_flow_rc
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+
+# landmarks
+proc tile_box {row column} {
+  return [[$::block findInst u_tile_r${row}_c${column}] getBBox]
+}
+set core [$block getCoreArea]
+set array_left [[tile_box 0 0] xMin]
+set array_right [[tile_box 1 3] xMax]
+set row0_top [[tile_box 0 0] yMax]
+set band_y(0) [expr {([[tile_box 1 0] yMax] + [[tile_box 0 0] yMin]) / 2}]
+set band_y(1) [expr {([$core yMin] + [[tile_box 1 0] yMin]) / 2}]
+set east_x [expr {($array_right + [$core xMax]) / 2}]
+
+set west_rams_east 0
+set north_rams_south [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $rams} continue
+  set box [$inst getBBox]
+  if {[$box xMax] < $array_left} {
+    set west_rams_east [expr {max($west_rams_east, [$box xMax])}]
+  } else {
+    set north_rams_south [expr {min($north_rams_south, [$box yMin])}]
+  }
+}
+set west_x [expr {($west_rams_east + $array_left) / 2}]
+set north_y [expr {($row0_top + $north_rams_south) / 2}]
+
+# sinks off the port net
+set port_net [[$block findBTerm clk] getNet]
+set ram_pins {}
+foreach region {west north east} {
+  set registers($region) {}
+}
+foreach iterm [$port_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master getName] eq "stc_tile"} {
+    regexp {u_tile_r(\d)_c(\d)$} [$inst getName] -> row column
+    set tile_pin($row,$column) $iterm
+  } elseif {[$master getName] in $rams} {
+    lappend ram_pins $iterm
+  } else {
+    lassign [$inst getLocation] x y
+    if {$y > $row0_top} {
+      lappend registers(north) $iterm
+    } elseif {$x < $array_left} {
+      lappend registers(west) $iterm
+    } else {
+      lappend registers(east) $iterm
+    }
+  }
+  $iterm disconnect
+}
+
+proc clock_buffer {name x y input} {
+  set inst [odb::dbInst_create $::block $::clock_master $name]
+  $inst setLocation [expr {round($x - [$::clock_master getWidth] / 2)}] [expr {round($y - [$::clock_master getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+# evenly spaced stages from one point to another, the last one at the end
+proc clock_chain {name input x0 y0 x1 y1 stages} {
+  set net $input
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$x0 + ($x1 - $x0) * $stage / $stages}]
+    set y [expr {$y0 + ($y1 - $y0) * $stage / $stages}]
+    set net [clock_buffer ${name}_$stage $x $y $net]
+  }
+  return $net
+}
+
+proc centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc pin_x {iterm} {
+  set box [$iterm getBBox]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# trunk
+# The split point sits in the east strip halfway between the south band and
+# the middle channel, so both tile rows see the same wire and buffers.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root [clock_buffer clk_root [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $band_y(1) $port_net]
+set split_y [expr {($band_y(0) + $band_y(1)) / 2}]
+set split [clock_buffer clk_split $east_x $split_y $root]
+
+# tile rows, each an H from its centre
+foreach row {0 1} {
+  set y $band_y($row)
+  set center_x [expr {([pin_x $tile_pin($row,0)] + [pin_x $tile_pin($row,3)]) / 2}]
+  set corner [clock_buffer clk_row${row}_corner $east_x $y $split]
+  set repeat [clock_buffer clk_row${row}_repeat [expr {($east_x + $center_x) / 2}] $y $corner]
+  set center [clock_buffer clk_row${row}_center $center_x $y $repeat]
+  foreach {side first second} {west 0 1 east 2 3} {
+    set x [expr {([pin_x $tile_pin($row,$first)] + [pin_x $tile_pin($row,$second)]) / 2}]
+    set branch [clock_buffer clk_row${row}_$side $x $y $center]
+    $tile_pin($row,$first) connect $branch
+    $tile_pin($row,$second) connect $branch
+  }
+}
+
+# region feeds
+# The other feeds leave the root rather than the split, so that the split
+# drives the two tile rows alone. The north feed climbs the east strip and
+# runs west along the feeder band to an H of two halves.
+set center_x [expr {([pin_x $tile_pin(0,0)] + [pin_x $tile_pin(0,3)]) / 2}]
+set rise [clock_chain clk_rise $root $east_x $band_y(1) $east_x $north_y 2]
+set north [clock_chain clk_north $rise $east_x $north_y $center_x $north_y 2]
+foreach {side first second} {west 0 1 east 2 3} {
+  set x [expr {([pin_x $tile_pin(0,$first)] + [pin_x $tile_pin(0,$second)]) / 2}]
+  set tap(north_$side) [clock_buffer clk_north_$side $x $north_y $north]
+  set registers(north_$side) {}
+}
+foreach iterm $registers(north) {
+  lassign [[$iterm getInst] getLocation] x y
+  lappend registers([expr {$x < $center_x ? "north_west" : "north_east"}]) $iterm
+}
+
+lassign [centroid $registers(west)] x y
+set west [clock_chain clk_west $north $center_x $north_y $west_x $north_y 2]
+set tap(west) [clock_buffer clk_west_tap $west_x $y $west]
+
+lassign [centroid $registers(east)] x y
+set tap(east) [clock_chain clk_east $root $east_x $band_y(1) $east_x $y 2]
+
+set regions {west east north_west north_east}
+foreach region $regions {
+  foreach iterm $registers($region) {
+    $iterm connect $tap($region)
+  }
+}
+
+# register trees below the taps and behind every clock gate, fclk alone
+set tree_nets [list fclk]
+foreach region $regions {
+  lappend tree_nets [$tap($region) getName]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+# the net list is read as plain text, so escaped names must not be quoted again
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc sta_pin {iterm} {
+  return [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+
+proc arrival {iterm} {
+  return [get_property [sta_pin $iterm] arrival_max_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# register clock pins below a net, by the cell that drives them and by the
+# clock gate above them
+proc collect_sinks {net gate} {
+  set driver [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set ::gates([$inst getName]) $inst
+      collect_sinks [output_net $inst] [$inst getName]
+    } elseif {[string match BUF* $master]} {
+      collect_sinks [output_net $inst] $gate
+    } else {
+      dict lappend ::sinks [$driver getName] $iterm
+      set ::drivers([$driver getName]) $driver
+      if {$gate eq ""} {
+        set ::ungated([$driver getName]) $driver
+      } else {
+        dict lappend ::gated $gate $iterm
+      }
+    }
+  }
+}
+
+proc collect_all_sinks {} {
+  set ::sinks [dict create]
+  set ::gated [dict create]
+  array unset ::drivers
+  array unset ::ungated
+  array unset ::gates
+  foreach region $::regions {
+    collect_sinks $::tap($region) ""
+  }
+}
+
+# rams on the register tree
+# Each ram gets a buffer of its own beside its clock pin, fed from the net
+# above the nearest ungated leaf, so that it is clocked with the registers
+# that capture its read data.
+collect_all_sinks
+set ram_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set count 0
+foreach iterm $ram_pins {
+  set box [$iterm getBBox]
+  set best ""
+  foreach name [array names ungated] {
+    lassign [$ungated($name) getLocation] x y
+    set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $ungated($name)
+      set best_distance $distance
+    }
+  }
+  set name clk_ram_$count
+  incr count
+  set inst [odb::dbInst_create $block $ram_master $name]
+  $inst setLocation [expr {min([$box xMin], [[$block getCoreArea] xMax] - [$ram_master getWidth])}] [$box yMin]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  $iterm connect $net
+}
+estimate_parasitics -placement
+
+# balancing
+# Delay is only ever added: the tile rows are padded on their corner buffers
+# to meet the registers, and every early leaf on its input pin.
+lassign [tile_internal_latency SS] internal_low internal_high
+set internal [expr {($internal_low + $internal_high) / 2.0}]
+set tile_pins {}
+foreach name [array names tile_pin] {
+  lappend tile_pins $tile_pin($name)
+}
+
+proc pad {iterm count cell prefix} {
+  lassign [centroid [list $iterm]] x y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $cell -load_pins [sta_pin $iterm] \
+      -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+      -buffer_name ${prefix}_pad -net_name ${prefix}_pad_net
+  }
+}
+
+# A driver can feed registers and buffers alike, so only its registers are
+# moved behind the new buffers.
+proc pad_sinks {iterms count} {
+  lassign [centroid $iterms] x y
+  set pins [lmap iterm $iterms {sta_pin $iterm}]
+  insert_buffer -buffer_cell $::leaf_buffer -load_pins $pins \
+    -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+    -buffer_name clk_leaf_pad -net_name clk_leaf_pad_net
+  set net [[lindex $iterms 0] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$count > 1} {
+    pad [$buffer findITerm A] [expr {$count - 1}] $::leaf_pad clk_leaf
+  }
+}
+
+proc register_arrivals {} {
+  set arrivals {}
+  dict for {name iterms} $::sinks {
+    foreach iterm $iterms {
+      lappend arrivals [arrival $iterm]
+    }
+  }
+  return [lsort -real $arrivals]
+}
+
+collect_all_sinks
+set arrivals [register_arrivals]
+set target [lindex $arrivals [expr {[llength $arrivals] * 9 / 10}]]
+set tile_mean [mean [lmap iterm $tile_pins {arrival $iterm}]]
+set target [expr {max($target, $tile_mean + $internal)}]
+puts [format "clock balance: registers %.1f to %.1f, target %.1f, tile pins %.1f" \
+  [lindex $arrivals 0] [lindex $arrivals end] $target $tile_mean]
+
+# Clock gates are padded ahead of their clock pin first, so that their
+# enables keep most of the cycle, then the rows and the leaves. Steps are
+# rounded down and repeated, because a pad's delay depends on its load.
+set trunk_pad BUFx12f_ASAP7_75t_L
+set leaf_buffer BUFx8_ASAP7_75t_L
+set leaf_pad BUFx4_ASAP7_75t_L
+set step 30.0
+for {set round 0} {$round < 4} {incr round} {
+  dict for {name iterms} $gated {
+    set count [expr {int(($target - [mean [lmap iterm $iterms {arrival $iterm}]]) / $step)}]
+    if {$count > 0} {
+      pad [$gates($name) findITerm CLK] $count $leaf_pad clk_gate
+    }
+  }
+  foreach row {0 1} {
+    set row_mean [mean [lmap column {0 1 2 3} {arrival $tile_pin($row,$column)}]]
+    set count [expr {int(($target - $internal - $row_mean) / $step)}]
+    if {$count > 0} {
+      pad [[$block findInst clk_row${row}_corner] findITerm A] $count $trunk_pad clk_row${row}
+    }
+  }
+  estimate_parasitics -placement
+
+  set padded 0
+  dict for {name iterms} $sinks {
+    set count [expr {int(($target - [mean [lmap iterm $iterms {arrival $iterm}]]) / $step)}]
+    if {$count > 0} {
+      pad_sinks $iterms $count
+      incr padded
+    }
+  }
+  estimate_parasitics -placement
+  collect_all_sinks
+  set arrivals [register_arrivals]
+  puts [format "clock balance round %d: %d leaves padded, registers %.1f to %.1f, tile pins %.1f" $round $padded \
+    [lindex $arrivals 0] [lindex $arrivals end] [mean [lmap iterm $tile_pins {arrival $iterm}]]]
+}
+
+# clock after the tree
+set report $build/reports/5_cts
+tee -file $report.clock.txt {report_clock_latency -include_internal_latency -digits 1}
+tee -file $report.clock.txt -append {report_clock_skew -include_internal_latency -digits 1}
+
+# port budgets follow the tree
+# The scan controls are left free during repair so that shift paths get
+# hold buffers too.
+set ::clock_tree_built 1
+read_sdc constraints/stc_top.func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+
+# repair at both corners
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 20 -max_passes 20
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# reports
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+tee -file $report.slack.txt {report_worst_slack -max -digits 1}
+tee -file $report.slack.txt -append {report_worst_slack -min -digits 1}
+tee -file $report.slack.txt -append {report_tns -digits 1}
+foreach corner {slow fast} {
+  tee -quiet -file $report.timing.$corner.txt "report_checks -corner $corner -path_delay max -format full_clock_expanded -fields {fanout cap slew} -digits 1"
+  tee -quiet -file $report.timing.$corner.txt -append "report_checks -corner $corner -path_delay min -format full_clock_expanded -fields {fanout cap slew} -digits 1"
+}
+tee -file $report.area.txt {report_design_area}
+
+write_layout_svg $report.svg
+write_db $build/5_cts.odb

@@ -1,0 +1,15 @@
+#!/usr/bin/env bash
+# every level's sign-off run, then the project's own checks on the final
+# databases; each runs whatever the one before gave
+set -u
+threads="${NUM_THREADS:-4}"
+status=0
+
+signoff run signoff/stc_tile.toml --out build/signoff/stc_tile -j "$threads" || status=1
+signoff run signoff/stc_top.toml --out build/signoff/stc_top -j "$threads" || status=1
+make own-checks NUM_THREADS="$threads" \
+  SCAN_TILE_DB=build/tile/6_final.odb SCAN_TOP_DB=build/top/6_final.odb \
+  PINS_DB=build/top/6_final.odb UTIL_TOP_DB=build/top/6_final.odb UTIL_TOP_STAGE=final \
+  SLVT_NETLISTS="build/tile/6_final.v build/top/6_final.v" || status=1
+
+exit "$status"
