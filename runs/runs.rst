@@ -99,6 +99,16 @@ counts are from synthesis. Records of the runs are in this folder.
      - 0 router, 0 deck
      - 5,744 um2, 67%
      - ``tile_route.rst``
+   * - T3
+     - top
+     - GDS; sign-off run stopped before timing
+     - -52.0 (SS, extracted)
+     - -410.7
+     - -25.7 ps at FF
+     - 0
+     - 2 router markers
+     - 62% of the cell area
+     - ``top_route.rst``
    * - B1
      - top
      - bench, coverage and mutants on the RTL
