@@ -18,26 +18,33 @@ review of the plan is `doc/design_review.rst`, the test plan
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size and
-placed on their floorplans with setup timing at SS within 5% of the period.
-The clock trees, routing, GDS and whole sign-off runs are the next work.
+The design is not signed off. Both levels are synthesized at full size,
+placed, clock-tree built, routed and streamed to GDS. The tile's whole
+sign-off run ends SIGNOFF OPEN: every check passes but hold (-15 ps at FF on
+scan hops), port buffers and the run record, which stand in
+`signoff/pending`. The top is routed with setup and hold misses and two DRC
+markers and has no sign-off verdict yet. RTL freeze has not been declared.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| compute clock | 889 ps | tile WNS +33.1 ps, top WNS -4.4 ps at SS after placement | P4, T2 (84de642) |
-| fabric clock | 2.0 ns | top WNS +536 ps at SS after placement | T2 (84de642) |
+| compute clock, tile | 889 ps | setup +11.4 ps at SS, hold -15.4 ps at FF (extracted) | R1 (5c33c6d) |
+| compute clock, top | 889 ps | setup -52.0 ps at SS, hold -25.7 ps at FF (extracted) | T3 (8b12423) |
+| fabric clock | 2.0 ns | +536 ps at SS after placement | T2 (84de642) |
 | sustained throughput, random 2:4 | at least 950 per 1,000 cycles | 979 | B1 (84de642) |
 | fully matched rate | LANES/8 in an output tile | 64 cycles for 40 steps (5/8) | B1 (84de642) |
 | tile cells | about 27,000 | 28,070 at LANES 5 | S1 (84de642) |
 | top cells of its own | about 14,000 | 20,498 | S1 (84de642) |
 | tile utilization | 58% | 58.6% at the floorplan, flops as SDFHx1 | P4 (84de642) |
 | tile-to-tile pin offsets | all zero | 2,318 pairs at zero | T2 (84de642) |
+| clock insertion at SS | at most 595 ps | 617 ps | T3 (8b12423) |
+| clock skew, both levels | at most 100 ps | 107 ps at SS, 100.5 ps at FF | T3 (8b12423) |
+| neighbouring tile clock pins | within 30 ps | 20.7 ps at SS, 16.3 ps at FF | T3 (8b12423) |
 | SLVT share | at most 35% per level | tile 8.8%, top 5.6% (synthesis) | S1 (84de642) |
+| static IR drop, tile | 1.0% | 0.63% | R1 (5c33c6d) |
+| static IR drop, top | 2.0% | not yet run | |
+| tile power, workload at TT | | 21.5 mW | R1 (5c33c6d) |
 | RTL coverage | 90% lines and branches | 100% and 100% | B1 (84de642) |
 | mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | B1 (84de642) |
-| setup and hold at SS and FF, routed | no negative slack | not yet run | |
-| clock insertion and skew | 595 ps, 100 ps | not yet run | |
-| static IR drop | 3% (tile 1.0%, top 2.0%) | not yet run | |
 
 ## Building
 
@@ -54,6 +61,8 @@ itself. Python 3 runs the reference model with its standard library only.
 | `make synth-top`, `floorplan-top`, `pdn-top`, `place-top` | the top's stages in `build/top/` |
 | `make synth-tile-trial LANES=n` | a cell count of the tile at another LANES |
 | `make formal` | the SBY proof that the accumulator holds 4,096 largest products |
+| `make signoff` | every level to GDS, the sign-off command at both levels and the project's own checks |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` |
 | `make own-checks` | the project's own checks: flat timing, clocks, SLVT share, pin offsets, utilization, scan shift, four-state simulation |
 
 Stages rerun when the content of their inputs changes. `build/` is meant to
