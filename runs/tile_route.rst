@@ -5,6 +5,8 @@ The tile went from the placed database of P4 through the clock tree, timing
 repair on both corners, global and detailed routing on M2 to M5, fill,
 extraction and GDS, and then through a whole sign-off run
 (``signoff run signoff/stc_tile.toml``) with the flow scripts of commit 5c33c6d.
+Its placed database predates the ``set_routing_layers`` line of the tile's
+floorplan script, which the router sets again.
 
 .. list-table::
    :header-rows: 1
