@@ -87,8 +87,10 @@ accumulate stage, or of the flow.
      - serious
      - Neighbouring tile clock pins within 30 ps at both corners, and a
        minimum delay on the tile's edge paths that holds the hop against it.
-     - flat timing at FF on every tile-to-tile path and the neighbour-skew
-       report (after the clock tree; not yet run)
+     - flat timing at FF on every tile-to-tile path (``make
+       check-flat-timing``, not yet run on extracted netlists); the routed
+       top's clock report gives neighbouring tile pins within 20.7 ps at SS
+       and 16.3 ps at FF (run T3)
    * - R10
      - The tile core was sized without scan flops and would sit near 65%.
      - minor
@@ -98,8 +100,8 @@ accumulate stage, or of the flow.
      - SLVT counted over both levels together lets each tile exceed 35%.
      - minor
      - At most 35% of cells in each level.
-     - SLVT share reported per level by the synthesis reports and the
-       sign-off script (not yet run on the final netlists)
+     - SLVT share reported per level by synthesis (tile 8.8%, top 5.6%)
+       and by ``make check-slvt`` on any netlist
    * - S1
      - The top's IR-drop figure counts the ten SRAMs but no tile current,
        although the tiles hold most of the cells and draw through the top's
@@ -109,7 +111,8 @@ accumulate stage, or of the flow.
        its M5 supply pins in the top's drop analysis, which is the sign-off
        command's default for a hardened block, and the top grid is sized
        with it.
-     - top IR-drop run (not yet run; the top grid is in progress)
+     - top IR-drop run (not yet run; the tile's own run gives 21.5 mW on
+       the workload, run R1)
    * - S2
      - A fabric reset alone in mid-job left the compute side running while
        the status showed idle, so the next START was dropped or took the old
