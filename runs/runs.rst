@@ -99,6 +99,16 @@ counts are from synthesis. Records of the runs are in this folder.
      - 0 router, 0 deck
      - 5,744 um2, 67%
      - ``tile_route.rst``
+   * - R2
+     - tile
+     - GDS, port buffers and 25 ps hold margin
+     - -249.5 (SS, flow report)
+     - -1,322
+     - -7.0 ps at FF
+     - 0
+     - 0 router
+     - 6,487 um2, 75%
+     - ``tile_route.rst``
    * - T3
      - top
      - GDS; sign-off run stopped before timing

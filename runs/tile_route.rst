@@ -76,3 +76,55 @@ short by about 45 ps unless the top's trunk is shorter.
 
 .. image:: img/tile_route_r1.png
    :width: 400
+
+R2: tile to GDS, second pass
+============================
+
+The second pass (commit 84c064a, run from a clean clone) buffered every port
+at placement and raised the hold margin of both repair steps from 10 to
+25 ps. It routed to zero violations and streamed a GDS, and made things
+worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R1
+     - R2
+   * - hold buffers at the clock tree stage
+     - 5,198
+     - 14,041
+   * - area after the clock tree
+     - 5,641 um2, 65%
+     - 6,349 um2, 74%
+   * - final area
+     - 5,779 um2, 67%
+     - 6,487 um2, 75%
+   * - setup WNS at SS, extracted (flow report)
+     - met
+     - -249.5 ps
+   * - worst hold at FF, extracted (flow report)
+     - -15.4 ps
+     - -7.0 ps
+
+The setup miss is on the result outputs, which the port buffers and hold
+repair had turned into a chain of three hold buffers and an INVx1 driving
+23 fF across the tile:
+
+::
+
+  Startpoint: res_out[31]_reg (rising edge-triggered flip-flop clocked by clk)
+  Endpoint: res_out[31] (output port clocked by clk)
+       1   23.0  298.8  114.7  541.4 ^ _41562_/Y (INVx1_ASAP7_75t_L)
+       1   24.7  204.7   83.2  779.4 ^ hold2970/Y (BUFx2_ASAP7_75t_R)
+                              -249.5   slack (VIOLATED)
+
+The margin was the wrong lever. Most hold misses are scan hops between flops
+of different clock-gate branches, because the chains are stitched by
+location alone; stitching each gate's flops together would remove most of
+them without buffers. The next pass keeps the port buffers, returns the
+margin to about 10 ps at the clock tree stage, and orders the chains by
+clock-gate branch. R1 remains the best routed tile.
+
+.. image:: img/tile_route_r2.png
+   :width: 400
