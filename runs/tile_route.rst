@@ -124,7 +124,8 @@ of different clock-gate branches, because the chains are stitched by
 location alone; stitching each gate's flops together would remove most of
 them without buffers. The next pass keeps the port buffers, returns the
 margin to about 10 ps at the clock tree stage, and orders the chains by
-clock-gate branch. R1 remains the best routed tile.
+clock-gate branch. R1 remains the best routed tile. The scripts now keep the port buffers with
+the 10 ps margin, a combination that has not been run yet.
 
 .. image:: img/tile_route_r2.png
    :width: 400

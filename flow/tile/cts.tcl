@@ -50,7 +50,7 @@ repair_design
 # Each scan hop is a bare QN to SI wire between registers that can sit on
 # different gated branches, so nearly every SI pin takes a hold buffer. The
 # buffer cap is raised to let repair finish.
-repair_timing -setup -hold -hold_margin 25 -setup_margin 5 -max_buffer_percent 60
+repair_timing -setup -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 60
 detailed_placement
 optimize_mirroring
 check_placement -verbose

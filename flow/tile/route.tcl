@@ -34,9 +34,7 @@ tee -file $report.slack.txt {report_wns -digits 1}
 tee -file $report.slack.txt -append {report_tns -digits 1}
 tee -file $report.slack.txt -append {report_worst_slack -min -digits 1}
 repair_design
-# The hold margin covers the 20 ps by which the extracted clock leaves read
-# worse at FF than the global-route estimate in the first pass.
-repair_timing -setup -hold -hold_margin 25 -setup_margin 5 -max_buffer_percent 60
+repair_timing -setup -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 60
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
