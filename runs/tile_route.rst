@@ -119,6 +119,20 @@ repair had turned into a chain of three hold buffers and an INVx1 driving
        1   24.7  204.7   83.2  779.4 ^ hold2970/Y (BUFx2_ASAP7_75t_R)
                               -249.5   slack (VIOLATED)
 
+Its whole sign-off run (clean clone, ``signoff run signoff/stc_tile.toml``)
+ended ``SIGNOFF FAIL`` with 23 checks passed:
+
+::
+
+  setup_slack_ns=-0.25754 hold_slack_ns=-0.007028
+  clocks | slew/func/TT | 125.58 ps (at most 60), u_fifo.g_entry[6].entry[43]_reg/CLK; 54 of 7459 pins over
+  electrical | slew/func/SS | 11 pins over; worst hold2969/A 0.3269 ns (at most 0.32)
+  electrical | port_buffers | 4 ports meet logic with no buffer or pad between: scan_out[0], ...
+
+The port buffers cleared 110 of the 114 ports; the four scan outputs are
+driven by their lockup latches, which the stitch adds after the ports are
+buffered. The crowding at 75% also broke the clock-pin slew on 54 pins.
+
 The margin was the wrong lever. Most hold misses are scan hops between flops
 of different clock-gate branches, because the chains are stitched by
 location alone; stitching each gate's flops together would remove most of
