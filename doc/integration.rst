@@ -116,4 +116,6 @@ Open items
 ----------
 
 The block is not signed off. The run table in ``runs/`` and the pending list
-in ``signoff/pending`` give the state of each check.
+in ``signoff/pending`` give the state of each check. The top's abstract and
+timing models have not yet been written from a routed database, and the
+hand-off target has not been run.
