@@ -255,8 +255,13 @@ two synchronizer stages and the reset pipeline to the tiles.
 Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with
 ``scan_en`` and ``test_mode`` high. Every flop is on a scan chain. A chain
 stays within one clock, never ends on a synchronizer's first stage, and
-leaves each tile through a lockup latch. Each tile has four chains that run
-west to east through its tile row.
+leaves each tile through a lockup latch and a port buffer. Each tile has four
+chains that run west to east through its tile row. Inside the tile the
+registers are taken one clock branch at a time (the free clock, then each
+clock gate's output), so that a scan hop crosses between gated branches only
+where one branch's registers end. Stitched by location alone, most hops
+crossed branches and took a hold buffer each (5,198 at the clock tree stage
+of run R1, 511 in run R3).
 
 Floorplan
 ---------

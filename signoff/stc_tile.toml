@@ -28,7 +28,7 @@ sdc = ["constraints/stc_tile.shift.sdc"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched by location after placement"
+reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
 
 # hop budgets of the design plan: 310 ps for the sending tile, about 40 ps
 # for the channel and 512 ps for the receiving tile; the minimum delays hold

@@ -28,7 +28,6 @@ $(TILE_BUILD)/6_route.odb: $(TILE_STAMPS)/route
 	$(call TILE_IMAGE,6_route)
 
 # hold repair on extracted parasitics
-# This stage stands apart from the chain until its detailed route completes.
 $(TILE_STAMPS)/eco: $(TILE_BUILD)/6_route.odb FORCE
 	$(call stamp,,$< flow/tile/eco.tcl $(COMMON_TCL) $(TILE_SDC))
 
@@ -38,7 +37,7 @@ $(TILE_BUILD)/6_3_eco.odb: $(TILE_STAMPS)/eco
 # fill and final database
 # The DEF, netlist and parasitics come out of the same session as the
 # database, so one rule stands for all four.
-$(TILE_STAMPS)/finish: $(TILE_BUILD)/6_route.odb FORCE
+$(TILE_STAMPS)/finish: $(TILE_BUILD)/6_3_eco.odb FORCE
 	$(call stamp,,$< flow/tile/finish.tcl $(TILE_BACKEND_TCL))
 
 $(TILE_BUILD)/6_final.odb: $(TILE_STAMPS)/finish

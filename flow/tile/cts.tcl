@@ -14,6 +14,10 @@ read_db $build/4_place.odb
 read_sdc constraints/stc_tile.func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+# The platform bars every *xp* cell, the hold buffers HB1xp67 to HB4xp67
+# among them. They give the most delay for their area, so hold repair may use
+# them.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 
 # The platform prices clock wire at 51 ohm/um. The trunks run on M5 at 19, so
 # the tree is built against that layer's resistance.
@@ -47,9 +51,7 @@ estimate_parasitics -placement
 
 # repair
 repair_design
-# Each scan hop is a bare QN to SI wire between registers that can sit on
-# different gated branches, so nearly every SI pin takes a hold buffer. The
-# buffer cap is raised to let repair finish.
+# The buffer cap is raised so that hold repair can finish.
 repair_timing -setup -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 60
 detailed_placement
 optimize_mirroring

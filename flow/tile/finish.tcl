@@ -2,7 +2,7 @@ source flow/common/openroad.tcl
 set build $::env(TILE_BUILD)
 
 read_libraries SS
-read_db $build/6_route.odb
+read_db $build/6_3_eco.odb
 
 # fill
 # Each threshold flavour has its own implant, and a gap beside a cell is

@@ -16,6 +16,10 @@ read_sdc constraints/stc_tile.func.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
+# The platform bars every *xp* cell, the hold buffers HB1xp67 to HB4xp67
+# among them. They give the most delay for their area, so hold repair may use
+# them.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # global route
@@ -34,7 +38,10 @@ tee -file $report.slack.txt {report_wns -digits 1}
 tee -file $report.slack.txt -append {report_tns -digits 1}
 tee -file $report.slack.txt -append {report_worst_slack -min -digits 1}
 repair_design
-repair_timing -setup -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 60
+# Hold at the fast corner reads up to 20 ps worse on extracted clock leaves
+# than on the global-route estimate (run R1). Repair works to 15 ps here and
+# the stage after detailed routing repairs on extracted wires.
+repair_timing -setup -hold -hold_margin 15 -setup_margin 5 -max_buffer_percent 60
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt

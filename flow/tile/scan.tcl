@@ -62,41 +62,65 @@ proc sweep_dead_drivers {net} {
   }
 }
 
-# Registers are dealt to the chains in bands from south to north. Each band is
-# walked west to east in strips, up one strip and down the next, and leaves
-# through a lockup latch that holds the last bit for the low phase of the clock.
-proc scan_stitch {chains clock scan_in scan_out {strip 2.0}} {
+# The registers are grouped by the clock net at their clock pin: the free
+# clock or one clock gate's output. A scan hop between two gated branches
+# sees their skew as hold time, which in the first routed tile took a hold
+# buffer on most SI pins, so each group is walked on its own and the chains
+# cross from one branch to the next only at group boundaries. Each group is
+# walked west to east in strips, up one strip and down the next, with the
+# strip width set by the group's density; every other group is walked back
+# from east to west so that one group ends near where the next begins. The
+# walk is cut into equal chains, and each chain leaves through a lockup latch
+# that holds the last bit for the low phase of the clock, and a buffer at the
+# port.
+proc scan_stitch {chains clock scan_in scan_out} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
   set latch_master [$db findMaster DLLx1_ASAP7_75t_L]
+  set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
   set clock_net [[$block findBTerm $clock] getNet]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
-  set registers {}
+  set groups [dict create]
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lassign [$inst getLocation] x y
-      lappend registers [list $inst $x $y]
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
     }
   }
-  set registers [lsort -integer -index 2 $registers]
-  set total [llength $registers]
 
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $total / $chains}]
-    set last [expr {($chain + 1) * $total / $chains - 1}]
+  set walk {}
+  set reverse 0
+  foreach name [lsort -dictionary [dict keys $groups]] {
+    set members [dict get $groups $name]
+    set strip [expr {max(2.0, sqrt($core_area / [llength $members]))}]
     set keyed {}
-    foreach entry [lrange $registers $first $last] {
-      lassign $entry inst x y
+    foreach inst $members {
+      lassign [$inst getLocation] x y
       set column [expr {int($x / ($strip * $dbu))}]
       lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $inst]
     }
     set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+    if {$reverse} {
+      set ordered [lreverse $ordered]
+    }
+    foreach entry $ordered {
+      lappend walk [lindex $entry 2]
+    }
+    set reverse [expr {!$reverse}]
+    puts "scan group $name: [llength $members] registers, strips of [format %.1f $strip] um"
+  }
+  set total [llength $walk]
+
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $total / $chains}]
+    set last [expr {($chain + 1) * $total / $chains - 1}]
+    set ordered [lrange $walk $first $last]
 
     # chain
     set previous [[$block findBTerm "$scan_in\[$chain\]"] getNet]
-    foreach entry $ordered {
-      set inst [lindex $entry 2]
+    foreach inst $ordered {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
       if {$previous eq "NULL"} {
@@ -107,13 +131,15 @@ proc scan_stitch {chains clock scan_in scan_out {strip 2.0}} {
 
     # lockup latch
     set latch [odb::dbInst_create $block $latch_master "${scan_out}_lockup_$chain"]
-    $latch setLocation {*}[[lindex $ordered end 2] getLocation]
+    $latch setLocation {*}[[lindex $ordered end] getLocation]
     $latch setPlacementStatus PLACED
     [$latch findITerm D] connect $previous
     [$latch findITerm CLK] connect $clock_net
+    set latched [odb::dbNet_create $block "${scan_out}_lockup_${chain}_q"]
+    [$latch findITerm Q] connect $latched
 
     # The RTL ties the scan outputs low. The tie and its buffers are removed,
-    # so that the latch alone drives the port.
+    # so that the latch alone drives the port, through a buffer at its pin.
     set port [$block findBTerm "$scan_out\[$chain\]"]
     set tied [$port getNet]
     $port disconnect
@@ -124,7 +150,14 @@ proc scan_stitch {chains clock scan_in scan_out {strip 2.0}} {
     }
     set net [odb::dbNet_create $block $name]
     $port connect $net
-    [$latch findITerm Q] connect $net
+    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    set buffer [odb::dbInst_create $block $buffer_master "${scan_out}_buffer_$chain"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $latched
+    [$buffer findITerm Y] connect $net
     puts "scan chain $chain: [llength $ordered] registers"
   }
   global_connect
