@@ -15,6 +15,29 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
+[[allow]]
+what = "unread_input"
+names = [
+  "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[8]",
+  "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]",
+  "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]",
+  "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+  "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]",
+  "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]",
+  "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"
+]
+reason = "Only word transfers are legal, so the two low address bits are not decoded. The registers treat SEQ and NONSEQ alike, so htrans[0] is not read. No writable register is wider than 8 bits, so write data above bit 7 is ignored."
+
+[[allow]]
+what = "constant_output"
+names = [
+  "ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[19]",
+  "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[22]", "ahb_hrdata[23]",
+  "ahb_hrdata[24]", "ahb_hrdata[25]", "ahb_hrdata[26]", "ahb_hrdata[27]",
+  "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[30]", "ahb_hrdata[31]"
+]
+reason = "The widest register (JOBS) has 16 bits, so the upper half of the read data is always zero."
+
 [[mode]]
 name = "func"
 sdc = ["constraints/stc_top.func.sdc"]
@@ -27,7 +50,7 @@ sdc = ["constraints/stc_top.shift.sdc"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched by location after placement"
+reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
 
 # ports the locked limits leave out; without them sdc fails on driver,
 # load and delay (seen in an early run)

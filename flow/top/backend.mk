@@ -2,10 +2,11 @@ TOP_CORNER_VIEWS := $(addprefix $(TOP_TILE_VIEWS)/,stc_tile_SS.lib stc_tile_FF.l
 TOP_BACKEND_TCL := flow/top/corners.tcl flow/top/picture.tcl $(TOP_TCL)
 TILE_GDS := $(TILE_BUILD)/6_final.gds
 
-.PHONY: cts-top route-top finish-top gds-top
+.PHONY: cts-top route-top eco-top finish-top gds-top
 
 cts-top: $(TOP_BUILD)/5_cts.odb
 route-top: $(TOP_BUILD)/6_route.odb
+eco-top: $(TOP_BUILD)/6_3_eco.odb
 finish-top: $(TOP_BUILD)/6_final.odb
 gds-top: $(TOP_BUILD)/6_final.gds
 
@@ -24,8 +25,15 @@ $(TOP_STAMPS)/route: $(TOP_BUILD)/5_cts.odb FORCE
 $(TOP_BUILD)/6_route.odb: $(TOP_STAMPS)/route
 	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_route.log flow/top/route.tcl
 
+# hold repair on extracted parasitics
+$(TOP_STAMPS)/eco: $(TOP_BUILD)/6_route.odb FORCE
+	$(call stamp,,$< flow/top/eco.tcl $(TOP_BACKEND_TCL))
+
+$(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
+	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_3_eco.log flow/top/eco.tcl
+
 # fill, final database and the routed reports
-$(TOP_STAMPS)/finish: $(TOP_BUILD)/6_route.odb FORCE
+$(TOP_STAMPS)/finish: $(TOP_BUILD)/6_3_eco.odb FORCE
 	$(call stamp,,$< flow/top/finish.tcl $(TOP_BACKEND_TCL))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/finish

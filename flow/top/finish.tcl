@@ -2,7 +2,7 @@ source flow/top/setup.tcl
 source flow/top/corners.tcl
 source flow/top/picture.tcl
 
-read_db $build/6_route.odb
+read_db $build/6_3_eco.odb
 read_corner_libs
 set ::clock_tree_built 1
 read_sdc constraints/stc_top.func.sdc
@@ -17,6 +17,8 @@ foreach flavor {R L SL} {
 filler_placement $fillers
 global_connect
 check_placement -verbose
+
+rename_shadowed_nets
 
 # The database and the DEF are written ahead of extraction, which drops the
 # router's patches.

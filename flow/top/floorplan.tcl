@@ -134,14 +134,17 @@ proc find_rams {pattern master} {
   return $found
 }
 
-# west strip: activation banks stacked flush with the west and south core
-# edges, mirrored so that their pins face the array
+# west strip: activation banks stacked from the south core edge, flush with
+# the west one, mirrored so that their pins face the array. Abutted rams put
+# a pin on the shared edge against the neighbour's M4 obstruction, so each
+# pair is kept one gap apart.
 set act_values [find_rams u_act_bank* fakeram7_256x256]
 set act_index [find_rams u_act_bank* fakeram_256x64]
+set ram_gap [um 2.16]
 set y $edge
 foreach inst [list [dict get $act_index 0] [dict get $act_values 0] [dict get $act_values 1] [dict get $act_index 1]] {
   place_ram $inst $edge $y MY
-  incr y [[$inst getMaster] getHeight]
+  incr y [expr {[[$inst getMaster] getHeight] + $ram_gap}]
 }
 
 # north strip: facing pairs flush with the north core edge, buffer 0 mirrored

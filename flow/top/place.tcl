@@ -61,6 +61,13 @@ foreach tile [$block getInsts] {
 # chains follow the placed flops
 stitch_scan_chains
 
+# port buffers
+# Every switching port gets a buffer of its own. The scan controls are freed
+# from their case analysis for it, since buffer_ports skips a constant input.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 # electrical repair
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20

@@ -34,3 +34,19 @@ proc set_flow_rc {} {
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer M5
 }
+
+# A buffer put on a port net leaves the port's name on the inner net, which
+# the Verilog writer then prints as the port's bit, so that the port gets two
+# drivers in the netlist. Such nets are renamed.
+proc rename_shadowed_nets {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$block findNet [$bterm getName]]
+    if {$net ne "NULL" && $net ne [$bterm getNet]} {
+      $net rename "[$bterm getName]_inner"
+      incr count
+    }
+  }
+  puts "renamed $count nets that carried a port's name"
+}
