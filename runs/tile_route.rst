@@ -143,3 +143,114 @@ the 10 ps margin, a combination that has not been run yet.
 
 .. image:: img/tile_route_r2.png
    :width: 400
+
+R3: tile to GDS, chains by clock branch
+=======================================
+
+The third pass (flow scripts of commit 8ccee32) walks the scan chains one
+clock branch at a time, buffers each scan output after its lockup latch,
+frees the HB hold cells for repair, repairs hold to 15 ps at global route,
+and adds a stage after detailed routing that repairs hold to 10 ps on
+extracted parasitics and routes the block again. It went from synthesis to
+GDS and views, and through a whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R1
+     - R3
+   * - hold buffers at the clock tree stage
+     - 5,198
+     - 511
+   * - area after the clock tree
+     - 5,641 um2, 65%
+     - 5,380 um2, 62%
+   * - hold endpoints repaired at global route
+     - 1,532 (10 ps margin)
+     - 1,313 (15 ps margin)
+   * - hold buffers on extracted wires
+     - none
+     - 23
+   * - final area
+     - 5,779 um2, 67%
+     - 5,548 um2, 64%
+   * - wire length
+     - 197,746 um
+     - 210,351 um
+   * - setup at SS, sign-off
+     - +11.4 ps
+     - +20.4 ps
+   * - hold at FF, sign-off
+     - -15.4 ps, 96 endpoints
+     - +2.5 ps
+
+Of the 7,451 scan hops of the first pass, 4,125 crossed from one clock
+branch to another. The new order crosses only where one branch's registers
+end, which costs about 15 mm of extra scan wire and removed nine tenths of
+the hold buffers. The extra wire shows in the total length.
+
+The first two attempts at the extracted-parasitics stage failed in the
+detailed router: once with ``checkConnectivity break, net act_in[48]`` and a
+segmentation fault when only the changed nets were stripped, and once with
+close to a million markers after a full global route over the old wires.
+The stage now strips every signal wire and routes again from a fresh global
+route (31 minutes on ten threads, 0 violations). Hold at FF came out at
++2.5 ps after that route, against +10 ps before it, so the reroute itself
+moves hold by several picoseconds.
+
+The clock tree put two BUFx24 delay buffers at the root (``delaybuf_1_clk``,
+``delaybuf_2_clk``) to bring the ungated branch up to the gated ones. The
+tile's registers are clocked 204.5 to 290.0 ps after its pin at SS, which
+leaves little of the 595 ps insertion limit for the top's trunk.
+
+.. image:: img/tile_route_r3.png
+   :width: 400
+
+.. image:: img/tile_route_r3_cells.png
+   :width: 400
+
+The second picture shows the cells after routing: registers in green, other
+logic in blue, buffers in orange, clock gates in purple and lockup latches in
+red.
+
+After the first whole sign-off run had shown slack and port buffers passing,
+their rows were taken off the pending list, the figures were recorded with
+``--record`` in ``runs/signoff.csv``, and the whole run was repeated:
+
+::
+
+  PASS  slack        30 of 30 items passed
+  PASS  clocks       10 of 10 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  record       16 of 16 items passed
+  SIGNOFF PASS stc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, func
+     - hold, func
+     - setup, shift
+   * - SS
+     - +20.4 ps
+     - +25.8 ps
+     - +118.7 ps
+   * - TT
+     - +119.8 ps
+     - +11.2 ps
+     - +178.5 ps
+   * - FF
+     - +162.8 ps
+     - +2.5 ps
+     - +211.5 ps
+
+The mean clock arrival at the registers is 242.7 ps at SS and 160.5 ps at
+FF, with 46.8 ps of skew and 46.4 ps of clock-pin slew. Power on the
+workload at TT is 21.7 mW (5.9 mW of it in the clock), static IR drop
+0.43%, coverage 100% of lines and 97.8% of branches, mutants 93% and 85%.
+The project's own checks on this layout passed: SLVT 5.2% of 30,968 cells,
+the four-state simulation, and the scan shift of all four chains (7,455
+registers, 3,828 cycles).
