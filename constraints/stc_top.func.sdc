@@ -67,6 +67,13 @@ set_input_delay {*}$clk_outside -min 0 $clk_scan_in
 set_output_delay {*}$clk_outside -max 100 $clk_scan_out
 set_output_delay {*}$clk_outside -min 0 $clk_scan_out
 
+# Each tile's chains leave through lockup latches that launch on the falling
+# edge, into the next tile's scan_in or a scan_out port. A tile's scan_in
+# reaches only the SI pin of its chain's first register, which scan_en low
+# deselects in this mode, so setup on these hops is judged by the shift
+# constraints. Hold is kept.
+set_false_path -setup -through [get_pins {u_tile_r*_c*/scan_out[*]}]
+
 # AHB-Lite
 set fclk_outside [at_mean_arrival fclk]
 set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]

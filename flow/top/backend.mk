@@ -25,7 +25,10 @@ $(TOP_STAMPS)/route: $(TOP_BUILD)/5_cts.odb FORCE
 $(TOP_BUILD)/6_route.odb: $(TOP_STAMPS)/route
 	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_route.log flow/top/route.tcl
 
-# hold repair on extracted parasitics
+# repair on extracted parasitics
+# Kept out of the chain: after its full reroute, setup at SS fell from
+# -31.8 to -274.5 ps, where hold cells landed on the SRAM address paths
+# (run T4).
 $(TOP_STAMPS)/eco: $(TOP_BUILD)/6_route.odb FORCE
 	$(call stamp,,$< flow/top/eco.tcl $(TOP_BACKEND_TCL))
 
@@ -33,7 +36,7 @@ $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
 	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_3_eco.log flow/top/eco.tcl
 
 # fill, final database and the routed reports
-$(TOP_STAMPS)/finish: $(TOP_BUILD)/6_3_eco.odb FORCE
+$(TOP_STAMPS)/finish: $(TOP_BUILD)/6_route.odb FORCE
 	$(call stamp,,$< flow/top/finish.tcl $(TOP_BACKEND_TCL))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/finish

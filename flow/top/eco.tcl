@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 read_sdc constraints/stc_top.func.sdc
 set_propagated_clock [all_clocks]
 set_flow_rc
+set_dont_use $dont_use_cells
 
 # extracted parasitics
 # Hold at the fast corner read 25 ps worse after extraction than on the
