@@ -87,10 +87,10 @@ accumulate stage, or of the flow.
      - serious
      - Neighbouring tile clock pins within 30 ps at both corners, and a
        minimum delay on the tile's edge paths that holds the hop against it.
-     - flat timing at FF on every tile-to-tile path (``make
-       check-flat-timing``, not yet run on extracted netlists); the routed
-       top's clock report gives neighbouring tile pins within 20.7 ps at SS
-       and 16.3 ps at FF (run T3)
+     - flat timing on the extracted netlists of both levels (``make
+       check-flat-timing``, run T4): every tile-to-tile path passes at SS
+       and FF, worst hold +38.9 ps at FF; ``make check-clocks`` gives
+       neighbouring tile clock pins within 20.3 ps at SS (run T4)
    * - R10
      - The tile core was sized without scan flops and would sit near 65%.
      - minor
@@ -100,8 +100,9 @@ accumulate stage, or of the flow.
      - SLVT counted over both levels together lets each tile exceed 35%.
      - minor
      - At most 35% of cells in each level.
-     - SLVT share reported per level by synthesis (tile 8.8%, top 5.6%)
-       and by ``make check-slvt`` on any netlist
+     - ``make check-slvt`` limits each level on its own: 5.2% of the
+       tile's final cells (run R3) and 1.8% of the top's (run T4); at
+       synthesis 8.8% and 5.6% (run S1)
    * - S1
      - The top's IR-drop figure counts the ten SRAMs but no tile current,
        although the tiles hold most of the cells and draw through the top's

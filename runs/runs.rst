@@ -109,6 +109,16 @@ counts are from synthesis. Records of the runs are in this folder.
      - 0 router
      - 6,487 um2, 75%
      - ``tile_route.rst``
+   * - R3
+     - tile
+     - GDS and whole sign-off run, SIGNOFF PASS
+     - +20.4 (SS, sign-off)
+     - 0
+     - +2.5 ps at FF
+     - 0
+     - 0 router, 0 deck
+     - 5,548 um2, 64%
+     - ``tile_route.rst``
    * - T3
      - top
      - GDS; sign-off run stopped before timing
@@ -118,6 +128,16 @@ counts are from synthesis. Records of the runs are in this folder.
      - 0
      - 2 router markers
      - 62% of the cell area
+     - ``top_route.rst``
+   * - T4
+     - top
+     - GDS and whole sign-off run, SIGNOFF FAIL
+     - -9.7 (SS, sign-off)
+     - -42.5
+     - -25.4 ps at FF, 262 endpoints
+     - 0
+     - 0 router
+     - 98,161 um2 with macros, 62%
      - ``top_route.rst``
    * - B1
      - top

@@ -92,12 +92,6 @@ modes = ["func"]
 reason = "both reset ports are asynchronous and reach only the reset synchronizers of clk and fclk"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "frst_n"]
-modes = ["shift"]
-reason = "with scan_en high every flop takes its scan input, so neither reset reaches a register"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["start_toggle_reg"]
 reason = "START toggle from fclk, two stages in clk (u_sequencer.u_start_sync)"

@@ -18,33 +18,48 @@ review of the plan is `doc/design_review.rst`, the test plan
 
 ## Status
 
-The design is not signed off. Both levels are synthesized at full size,
-placed, clock-tree built, routed and streamed to GDS. The tile's whole
-sign-off run ends SIGNOFF OPEN: every check passes but hold (-15 ps at FF on
-scan hops), port buffers and the run record, which stand in
-`signoff/pending`. The top is routed with setup and hold misses and two DRC
-markers and has no sign-off verdict yet. RTL freeze has not been declared.
+The tile is signed off: its whole sign-off run (run R3) ends SIGNOFF PASS in
+both modes at every corner. The top is routed to GDS on the signed-off tile
+(run T4) and its whole sign-off run ends SIGNOFF FAIL. Setup misses by
+9.7 ps at SS on one port path and hold by up to 25.4 ps at FF on scan hops
+and top-to-tile inputs, gate-level simulation stops on a tile check in two
+random start states, and the lvs wells item counts the tiles' own n-wells.
+Each of these stands in `signoff/pending` with its cause.
+
+The RTL is frozen at commit 004c0cc. A later RTL change needs a reason from
+a report, a review or a failing test. One is known: the tile's operand check
+must wait for a longer reset before it is armed (top gate-level simulation,
+run T4), which changes the tile's netlist and so waits for the next tile
+pass.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
-| compute clock, tile | 889 ps | setup +11.4 ps at SS, hold -15.4 ps at FF (extracted) | R1 (5c33c6d) |
-| compute clock, top | 889 ps | setup -52.0 ps at SS, hold -25.7 ps at FF (extracted) | T3 (8b12423) |
+| compute clock, tile | 889 ps | setup +20.4 ps at SS, hold +2.5 ps at FF (sign-off) | R3 (8ccee32) |
+| compute clock, top | 889 ps | setup -9.7 ps at SS, hold -25.4 ps at FF (sign-off) | T4 (ced5387) |
 | fabric clock | 2.0 ns | +536 ps at SS after placement | T2 (84de642) |
 | sustained throughput, random 2:4 | at least 950 per 1,000 cycles | 979 | B1 (84de642) |
 | fully matched rate | LANES/8 in an output tile | 64 cycles for 40 steps (5/8) | B1 (84de642) |
-| tile cells | about 27,000 | 28,070 at LANES 5 | S1 (84de642) |
+| tile cells | about 27,000 | 28,202 (synthesis), 30,968 placed | R3 (8ccee32) |
 | top cells of its own | about 14,000 | 20,498 | S1 (84de642) |
-| tile utilization | 58% | 58.6% at the floorplan, flops as SDFHx1 | P4 (84de642) |
-| tile-to-tile pin offsets | all zero | 2,318 pairs at zero | T2 (84de642) |
-| clock insertion at SS | at most 595 ps | 617 ps | T3 (8b12423) |
-| clock skew, both levels | at most 100 ps | 107 ps at SS, 100.5 ps at FF | T3 (8b12423) |
-| neighbouring tile clock pins | within 30 ps | 20.7 ps at SS, 16.3 ps at FF | T3 (8b12423) |
-| SLVT share | at most 35% per level | tile 8.8%, top 5.6% (synthesis) | S1 (84de642) |
-| static IR drop, tile | 1.0% | 0.63% | R1 (5c33c6d) |
-| static IR drop, top | 2.0% | not yet run | |
-| tile power, workload at TT | | 21.5 mW | R1 (5c33c6d) |
-| RTL coverage | 90% lines and branches | 100% and 100% | B1 (84de642) |
-| mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | B1 (84de642) |
+| tile utilization | 58% | 58.6% at the floorplan, 64.3% final | R3 (8ccee32) |
+| tile-to-tile pin offsets | all zero | 2,318 pairs at zero | T4 (ced5387) |
+| tile-to-tile hold at FF, flat | met | +38.9 ps worst | T4 (ced5387) |
+| clock insertion at SS | at most 595 ps | 597.3 ps | T4 (ced5387) |
+| clock skew, both levels | at most 100 ps | 108.0 ps at SS | T4 (ced5387) |
+| neighbouring tile clock pins | within 30 ps | 20.3 ps at SS | T4 (ced5387) |
+| SLVT share | at most 35% per level | tile 5.2%, top 1.8% (final netlists) | R3, T4 |
+| static IR drop, tile | 1.0% | 0.43% | R3 (8ccee32) |
+| static IR drop, top | 2.0% | see run T4 | T4 (ced5387) |
+| tile power, workload at TT | | 21.7 mW | R3 (8ccee32) |
+| RTL coverage | 90% lines and branches | 100% and 97.8% | R3 (8ccee32) |
+| mutants | 26 of 30, 14 of 20 | 93% and 85% | R3 (8ccee32) |
+
+The project's own checks (`make own-checks`) were run on the final
+databases of R3 and T4 with the settings that `make signoff` passes them,
+one target at a time; `make signoff` itself has not been run end to end from
+a clean checkout. The hand-off folder (`make handoff`) has not been built:
+the top's views would be written from a database whose constraints have
+changed since (commit 65c3c02), so make would route the top again first.
 
 ## Building
 
