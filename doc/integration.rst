@@ -115,7 +115,9 @@ workload power counted. The top's feed points assume one bump per rail every
 Open items
 ----------
 
-The block is not signed off. The run table in ``runs/`` and the pending list
-in ``signoff/pending`` give the state of each check. The top's abstract and
-timing models have not yet been written from a routed database, and the
-hand-off target has not been run.
+The tile is signed off (run R3) and its abstract and timing models are
+written from its routed database, one corner a session. The top is not
+signed off (run T4). The run table in ``runs/`` and the pending list in
+``signoff/pending`` give the state of each check. The top's abstract and
+timing models have not yet been written, and the hand-off target has not
+been run.

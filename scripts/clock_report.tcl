@@ -95,6 +95,13 @@ if {$dry_run} {
 
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
+# which leaves every gated register without an arrival in shift mode. The
+# clock network does not depend on the gate's inputs, so test_mode is freed.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
 sta::worst_slack_cmd max
 puts "clocks at $corner in $mode, [expr {$dry_run ? "dry run on $tile_netlist and $top_netlist" : "extracted"}]"
 
@@ -116,7 +123,7 @@ foreach pin [sta::all_registers -clock_pins] {
     continue
   }
   set arrival [get_property $pin arrival_max_rise]
-  if {![string is double -strict $arrival]} {
+  if {![string is double -strict $arrival] || abs($arrival) > 1e30} {
     lappend unclocked [get_full_name $pin]
     continue
   }
