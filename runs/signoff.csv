@@ -13,3 +13,18 @@ stc_tile,setup_slack_ns,0.020371
 stc_tile,synth_cells,28202
 stc_tile,timed_endpoints,30738
 stc_tile,wire_length_um,210351
+stc_top,bench_cycles,4180
+stc_top,bench_sustained_permille,979
+stc_top,cell_area_um2,4723.5
+stc_top,core_area_um2,158421
+stc_top,die_area_um2,161984
+stc_top,excepted_endpoints,180
+stc_top,exceptions,17
+stc_top,hold_slack_ns,-0.025367
+stc_top,max_delays_ns,0.889
+stc_top,period_ns,0.889
+stc_top,power_mw,285.92
+stc_top,setup_slack_ns,-0.009664
+stc_top,synth_cells,20547
+stc_top,timed_endpoints,35844
+stc_top,wire_length_um,519364

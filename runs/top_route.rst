@@ -166,6 +166,19 @@ configuration and func constraints of commit 65c3c02) gave:
   FAIL  clocks       14 of 16 items passed
         fail slew/func/TT: 63.929 ps (at most 60), u_drain.g_row[0].u_file_gate.enable_reg/CLK; 2 of 6186 pins over
 
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 4.4697 % (at most 2), 31.3 mV at place6653 (15.795, 130.95)
+        fail drop/VSS: 3.5924 % (at most 2), 25.1 mV at input6998 (2.403, 131.76)
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  SIGNOFF FAIL stc_top (not signed off): 23 passed; failed: gatesim, crossings, ir, lvs, clocks; open: slack
+
+Power on the workload at TT is 285.9 mW. The static drop is worst in the
+west strip, between the activation SRAMs and the west edge, where the
+supplies are fed only through the M9 pin shapes; the grid there has not yet
+been analysed. DRC passed, so the gaps between the west SRAMs cleared the
+two markers of T3.
+
 Renaming the nets that carried a port's name cleared structure, equiv and
 rtl, which had failed on the same loops in T3. The crossings entry for the
 shift mode matched nothing, because that mode is not searched; it was

@@ -23,7 +23,9 @@ both modes at every corner. The top is routed to GDS on the signed-off tile
 (run T4) and its whole sign-off run ends SIGNOFF FAIL. Setup misses by
 9.7 ps at SS on one port path and hold by up to 25.4 ps at FF on scan hops
 and top-to-tile inputs, gate-level simulation stops on a tile check in two
-random start states, and the lvs wells item counts the tiles' own n-wells.
+random start states, static IR drop is 4.47% against 2.0%, clock-pin slew is
+63.9 ps on two pins against 60, and the lvs wells item counts the tiles' own
+n-wells.
 Each of these stands in `signoff/pending` with its cause.
 
 The RTL is frozen at commit 004c0cc. A later RTL change needs a reason from
@@ -49,7 +51,7 @@ pass.
 | neighbouring tile clock pins | within 30 ps | 20.3 ps at SS | T4 (ced5387) |
 | SLVT share | at most 35% per level | tile 5.2%, top 1.8% (final netlists) | R3, T4 |
 | static IR drop, tile | 1.0% | 0.43% | R3 (8ccee32) |
-| static IR drop, top | 2.0% | see run T4 | T4 (ced5387) |
+| static IR drop, top | 2.0% | 4.47% on VDD, 3.59% on VSS | T4 (ced5387) |
 | tile power, workload at TT | | 21.7 mW | R3 (8ccee32) |
 | RTL coverage | 90% lines and branches | 100% and 97.8% | R3 (8ccee32) |
 | mutants | 26 of 30, 14 of 20 | 93% and 85% | R3 (8ccee32) |
