@@ -101,13 +101,23 @@ module stc_ahb_regs (
     end
   end
 
-  // checks start once a reset has been seen, so a random power-up state
-  // cannot fire them before the reset has acted
+  // Checks start once the reset has been held for three fclk cycles in a row, the
+  // shortest reset that the interface's Resets section allows on this side.
+  // Neither a random power-up state nor a one-cycle pulse of a reset register
+  // that starts in a random state can then fire them. These registers drive
+  // only the assertions, which synthesis removes, so they leave no gates.
+  logic [2:0] reset_cycles = 3'd0;
   logic checking = 1'b0;
 
   always_ff @(posedge fclk) begin
     if (!rst_n) begin
-      checking <= 1'b1;
+      if (reset_cycles == 3'd2) begin
+        checking <= 1'b1;
+      end else begin
+        reset_cycles <= reset_cycles + 3'd1;
+      end
+    end else begin
+      reset_cycles <= 3'd0;
     end
   end
 

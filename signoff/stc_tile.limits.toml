@@ -20,3 +20,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at 58% utilization of the synthesized cells with scan flops,
+# on the 2.16 um grid that keeps the pins on the top's tracks
+[[goal]]
+figure = "die_area_um2"
+max = 9040

@@ -73,3 +73,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_sustained_permille"
 min = 950
+
+# outline of the 2 x 4 tile array with its channels and the west, north and
+# east strips that the macros and feeders set
+[[goal]]
+figure = "die_area_um2"
+max = 162000
