@@ -32,18 +32,14 @@ tee -file $report.slack.txt {report_worst_slack -max -digits 1}
 tee -file $report.slack.txt -append {report_worst_slack -min -digits 1}
 tee -file $report.slack.txt -append {report_tns -min -digits 1}
 
-# hold repair
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -setup -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10
-detailed_placement
-check_placement -verbose
-
 # routing again
 # The detailed router, given the old wires of untouched nets with new guides,
 # broke the connectivity of a port net (DRT "checkConnectivity break") in one
 # attempt and reported close to a million markers in another. Every signal
 # wire is therefore removed and the block routed again from a fresh global
-# route, which costs the time of the routing stage.
+# route, which costs the time of the routing stage. The global route comes
+# ahead of the repair, because a cell swap without one crashed the router's
+# callback (addDirtyNet).
 set block [ord::get_db_block]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -54,6 +50,14 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M5 0.25
+global_route -congestion_iterations 50 -congestion_report_file $report.congestion.first.rpt
+
+# hold repair
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -setup -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10
+detailed_placement
+check_placement -verbose
+
 global_route -congestion_iterations 50 -congestion_report_file $report.congestion.rpt
 detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $report.antenna.txt
