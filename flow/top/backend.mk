@@ -26,9 +26,9 @@ $(TOP_BUILD)/6_route.odb: $(TOP_STAMPS)/route
 	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_route.log flow/top/route.tcl
 
 # repair on extracted parasitics
-# Kept out of the chain: after its full reroute, setup at SS fell from
-# -31.8 to -274.5 ps, where hold cells landed on the SRAM address paths
-# (run T4).
+# The repair keeps the dont-use list, which bars the HB delay cells: a trial
+# without it put HB4xp67 cells on the SRAM address paths and took setup at
+# SS from -31.8 to -274.5 ps (run T4).
 $(TOP_STAMPS)/eco: $(TOP_BUILD)/6_route.odb FORCE
 	$(call stamp,,$< flow/top/eco.tcl $(TOP_BACKEND_TCL))
 
@@ -36,7 +36,7 @@ $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
 	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_3_eco.log flow/top/eco.tcl
 
 # fill, final database and the routed reports
-$(TOP_STAMPS)/finish: $(TOP_BUILD)/6_route.odb FORCE
+$(TOP_STAMPS)/finish: $(TOP_BUILD)/6_3_eco.odb FORCE
 	$(call stamp,,$< flow/top/finish.tcl $(TOP_BACKEND_TCL))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/finish
@@ -45,7 +45,7 @@ $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/finish
 	  $(KLAYOUT) -b -r flow/common/svg_image.py
 	cat $(TOP_REPORTS)/6_final.slack.txt $(TOP_REPORTS)/6_final.clock.txt
 
-$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb
 
 # stream out with the kit's cells and the tile
 $(TOP_STAMPS)/gds: $(TOP_BUILD)/6_final.def $(TILE_GDS) FORCE

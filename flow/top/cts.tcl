@@ -283,21 +283,30 @@ proc pad {iterm count cell prefix} {
 }
 
 # A driver can feed registers and buffers alike, so only its registers are
-# moved behind the new buffers.
+# moved behind the new buffers. A leaf that spreads over several 25 um bins
+# gets a pad in each bin, because one pad at its centroid left 90 um of wire
+# and 63.9 ps of clock slew on two drain registers (run T4).
 proc pad_sinks {iterms count} {
-  lassign [centroid $iterms] x y
-  set pins [lmap iterm $iterms {sta_pin $iterm}]
-  insert_buffer -buffer_cell $::leaf_buffer -load_pins $pins \
-    -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
-    -buffer_name clk_leaf_pad -net_name clk_leaf_pad_net
-  set net [[lindex $iterms 0] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
-    }
+  set bins [dict create]
+  foreach iterm $iterms {
+    lassign [centroid [list $iterm]] x y
+    dict lappend bins "[expr {$x / (25 * $::dbu)}],[expr {$y / (25 * $::dbu)}]" $iterm
   }
-  if {$count > 1} {
-    pad [$buffer findITerm A] [expr {$count - 1}] $::leaf_pad clk_leaf
+  dict for {bin members} $bins {
+    lassign [centroid $members] x y
+    set pins [lmap iterm $members {sta_pin $iterm}]
+    insert_buffer -buffer_cell $::leaf_buffer -load_pins $pins \
+      -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+      -buffer_name clk_leaf_pad -net_name clk_leaf_pad_net
+    set net [[lindex $members 0] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$count > 1} {
+      pad [$buffer findITerm A] [expr {$count - 1}] $::leaf_pad clk_leaf
+    }
   }
 }
 
@@ -311,24 +320,29 @@ proc register_arrivals {} {
   return [lsort -real $arrivals]
 }
 
+# The target is the middle of the tiles' own register latency, so that the
+# top registers which launch into the tiles or capture from them sit inside
+# the tiles' window. The later target of run T4 (the 90th percentile of the
+# top registers) clocked the drain up to 597 ps, past the 595 ps insertion
+# limit, and the feeders up to 80 ps before the tiles' latest registers.
 collect_all_sinks
 set arrivals [register_arrivals]
-set target [lindex $arrivals [expr {[llength $arrivals] * 9 / 10}]]
 set tile_mean [mean [lmap iterm $tile_pins {arrival $iterm}]]
-set target [expr {max($target, $tile_mean + $internal)}]
+set target [expr {$tile_mean + $internal}]
 puts [format "clock balance: registers %.1f to %.1f, target %.1f, tile pins %.1f" \
   [lindex $arrivals 0] [lindex $arrivals end] $target $tile_mean]
 
 # Clock gates are padded ahead of their clock pin first, so that their
 # enables keep most of the cycle, then the rows and the leaves. Steps are
-# rounded down and repeated, because a pad's delay depends on its load.
+# rounded to the nearest pad and repeated, because a pad's delay depends on
+# its load; rounding down left every padded leaf up to a step early.
 set trunk_pad BUFx12f_ASAP7_75t_L
 set leaf_buffer BUFx8_ASAP7_75t_L
 set leaf_pad BUFx4_ASAP7_75t_L
 set step 30.0
 for {set round 0} {$round < 4} {incr round} {
   dict for {name iterms} $gated {
-    set count [expr {int(($target - [mean [lmap iterm $iterms {arrival $iterm}]]) / $step)}]
+    set count [expr {round(($target - [mean [lmap iterm $iterms {arrival $iterm}]]) / $step)}]
     if {$count > 0} {
       pad [$gates($name) findITerm CLK] $count $leaf_pad clk_gate
     }
@@ -344,7 +358,7 @@ for {set round 0} {$round < 4} {incr round} {
 
   set padded 0
   dict for {name iterms} $sinks {
-    set count [expr {int(($target - [mean [lmap iterm $iterms {arrival $iterm}]]) / $step)}]
+    set count [expr {round(($target - [mean [lmap iterm $iterms {arrival $iterm}]]) / $step)}]
     if {$count > 0} {
       pad_sinks $iterms $count
       incr padded
@@ -390,6 +404,7 @@ foreach corner {slow fast} {
   tee -quiet -file $report.timing.$corner.txt -append "report_checks -corner $corner -path_delay min -format full_clock_expanded -fields {fanout cap slew} -digits 1"
 }
 tee -file $report.area.txt {report_design_area}
+note_hold_buffers $report.area.txt
 
 write_layout_svg $report.svg
 write_db $build/5_cts.odb

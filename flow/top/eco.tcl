@@ -48,4 +48,5 @@ global_route -congestion_report_file $report.congestion.rpt -verbose
 detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
 
 tee -file $report.area.txt {report_design_area}
+note_hold_buffers $report.area.txt
 write_db $build/6_3_eco.odb

@@ -2,7 +2,7 @@ source flow/top/setup.tcl
 source flow/top/corners.tcl
 source flow/top/picture.tcl
 
-read_db $build/6_route.odb
+read_db $build/6_3_eco.odb
 read_corner_libs
 set ::clock_tree_built 1
 read_sdc constraints/stc_top.func.sdc

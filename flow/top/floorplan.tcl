@@ -142,9 +142,20 @@ set act_values [find_rams u_act_bank* fakeram7_256x256]
 set act_index [find_rams u_act_bank* fakeram_256x64]
 set ram_gap [um 2.16]
 set y $edge
+set below ""
+set ram_gaps {}
 foreach inst [list [dict get $act_index 0] [dict get $act_values 0] [dict get $act_values 1] [dict get $act_index 1]] {
   place_ram $inst $edge $y MY
   incr y [expr {[[$inst getMaster] getHeight] + $ram_gap}]
+
+  # The rows in a gap reach no strap, since the core grid stops at the rams'
+  # halo, and cells placed there drew 4.5% of static drop (run T4). They are
+  # kept empty.
+  if {$below ne ""} {
+    set right [expr {max([[$below getBBox] xMax], [[$inst getBBox] xMax])}]
+    lappend ram_gaps [odb::dbBlockage_create $block $edge [[$below getBBox] yMax] $right [[$inst getBBox] yMin]]
+  }
+  set below $inst
 }
 
 # north strip: facing pairs flush with the north core edge, buffer 0 mirrored
@@ -183,6 +194,23 @@ for {set row 0} {$row < 2} {incr row} {
 set halo_x [to_um [expr {($pitch_x - $tile_width + 1) / 2}]]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo_x -halo_width_y 0.27
+
+# tapcell cuts the rows under the ram gaps but leaves their end and tap cells
+# there, outside any row
+set stray 0
+foreach inst [$block getInsts] {
+  if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  foreach gap $ram_gaps {
+    set area [$gap getBBox]
+    if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] && [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
+      odb::dbInst_destroy $inst
+      incr stray
+      break
+    }
+  }
+}
+puts "removed $stray end and tap cells from the ram gaps"
 
 # pins
 proc line_up {ports layer side start step} {

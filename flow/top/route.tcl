@@ -46,4 +46,6 @@ tee -file $report.global.txt -append {report_tns -digits 1}
 # detailed route
 detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
 
+note_hold_buffers $report.global.txt
+
 write_db $build/6_route.odb

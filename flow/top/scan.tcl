@@ -83,21 +83,75 @@ proc scan_flops {} {
   return $flops
 }
 
-# serpentine over 10 um bands from north to south
-proc route_order {flops} {
-  set keyed {}
-  set band [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+# The registers of each clock branch are walked together: one clock gate's
+# output, or the free clock within one region of the tree (west, north half
+# by half, east), since a scan hop between two branches sees their skew as
+# hold time. A branch is walked in strips set by its density, and every
+# other branch backwards, so that one ends near where the next begins.
+proc tree_region {inst} {
+  set block [ord::get_db_block]
+  set north_west [[$block findInst u_tile_r0_c0] getBBox]
+  set north_east [[$block findInst u_tile_r0_c3] getBBox]
+  lassign [$inst getLocation] x y
+  if {$y > [$north_west yMax]} {
+    return [expr {$x < ([$north_west xMin] + [$north_east xMax]) / 2 ? "north_west" : "north_east"}]
+  }
+  return [expr {$x < [$north_west xMin] ? "west" : "east"}]
+}
+
+proc branch_order {flops} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set branches [dict create]
   foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set level [expr {-($y / $band)}]
-    set along [expr {$level % 2 ? -$x : $x}]
-    lappend keyed [list $level $along [$inst getName] $inst]
+    set net [iterm_net $inst CLK]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+      set key [$net getName]
+    } else {
+      set key "[$net getName]:[tree_region $inst]"
+    }
+    dict lappend branches $key $inst
   }
-  set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
-    lappend ordered [lindex $item 3]
+
+  set walk {}
+  set reverse 0
+  foreach key [lsort -dictionary [dict keys $branches]] {
+    set members [dict get $branches $key]
+    set x_min {}
+    set x_max {}
+    set y_min {}
+    set y_max {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set x_min [expr {$x_min eq "" ? $x : min($x_min, $x)}]
+      set x_max [expr {$x_max eq "" ? $x : max($x_max, $x)}]
+      set y_min [expr {$y_min eq "" ? $y : min($y_min, $y)}]
+      set y_max [expr {$y_max eq "" ? $y : max($y_max, $y)}]
+    }
+    set area [expr {double($x_max - $x_min + $dbu) * ($y_max - $y_min + $dbu) / $dbu / $dbu}]
+    set strip [expr {max(2.0, sqrt($area / [llength $members]))}]
+    set keyed {}
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set column [expr {int(($x - $x_min) / ($strip * $dbu))}]
+      lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] [$inst getName] $inst]
+    }
+    set ordered [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
+    if {$reverse} {
+      set ordered [lreverse $ordered]
+    }
+    foreach entry $ordered {
+      lappend walk [lindex $entry 3]
+    }
+    set reverse [expr {!$reverse}]
+    puts "scan branch $key: [llength $members] registers, strips of [format %.1f $strip] um"
   }
-  return $ordered
+  return $walk
 }
 
 proc connect_chain {chain flops} {
@@ -187,15 +241,15 @@ proc stitch_scan_chains {} {
     dict lappend by_clock $root $inst
   }
 
-  # chains 8 to 10 share the clk flops in route order, chain 11 takes fclk
-  set ordered [route_order [dict get $by_clock clk]]
+  # chains 8 to 10 share the clk flops in branch order, chain 11 takes fclk
+  set ordered [branch_order [dict get $by_clock clk]]
   set count [llength $ordered]
   for {set part 0} {$part < 3} {incr part} {
     set first [expr {$part * $count / 3}]
     set last [expr {($part + 1) * $count / 3 - 1}]
     connect_chain [expr {8 + $part}] [safe_end [lrange $ordered $first $last]]
   }
-  connect_chain 11 [safe_end [route_order [dict get $by_clock fclk]]]
+  connect_chain 11 [safe_end [branch_order [dict get $by_clock fclk]]]
 
   stitch_tile_chains
   puts "scan: chains 8 to 10 hold $count clk flops, chain 11 holds [llength [dict get $by_clock fclk]] fclk flops"

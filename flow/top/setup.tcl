@@ -30,9 +30,13 @@ proc read_slow_libs {} {
   read_liberty $::tile_views/stc_tile_SS.lib
 }
 
+# Clock wires are estimated on M6. With M5, the long trunks to the north
+# feeders and the tile rows read about 35 ps later than their routed wires
+# against the short east feed (run T4), which the balance then carried into
+# the real tree.
 proc set_flow_rc {} {
   source $::platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  set_wire_rc -clock -layer M6
 }
 
 # A buffer put on a port net leaves the port's name on the inner net, which
@@ -49,4 +53,23 @@ proc rename_shadowed_nets {} {
     }
   }
   puts "renamed $count nets that carried a port's name"
+}
+
+# buffers that hold repair has inserted so far, by their given name
+proc hold_buffer_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc note_hold_buffers {path} {
+  set line "hold buffers [hold_buffer_count]"
+  puts $line
+  set handle [open $path a]
+  puts $handle $line
+  close $handle
 }
