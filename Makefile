@@ -109,9 +109,12 @@ include scripts/checks.mk
 # SymbiYosys takes the paths in the script from the working folder, so it is
 # started beside the script and writes its work folder into the build.
 formal:
-	rm -rf build/formal/accumulate
+	rm -rf build/formal/accumulate build/formal/accumulate_nan
 	mkdir -p build/formal
-	cd formal && sby -f -d $(CURDIR)/build/formal/accumulate accumulate.sby
+	cd formal || exit 1; status=0; \
+	sby -f -d $(CURDIR)/build/formal/accumulate accumulate.sby || status=1; \
+	sby -f -d $(CURDIR)/build/formal/accumulate_nan accumulate_nan.sby || status=1; \
+	exit $$status
 
 ci:
 	scripts/ci.sh
@@ -126,23 +129,17 @@ $(TOP_BUILD)/views/stc_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.
 	TOP_VIEW=$* $(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_BUILD)/logs/7_views_$*.log flow/top/views.tcl
 
 # hand-off views of both levels
+# The sign-off parasitics are made by the sign-off run and are not rebuilt
+# here. The script stops on any missing input, and on parasitics older than
+# their final database.
 HANDOFF := build/handoff
 
-handoff: $(TILE_VIEWS) $(TILE_BUILD)/6_final.gds $(TOP_VIEWS) $(TOP_BUILD)/6_final.gds
-	mkdir -p $(HANDOFF)
-	cp $(TILE_BUILD)/6_final.gds $(HANDOFF)/stc_tile.gds
-	cp $(TILE_BUILD)/6_final.v $(HANDOFF)/stc_tile.v
-	cp $(TILE_BUILD)/views/stc_tile.lef $(TILE_BUILD)/views/stc_tile_*.lib $(HANDOFF)/
-	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/stc_top.gds
-	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/stc_top.v
-	cp $(TOP_BUILD)/views/stc_top.lef $(TOP_BUILD)/views/stc_top_*.lib $(HANDOFF)/
-	cp constraints/stc_tile.*.sdc constraints/stc_top.*.sdc $(HANDOFF)/
-	for corner in SS FF; do \
-	  cp build/signoff/stc_tile/parasitics/$$corner.spef $(HANDOFF)/stc_tile_$$corner.spef; \
-	  cp build/signoff/stc_top/parasitics/$$corner.spef $(HANDOFF)/stc_top_$$corner.spef; \
-	done
-	PIN_DB=$(TILE_BUILD)/6_final.odb PIN_ORDER=$(HANDOFF)/stc_tile.pins $(OPENROAD_RUN) flow/common/pin_order.tcl
-	PIN_DB=$(TOP_BUILD)/6_final.odb PIN_ORDER=$(HANDOFF)/stc_top.pins $(OPENROAD_RUN) flow/common/pin_order.tcl
+.PHONY: handoff
+handoff: $(TILE_VIEWS) $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/6_final.v \
+  $(filter-out %_TT.lib,$(TOP_VIEWS)) $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v \
+  scripts/handoff.sh scripts/handoff_manifest.sh flow/common/pin_order.tcl
+	HANDOFF=$(HANDOFF) TILE_BUILD=$(TILE_BUILD) TOP_BUILD=$(TOP_BUILD) SIGNOFF_BUILD=build/signoff \
+	  OPENROAD=$(OPENROAD) NUM_THREADS=$(NUM_THREADS) scripts/handoff.sh
 
 # sign-off
 # Every level is built to GDS, then the sign-off command and the project's own

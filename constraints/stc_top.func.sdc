@@ -71,7 +71,8 @@ set_output_delay {*}$clk_outside -min 0 $clk_scan_out
 # edge, into the next tile's scan_in or a scan_out port. A tile's scan_in
 # reaches only the SI pin of its chain's first register, which scan_en low
 # deselects in this mode, so setup on these hops is judged by the shift
-# constraints. Hold is kept.
+# constraints. Hold is kept. The flat scan-out check (make check-scan-out)
+# stands as its proof.
 set_false_path -setup -through [get_pins {u_tile_r*_c*/scan_out[*]}]
 
 # AHB-Lite

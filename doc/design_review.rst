@@ -144,3 +144,56 @@ D = 12 against the 11-cycle credit loop, the two single-cycle loops at
 889 ps, the two-slot drain under back-pressure, tile pin counts against the
 M4 and M5 tracks, macro orientations, clock insertion near 470 ps to the far
 banks, and the IR split.
+
+Scan-out exception
+------------------
+
+Both functional constraint sets drop the setup check on the scan-out hop, where
+a tile's chain leaves through its lockup latch (DLLx1, launching on the falling
+edge of ``clk``) and its port buffer into the next tile's ``scan_in`` or a
+``scan_out`` port of the top. The top has no lockup latches of its own. The
+flat scan-out check (``make check-scan-out``) stands as the proof of both
+exceptions. It links the final netlists of both levels flat with the sign-off
+parasitics of one corner (SS by default), reads the top's functional
+constraints with the one false-path line left out, and lists the setup
+endpoints of every path through each tile's ``scan_in`` and ``scan_out`` pins
+and each lockup latch output. An endpoint is accepted only if it is the SI pin
+of a register whose SE is at 0 under the case analysis on ``scan_en``, or an
+output port of the top. Any other endpoint fails the check, and so do a missing
+pin, a false-path line that is not found exactly once, and a run that ends
+without its summary line.
+
+Note that OpenSTA keeps the unconditioned SI setup check of SDFHx1 when SE is
+held at 0, although the library's conditioned SI checks apply only with SE
+high. A plain ``report_checks`` therefore still finds a path on every hop, and
+the check names the endpoints instead of requiring that no path be found.
+Turning the unconditioned arcs off (``sta_cond_default_arcs_enabled``) cannot
+be used, because it also removes the enable-to-Q arc of the lockup latch and
+would leave every hop without a path.
+
+On the earlier pass's databases (tile run R3, top run T4), at SS, the check
+passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - through-points
+     - count
+     - setup endpoints
+   * - tile ``scan_in`` pins
+     - 32
+     - 32 SI pins with SE at 0
+   * - tile ``scan_out`` pins
+     - 32
+     - 24 SI pins with SE at 0, 8 ``scan_out`` ports
+   * - lockup latch outputs
+     - 32
+     - 24 SI pins with SE at 0, 8 ``scan_out`` ports
+
+No through-point reaches a D pin or an SI pin whose SE is not held at 0. The 16
+port endpoints belong to the east tiles' chains (``scan_out[0]`` to
+``scan_out[7]``). They are not registers, so the proof does not cover them, and
+their setup is left to the shift constraints. With ``scan_en`` set to 1
+by case analysis, and again with no case analysis on ``scan_en``, all 80 SI
+endpoints were reported live and the check failed, as it did when the
+false-path line was reworded. The check was run at SS only, and not at FF.

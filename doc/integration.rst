@@ -10,7 +10,12 @@ what is not yet closed. Ports and behaviour are in the interface document
 Views
 -----
 
-``make handoff`` collects the views of both levels in ``build/handoff/``.
+``make handoff`` collects the views of both levels in ``build/handoff/`` from
+the final databases, the committed constraints and the sign-off parasitics.
+The folder is written only when every input is present and not empty, and
+when each parasitics file names its own block and is no older than that
+block's final database. Otherwise the target stops and names every input at
+fault, and an earlier folder is left as it was.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +31,7 @@ Views
      - ``stc_top.lef``
    * - timing models
      - ``stc_tile_SS.lib``, ``stc_tile_TT.lib``, ``stc_tile_FF.lib``
-     - ``stc_top_SS.lib``, ``stc_top_TT.lib``, ``stc_top_FF.lib``
+     - ``stc_top_SS.lib``, ``stc_top_FF.lib``
    * - netlist
      - ``stc_tile.v``
      - ``stc_top.v``
@@ -44,6 +49,60 @@ Each timing model is written from the routed database with one corner
 loaded and from constraints without a driving cell, because a model would
 otherwise count the driver into every arc. The SRAMs have a typical view
 only, so every figure that rests on their timing is an estimate.
+
+The netlists are those written with the final databases and include the
+physical cells (fill, taps and decaps), which have no timing view. Both
+parasitics files of a level come from one extraction with the kit's single
+rule set, so the SS and FF files are the same. ``MANIFEST.txt`` gives the
+size and SHA-256 of every file and the commit the folder was built from,
+with the paths in which the working tree differed from it.
+
+Pin order
+~~~~~~~~~
+
+``stc_tile.pins`` and ``stc_top.pins`` are written by
+``flow/common/pin_order.tcl`` from the final databases and list one pin
+shape a line, signal pins first, edge by edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - name
+     - port name, bus bits as ``name[bit]``
+   * - direction
+     - ``input``, ``output`` or ``inout``
+   * - use
+     - ``signal``, ``power`` or ``ground``
+   * - edge
+     - ``N``, ``E``, ``S`` or ``W``
+   * - layer
+     - routing layer of the shape
+   * - offset
+     - centre of the shape in um, from the west end of the N and S edges and
+       from the south end of the E and W edges
+   * - track
+     - index of the shape's track on its layer, counted from the layer's
+       first track (y tracks on horizontal layers, x tracks on vertical ones)
+
+A supply strap touches no edge. It is listed at its crossing of the S edge
+(W edge for a horizontal strap) with the range of tracks it covers. A signal
+pin that touches no edge or lies off its layer's tracks stops the script.
+
+Model against layout
+~~~~~~~~~~~~~~~~~~~~
+
+``make check-model`` times eight groups of paths at the top, each for setup
+and hold, once with the tile as its timing model and once with the tile's
+netlist and parasitics at every instance. The groups are the top's paths into
+the tiles (``rst_n``, ``act`` and ``wgt``), the paths between tiles (``act``,
+``res`` and ``wgt``) and the tiles' paths into the top (``res`` and
+``credit``). The run with the model picks the worst path of each group and
+the tile pin it crosses, and the flat run times the worst path through that
+same pin, so that both slacks belong to one connection. The check lists both
+slacks and their difference at SS and FF, and fails only when it cannot
+time a group. It has been run on the final databases of R3 and T4 only.
 
 Placement of the tile
 ---------------------

@@ -202,8 +202,12 @@ Some rules of the plan are shown by runs other than the bench.
      - check
      - state
    * - 4,096 largest products fit the 49-bit accumulator
-     - SBY proof on smtbmc with z3 (``make formal``)
-     - passes; the proof covers the sum, not the NaN flag
+     - SBY induction proof on smtbmc with z3 (``make formal``)
+     - passes in 27 s
+   * - a result's NaN flag is set exactly when a beat with ``reduced_nan``
+       was accepted since the last reset or close, the closing beat included
+     - SBY induction proof on smtbmc with z3 (``make formal``)
+     - passes in under 1 s
    * - the leftover count never exceeds seven, and a holding register is
        never written while full
      - assertions in the PE, active in every bench run

@@ -11,6 +11,8 @@ FLAT_PARASITICS ?= build/signoff
 FLAT_DRY_RUN ?= 0
 FLAT_CORNERS ?= SS FF
 CLOCK_MODES ?= func shift
+SCAN_OUT_CORNER ?= SS
+SCAN_OUT_SDC ?= constraints/stc_top.func.sdc
 SLVT_NETLISTS ?= $(TILE_BUILD)/1_synth.v $(TOP_BUILD)/1_synth.v
 PINS_DB ?= $(TOP_BUILD)/4_place.odb
 PINS_TILE_LEF ?= $(TILE_BUILD)/views/stc_tile.lef
@@ -24,13 +26,17 @@ SCAN_LEVELS ?= tile top
 
 FLAT_ENV = FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_DRY_RUN=$(FLAT_DRY_RUN) \
   FLAT_TILE_SPEF=$(FLAT_PARASITICS)/stc_tile/parasitics/$$corner.spef FLAT_TOP_SPEF=$(FLAT_PARASITICS)/stc_top/parasitics/$$corner.spef
+SCAN_OUT_ENV = SCAN_OUT_TILE_NETLIST=$(FLAT_TILE_NETLIST) SCAN_OUT_TOP_NETLIST=$(FLAT_TOP_NETLIST) SCAN_OUT_SDC=$(SCAN_OUT_SDC) \
+  SCAN_OUT_TILE_SPEF=$(FLAT_PARASITICS)/stc_tile/parasitics/$(SCAN_OUT_CORNER).spef \
+  SCAN_OUT_TOP_SPEF=$(FLAT_PARASITICS)/stc_top/parasitics/$(SCAN_OUT_CORNER).spef \
+  SCAN_OUT_CORNER=$(SCAN_OUT_CORNER) SCAN_OUT_SDC_COPY=$(CHECKS_BUILD)/scan_out_func.sdc
 CLOCK_ENV = CLOCK_TILE_NETLIST=$(FLAT_TILE_NETLIST) CLOCK_TOP_NETLIST=$(FLAT_TOP_NETLIST) CLOCK_DRY_RUN=$(FLAT_DRY_RUN) \
   CLOCK_TILE_SPEF=$(FLAT_PARASITICS)/stc_tile/parasitics/$$corner.spef CLOCK_TOP_SPEF=$(FLAT_PARASITICS)/stc_top/parasitics/$$corner.spef
 
 .PHONY: own-checks check-flat-timing check-clocks check-slvt check-pin-offsets check-utilization \
-  check-scan-shift check-four-state
+  check-scan-shift check-four-state check-scan-out
 
-own-checks: check-slvt check-utilization check-pin-offsets check-four-state check-scan-shift check-flat-timing check-clocks
+own-checks: check-slvt check-utilization check-pin-offsets check-four-state check-scan-shift check-flat-timing check-scan-out check-clocks
 
 # Each session loads one corner, and every corner and mode runs even after a
 # failure, so that the log shows all of them.
@@ -41,6 +47,14 @@ check-flat-timing:
 	  grep -E '^(PASS|FAIL|INFO)|^flat_timing|^Error' $(CHECKS_BUILD)/flat_timing_$$corner.log; \
 	  grep -q '^flat_timing: all passed$$' $(CHECKS_BUILD)/flat_timing_$$corner.log || status=1; \
 	done; exit $$status
+
+# The top's setup false path on the tile scan outputs is left out, and one
+# corner is enough because the proof rests on case analysis, not on delays.
+check-scan-out:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(SCAN_OUT_ENV) $(STA_RUN) scripts/scan_out_proof.tcl > $(CHECKS_BUILD)/scan_out_$(SCAN_OUT_CORNER).log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|INFO)|^scan-out|^Error' $(CHECKS_BUILD)/scan_out_$(SCAN_OUT_CORNER).log; \
+	  test $$status -eq 0 && grep -q '^PASS scan_out_proof:' $(CHECKS_BUILD)/scan_out_$(SCAN_OUT_CORNER).log
 
 check-clocks:
 	@mkdir -p $(CHECKS_BUILD)
@@ -76,3 +90,24 @@ check-scan-shift:
 
 check-four-state:
 	FOUR_STATE_BUILD=$(CHECKS_BUILD)/four_state timeout $(CHECKS_TIMEOUT) scripts/four_state/run.sh
+
+# tile timing views against the flat layout
+# The hierarchical session of a corner writes the paths that the flat session
+# of the same corner then times, so the two run in that order.
+MODEL_ENV = MODEL_TILE_NETLIST=$(FLAT_TILE_NETLIST) MODEL_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+  MODEL_TILE_LIB=$(TILE_BUILD)/views/stc_tile_$$corner.lib MODEL_TABLE=$(CHECKS_BUILD)/model_hier_$$corner.txt \
+  MODEL_TILE_SPEF=$(FLAT_PARASITICS)/stc_tile/parasitics/$$corner.spef MODEL_TOP_SPEF=$(FLAT_PARASITICS)/stc_top/parasitics/$$corner.spef
+
+.PHONY: check-model
+check-model:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; for corner in $(FLAT_CORNERS); do \
+	  rm -f $(CHECKS_BUILD)/model_hier_$$corner.txt; \
+	  for view in hier flat; do \
+	    $(MODEL_ENV) MODEL_CORNER=$$corner MODEL_VIEW=$$view $(STA_RUN) scripts/model_check.tcl > $(CHECKS_BUILD)/model_$${corner}_$$view.log 2>&1 || status=1; \
+	    grep -q '^model_check: all passed$$' $(CHECKS_BUILD)/model_$${corner}_$$view.log || status=1; \
+	  done; \
+	  grep -E '^(FAIL|Error)|^model_check' $(CHECKS_BUILD)/model_$${corner}_hier.log; \
+	  sed -n '/^slack in ps/,/^$$/p' $(CHECKS_BUILD)/model_$${corner}_flat.log; \
+	  grep -E '^(FAIL|Error)|^model_check' $(CHECKS_BUILD)/model_$${corner}_flat.log; \
+	done; exit $$status

@@ -82,6 +82,7 @@ load_ff = 10
 name = "stc_tile"
 lef = "build/tile/views/stc_tile.lef"
 gds = "build/tile/6_final.gds"
+report = "build/signoff/stc_tile/report.json"
 lib = { slow = "build/tile/views/stc_tile_SS.lib", typical = "build/tile/views/stc_tile_TT.lib", fast = "build/tile/views/stc_tile_FF.lib" }
 
 

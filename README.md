@@ -81,6 +81,7 @@ itself. Python 3 runs the reference model with its standard library only.
 | `make signoff` | every level to GDS, the sign-off command at both levels and the project's own checks |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
 | `make own-checks` | the project's own checks: flat timing, clocks, SLVT share, pin offsets, utilization, scan shift, four-state simulation |
+| `make check-model` | slack of the tile's timing models against the flat layout, for paths into, between and out of the tiles at SS and FF |
 
 Stages rerun when the content of their inputs changes. `build/` is meant to
 be a link to a folder outside the checkout. `python3 model/gen_cases.py`
