@@ -197,3 +197,43 @@ their setup is left to the shift constraints. With ``scan_en`` set to 1
 by case analysis, and again with no case analysis on ``scan_en``, all 80 SI
 endpoints were reported live and the check failed, as it did when the
 false-path line was reworded. The check was run at SS only, and not at FF.
+
+Closure findings
+----------------
+
+Each finding on the routed top of run T4 is listed with the run that covers
+it. Where the covering run has not been made, the item stays open in the
+sign-off pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - finding
+     - change
+     - covered by
+   * - hold at FF on scan hops and top-to-tile inputs
+     - chains by clock branch, repair on extracted wires in the chain
+       (commit c6d0e88)
+     - T5 through the clock tree only; open
+   * - clock insertion, skew and slew
+     - tree target from the tile latency, pads per 25 um bin, M6 clock
+       wire model (commit c6d0e88)
+     - T5 through the clock tree only; open
+   * - static IR drop in the west strip
+     - SRAM gaps kept empty (commit c6d0e88)
+     - not run; open
+   * - setup on ``wgt_valid``
+     - none beyond the clock target
+     - not run; open
+   * - tile check firing in random start states
+     - checks arm after a reset of the minimum length (commit f16f116)
+     - RTL bench (15 of 15 runs pass); no gate-level run; open
+   * - lvs wells at the top
+     - tile macro names its passing report
+     - lvs alone on the T4 GDS; the item still names the tiles' n-wells
+   * - scan-out false path in func mode
+     - flat proof ``make check-scan-out``
+     - R3 and T4 databases; passes
+   * - NaN flag outside the accumulator proof
+     - SBY property of its own
+     - ``make formal``; passes

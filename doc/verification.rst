@@ -223,3 +223,29 @@ Some rules of the plan are shown by runs other than the bench.
    * - no control output is unknown after reset
      - four-state simulation in Icarus (``make check-four-state``)
      - passes on the RTL
+
+Surviving mutants
+-----------------
+
+The tile's sign-off run R3 drew 30 mutants of all kinds and 20 of the
+control logic, and the top's bench left five of them alive. They pass the
+bounds (28 of 30 and 17 of 20 caught, against 85% and 70%), but each is a
+gap in the bench, which a better test must close. None has been closed yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - what the bench does not show
+   * - ``stc_pe_pack.sv`` line 66, bit 12 of ``leftover_next`` stuck at 0
+     - a leftover that reaches the upper lanes when more than LANES pairs
+       match
+   * - ``stc_pe_align.sv`` line 39, ``term_nan`` stuck at 0
+     - a NaN operand in the column of PE (0, 1), which the generated cases
+       do not place there
+   * - ``stc_pe_intersect.sv`` line 105, ``step_first`` stuck at 0
+     - the first step of a job in PE (1, 0) being told apart from the rest
+   * - ``stc_pe_pack.sv`` line 81, ``group_valid`` stuck at 1
+     - an idle cycle of the packer between two groups
+   * - ``stc_step_fifo.sv`` line 53, bit 2 of ``ring_count - 1`` stuck at 0
+     - the step FIFO drained from more than four entries

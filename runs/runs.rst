@@ -139,6 +139,26 @@ counts are from synthesis. Records of the runs are in this folder.
      - 0 router
      - 98,161 um2 with macros, 62%
      - ``top_route.rst``
+   * - T5
+     - top
+     - clock tree and global route, flow c6d0e88 on the R3 views; not finished
+     - +8.8 (after the tree, estimated)
+     - 0
+     - -2.2 ps at FF after the tree, estimated; 4,577 hold buffers
+     - not read
+     - not run
+     - 97,794 um2 with macros, 62%
+     - ``top_closure.rst``
+   * - R4
+     - tile
+     - rebuild with the new RTL checks, clean checkout; ECO crashed, restart stopped
+     - -6.1 (extracted, before the ECO)
+     - -10.9
+     - not read
+     - 0
+     - not read
+     - 28,189 cells
+     - ``top_closure.rst``
    * - B1
      - top
      - bench, coverage and mutants on the RTL

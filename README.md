@@ -9,7 +9,7 @@ conversion to FP32. The design is hardened as `stc_tile` (a logic-only
 partition of four PEs, placed eight times in a 2 x 4 array) and `stc_top`
 (ten SRAMs, pruner, sequencer, feeders, drain and AHB-Lite registers).
 
-![Top level after placement (run T2)](runs/img/top_place_t2.png)
+![Top level routed (run T4)](runs/img/top_route_t4.png)
 
 The specification is in `doc/interface.rst` (ports, formats, registers,
 resets) and `doc/plan.rst` (structure, clocking, floorplan, budgets). The
@@ -19,20 +19,38 @@ review of the plan is `doc/design_review.rst`, the test plan
 ## Status
 
 The tile is signed off: its whole sign-off run (run R3) ends SIGNOFF PASS in
-both modes at every corner. The top is routed to GDS on the signed-off tile
-(run T4) and its whole sign-off run ends SIGNOFF FAIL. Setup misses by
-9.7 ps at SS on one port path and hold by up to 25.4 ps at FF on scan hops
-and top-to-tile inputs, gate-level simulation stops on a tile check in two
+both modes at every corner. The top is routed to GDS on that tile (run T4)
+and its whole sign-off run ends SIGNOFF FAIL. Setup misses by 9.7 ps at SS
+on one port path and hold by up to 25.4 ps at FF on scan hops and
+top-to-tile inputs, gate-level simulation stops on a tile check in two
 random start states, static IR drop is 4.47% against 2.0%, clock-pin slew is
 63.9 ps on two pins against 60, and the lvs wells item counts the tiles' own
-n-wells.
-Each of these stands in `signoff/pending` with its cause.
+n-wells. Each of these stands in `signoff/pending` with its cause.
 
-The RTL is frozen at commit 004c0cc. A later RTL change needs a reason from
-a report, a review or a failing test. One is known: the tile's operand check
-must wait for a longer reset before it is armed (top gate-level simulation,
-run T4), which changes the tile's netlist and so waits for the next tile
-pass.
+The causes have been read from T4, and the fixes are in the flow (commit
+c6d0e88) and the RTL (commit f16f116): chains walked one clock branch at a
+time, the clock tree's target set from the tile's register latency, empty
+rows in the gaps between the west SRAMs, repair on extracted parasitics as a
+stage of the chain, and RTL checks that arm only after a reset of the
+minimum length. Run T5 took the top with these fixes through the clock tree
+(setup +8.8 ps and hold -2.2 ps on estimated parasitics, 4,577 hold buffers
+against 6,167) and was not finished. The new checks change the tile's
+netlist, and the tile has not yet been rebuilt and signed off with them.
+`runs/top_closure.rst` has the record. Until both levels are rebuilt, every
+figure below comes from R3 and T4.
+
+The lvs wells item is kept as a 'tool:' row. The top's lvs traces each tile
+to its pins only, yet names 1,376 n-wells that lie inside the tiles (172 a
+tile), and it does so also when the tile's macro entry names the tile's
+passing report on the same GDS. The tile's own run (R3) found every one of
+them tapped, and that run stands in for the item.
+
+The tile's functional SDC does not yet name the scan-out proof
+(`make check-scan-out`) in its comment, since any change to that file
+reruns the tile's layout. The top's SDC does.
+
+The RTL is frozen at commit 004c0cc. The change of commit f16f116 has its
+reason (T4's gate-level simulation) in its message.
 
 | target | specification | measured | run (commit) |
 |---|---|---|---|
@@ -54,14 +72,17 @@ pass.
 | static IR drop, top | 2.0% | 4.47% on VDD, 3.59% on VSS | T4 (ced5387) |
 | tile power, workload at TT | | 21.7 mW | R3 (8ccee32) |
 | RTL coverage | 90% lines and branches | 100% and 97.8% | R3 (8ccee32) |
-| mutants | 26 of 30, 14 of 20 | 93% and 85% | R3 (8ccee32) |
+| mutants, tile | at least 85% of all, 70% of control | 28 of 30 (93.3%), 17 of 20 (85%) | R3 (8ccee32) |
+| mutants, top | at least 85% of all, 70% of control | 30 of 30, 20 of 20 | T4 (ced5387) |
 
 The project's own checks (`make own-checks`) were run on the final
 databases of R3 and T4 with the settings that `make signoff` passes them,
 one target at a time; `make signoff` itself has not been run end to end from
-a clean checkout. The hand-off folder (`make handoff`) has not been built:
-the top's views would be written from a database whose constraints have
-changed since (commit 65c3c02), so make would route the top again first.
+a clean checkout. The scan-out proof (`make check-scan-out`) and the model
+check (`make check-model`) were run on the same databases. The hand-off
+script (`scripts/handoff.sh`) was run directly on the R3 and T4 databases
+and passed; `make handoff` has not been run, because make would first
+rebuild both levels from the current sources.
 
 ## Building
 
@@ -77,7 +98,7 @@ itself. Python 3 runs the reference model with its standard library only.
 | `make synth-tile`, `floorplan-tile`, `place-tile`, `tile-views` | the tile's stages, each with its checkpoint in `build/tile/` |
 | `make synth-top`, `floorplan-top`, `pdn-top`, `place-top` | the top's stages in `build/top/` |
 | `make synth-tile-trial LANES=n` | a cell count of the tile at another LANES |
-| `make formal` | the SBY proof that the accumulator holds 4,096 largest products |
+| `make formal` | the SBY proofs that the accumulator holds 4,096 largest products and that its NaN flag follows the accepted beats |
 | `make signoff` | every level to GDS, the sign-off command at both levels and the project's own checks |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
 | `make own-checks` | the project's own checks: flat timing, clocks, SLVT share, pin offsets, utilization, scan shift, four-state simulation |
