@@ -360,6 +360,60 @@ Budgets
    * - reset length
      - 14 ns: three ``fclk`` cycles and eight ``clk`` cycles
 
+Top cell count
+--------------
+
+The top's own logic synthesizes to 20,547 cells flat, against an estimate of
+14,000; the corrected size is 20,500 cells. Each unit synthesized on its own
+with the flow's script gives the split below (the sum is higher than the
+flat count, because flat synthesis shares logic across the unit borders).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - registers
+     - clock gates
+   * - drain
+     - 10,216
+     - 2,836
+     - 77
+   * - weight feeder
+     - 3,532
+     - 1,604
+     - 0
+   * - pruner
+     - 2,244
+     - 771
+     - 4
+   * - weight bank
+     - 2,093
+     - 269
+     - 0
+   * - activation feeder
+     - 976
+     - 486
+     - 0
+   * - sequencer
+     - 777
+     - 136
+     - 0
+   * - activation bank
+     - 755
+     - 1
+     - 0
+   * - AHB-Lite registers
+     - 328
+     - 61
+     - 0
+
+After placement the top holds about 31,900 instances (run T5). Of the
+additions, 9,269 are end and tap cells of the rows (6,205 and 3,064), 2,140
+are buffers from electrical repair, 715 are port buffers and 127 are wire,
+rebuffer and slew buffers. The placement buffers have not yet been traced to
+the nets they serve.
+
 The tile's port budgets are stated in its own sign-off configuration. In the
 tile's constraints the hop inputs arrive 350 ps after the clock and the hop
 outputs are required 552 ps before it, with minimum delays of 40 ps and

@@ -5,8 +5,8 @@ Run T4 routed the top on the signed-off tile (run R3) and its sign-off run
 ended SIGNOFF FAIL. This record takes its misses by class, gives the cause
 read from T4's reports and databases, and the fix that went into the flow
 (commit c6d0e88) or the RTL (commit f16f116). Run T5 is the top built with
-those fixes on the R3 tile views. It reached the clock tree and global
-routing in this pass and was not finished, so the after column below holds
+those fixes on the R3 tile views. It reached global routing in this pass
+and was not finished, so the after column below holds
 stage figures on estimated parasitics, never sign-off figures.
 
 Clock latency, read flat
@@ -122,14 +122,27 @@ Figures
    * - hold after the clock tree, estimated
      - -4.6 ps
      - -2.2 ps
-   * - routing, ECO, sign-off
+   * - global route overflow
+     - 0
+     - 0
+   * - setup / hold at global route, before the hold repair
+     - -84.0 / -13.3 ps
+     - -90.4 / -18.9 ps
+   * - setup / hold at global route, after the hold repair
+     - -88.5 / -2.6 ps
+     - -89.4 / -7.7 ps
+   * - detailed routing, ECO, sign-off
      - see ``top_route.rst``
      - not run to the end in this pass
 
 The latest top register after balancing in T5 is still a drain register
 (``u_drain.g_row[0].held_column[0]_reg``, 581.6 ps estimated, 60 ps past the
 target). It is late before any pad, so the skew over both levels may still
-miss 100 ps until the drain's branch is made faster.
+miss 100 ps until the drain's branch is made faster. At global routing T5
+reads 5 ps worse on setup and 5 ps worse on hold after the repair than T4
+did. Global-route estimates read setup 75 to 80 ps worse than sign-off in
+T4, so they decide nothing here; hold after the route-stage repair is left
+to the ECO stage on extracted wires.
 
 Tile rebuild
 ------------
