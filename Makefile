@@ -137,7 +137,7 @@ HANDOFF := build/handoff
 .PHONY: handoff
 handoff: $(TILE_VIEWS) $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/6_final.v \
   $(filter-out %_TT.lib,$(TOP_VIEWS)) $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v \
-  scripts/handoff.sh scripts/handoff_manifest.sh flow/common/pin_order.tcl
+  scripts/handoff.sh scripts/handoff_manifest.sh scripts/pin_order.tcl
 	HANDOFF=$(HANDOFF) TILE_BUILD=$(TILE_BUILD) TOP_BUILD=$(TOP_BUILD) SIGNOFF_BUILD=build/signoff \
 	  OPENROAD=$(OPENROAD) NUM_THREADS=$(NUM_THREADS) scripts/handoff.sh
 

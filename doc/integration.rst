@@ -61,7 +61,7 @@ Pin order
 ~~~~~~~~~
 
 ``stc_tile.pins`` and ``stc_top.pins`` are written by
-``flow/common/pin_order.tcl`` from the final databases and list one pin
+``scripts/pin_order.tcl`` from the final databases and list one pin
 shape a line, signal pins first, edge by edge.
 
 .. list-table::

@@ -87,9 +87,9 @@ done
 
 # pin order of both levels
 PIN_DB=$tile_build/6_final.odb PIN_ORDER=$staging/stc_tile.pins \
-  "$openroad" -no_init -no_splash -exit -threads "$threads" flow/common/pin_order.tcl
+  "$openroad" -no_init -no_splash -exit -threads "$threads" scripts/pin_order.tcl
 PIN_DB=$top_build/6_final.odb PIN_ORDER=$staging/stc_top.pins \
-  "$openroad" -no_init -no_splash -exit -threads "$threads" flow/common/pin_order.tcl
+  "$openroad" -no_init -no_splash -exit -threads "$threads" scripts/pin_order.tcl
 names+=(stc_tile.pins stc_top.pins)
 
 scripts/handoff_manifest.sh "$staging" "${names[@]}"
