@@ -5,9 +5,10 @@ Run T4 routed the top on the signed-off tile (run R3) and its sign-off run
 ended SIGNOFF FAIL. This record takes its misses by class, gives the cause
 read from T4's reports and databases, and the fix that went into the flow
 (commit c6d0e88) or the RTL (commit f16f116). Run T5 is the top built with
-those fixes on the R3 tile views. It reached global routing in this pass
-and was not finished, so the after column below holds
-stage figures on estimated parasitics, never sign-off figures.
+those fixes on the R3 tile views. It was routed in this pass, and its ECO
+stage had read the extracted slack when the pass ended; it was not finished, so the T5 column below holds the
+flow's own stage figures (estimated, then extracted with both corners in one
+session), never sign-off figures.
 
 Clock latency, read flat
 ------------------------
@@ -131,7 +132,16 @@ Figures
    * - setup / hold at global route, after the hold repair
      - -88.5 / -2.6 ps
      - -89.4 / -7.7 ps
-   * - detailed routing, ECO, sign-off
+   * - hold buffers after the route stage's repair
+     - not counted
+     - 4,953
+   * - detailed routing
+     - 0 violations, 18.7 minutes
+     - 0 violations, 16.7 minutes
+   * - setup / hold on extracted wires, before the ECO's repair
+     - -31.8 / -25.4 ps, hold TNS -1,254.3 ps
+     - -30.3 / -17.5 ps, hold TNS -124.9 ps
+   * - ECO, sign-off
      - see ``top_route.rst``
      - not run to the end in this pass
 
