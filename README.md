@@ -32,9 +32,11 @@ c6d0e88) and the RTL (commit f16f116): chains walked one clock branch at a
 time, the clock tree's target set from the tile's register latency, empty
 rows in the gaps between the west SRAMs, repair on extracted parasitics as a
 stage of the chain, and RTL checks that arm only after a reset of the
-minimum length. Run T5 took the top with these fixes through the clock tree
-(setup +8.8 ps and hold -2.2 ps on estimated parasitics, 4,577 hold buffers
-against 6,167) and was not finished. The new checks change the tile's
+minimum length. Run T5 took the top with these fixes through detailed
+routing (0 violations). On the flow's extracted wires, before the ECO stage's
+repair, it reads setup -30.3 ps and hold -17.5 ps at FF with a hold TNS of
+-124.9 ps, against -31.8, -25.4 and -1,254.3 ps for T4; it was not finished
+and has no sign-off run. The new checks change the tile's
 netlist, and the tile has not yet been rebuilt and signed off with them.
 `runs/top_closure.rst` has the record. Until both levels are rebuilt, every
 figure below comes from R3 and T4.
