@@ -43,4 +43,7 @@ set_output_delay {*}$outside -min -62 $hop_outputs
 
 # Scan outputs change only while shifting and their lockup latches launch on
 # the falling edge. Setup is judged by the shift constraints, hold is kept.
+# The flat scan-out check (make check-scan-out) traces every path through
+# these ports on the top's netlists, with scan_en at 0, and finds that each
+# ends at a scan input whose enable is low or at a top scan_out port.
 set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -47,9 +47,8 @@ tile), and it does so also when the tile's macro entry names the tile's
 passing report on the same GDS. The tile's own run (R3) found every one of
 them tapped, and that run stands in for the item.
 
-The tile's functional SDC does not yet name the scan-out proof
-(`make check-scan-out`) in its comment, since any change to that file
-reruns the tile's layout. The top's SDC does.
+The functional SDC of both levels names the scan-out proof
+(`make check-scan-out`) beside its false path.
 
 The RTL is frozen at commit 004c0cc. The change of commit f16f116 has its
 reason (T4's gate-level simulation) in its message.
