@@ -48,7 +48,8 @@ fault, and an earlier folder is left as it was.
 Each timing model is written from the routed database with one corner
 loaded and from constraints without a driving cell, because a model would
 otherwise count the driver into every arc. The SRAMs have a typical view
-only, so every figure that rests on their timing is an estimate.
+only, so every figure that rests on their timing is an estimate (see
+Typical-only SRAM models).
 
 The netlists are those written with the final databases and include the
 physical cells (fill, taps and decaps), which have no timing view. Both
@@ -112,71 +113,423 @@ The tile is 95.04 um square and must be placed unmirrored (R0) on a
 west pins are on M4, north and south pins on M5, and each output pin has the
 track of its mating input, so abutting tiles at any x pitch on one row (or
 any y pitch in one column) join by straight wires on one layer. The top uses
-a pitch of 104.976 um by 103.68 um. The tile routes M1 to M5 and its supply
-pins are the M5 straps (VDD and VSS, 5.4 um pitch), which the parent must
-reach from M6.
+a pitch of 104.976 um by 103.68 um. The tile routes M1 to M5, so the parent
+may cross it on M6 and above only.
+
+Pins
+----
+
+The counts below are of signal pin shapes, one per port bit. They are read
+from the final database of run R3 for the tile and of run T5 for the top by
+``scripts/block_figures.tcl`` (``FIGURES_DB`` names the database), which
+also prints the supply and scan figures of the sections that follow. The
+tile's abstract (R3) has the same 885 signal pins. Offsets are measured as
+in the pin order file.
+
+.. list-table:: ``stc_tile``, run R3
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - ports
+   * - west
+     - M4
+     - 279
+     - ``act_in`` (160), ``act_ctl_in`` (3), ``pos_in`` (2), ``res_in``
+       (110), ``scan_in`` (4)
+   * - east
+     - M4
+     - 279
+     - ``act_out`` (160), ``act_ctl_out`` (3), ``pos_out`` (2), ``res_out``
+       (110), ``scan_out`` (4)
+   * - north
+     - M5
+     - 161
+     - ``wgt_in`` (160), ``wgt_vld_in``
+   * - south
+     - M5
+     - 166
+     - ``wgt_out`` (160), and between 46.1 and 48.9 um ``rst_n``,
+       ``scan_en``, ``wgt_vld_out``, ``clk``, ``test_mode``, ``credit``
+
+.. list-table:: ``stc_top``, run T5
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - ports, offset in um
+   * - north
+     - M5
+     - 613
+     - ``fclk``, ``frst_n`` and AHB-Lite (4.0 to 20.7), ``scan_in`` and
+       ``scan_out`` 8 to 11 with ``rst_n`` (20.9 to 23.5), activation port
+       (30.3 to 79.7), weight port (259.7 to 309.1)
+   * - east
+     - M4
+     - 138
+     - ``scan_out`` 4 to 7 (28.3 to 29.5), result port (97.7 to 122.5),
+       ``scan_out`` 0 to 3 (132.0 to 133.2)
+   * - south
+     - M5
+     - 3
+     - ``scan_en`` (284.5), ``test_mode`` (284.9), ``clk`` (501.7)
+   * - west
+     - M4
+     - 8
+     - ``scan_in`` 4 to 7 (58.3 to 59.5), ``scan_in`` 0 to 3 (162.0 to 163.2)
+
+The top has 762 signal pins. Its supply pins are on M9 only, and the tile's
+on M5 only (see Power).
 
 Clocks and resets
 -----------------
 
-The block has two asynchronous clocks: ``clk`` at 889 ps and ``fclk`` at
-2.0 ns. The clock pin is placed at the south-east corner, where the cluster
-spine ends. The specification allows at most 595 ps of insertion delay from
-``clk`` to any register at SS, to match the register file, and 100 ps of
-skew over the whole array.
-
-Both resets are asynchronous at the port and active low, and must be held
-for at least 14 ns. The block synchronizes them internally. Scan mode is
-entered with ``test_mode`` and ``scan_en`` high, with both clocks at most
-100 MHz.
-
-Port budgets
-------------
-
-The block's own constraints assume the budgets of the specification,
-measured from the mean clock arrival at the port registers.
+The top has two asynchronous clocks, ``clk`` at 889 ps and ``fclk`` at
+2.0 ns. The tile has ``clk`` alone.
 
 .. list-table::
    :header-rows: 1
 
+   * - pin
+     - block
+     - place (run)
+   * - ``clk``
+     - tile
+     - south edge, M5, at 47.820 um, the middle of the edge (R3)
+   * - ``clk``
+     - top
+     - south edge, M5, at 501.660 um, 12.0 um from the south-east corner
+       (T5)
+   * - ``fclk``
+     - top
+     - north edge, M5, at 4.044 um, beside the AHB-Lite pins (T5)
+
+The specification allows at most 595 ps of insertion delay from the
+top's ``clk`` pin to any register of either level at SS, to match the
+register file, and 100 ps of skew over the whole array.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The tile presents its clock tree to the parent through the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` in its
+timing models. The figures of run R3 are below, for a rising edge at the
+pin. The load of the pin is 10.10 fF at SS and 11.09 fF at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - min_clock_tree_path
+     - max_clock_tree_path
+   * - SS
+     - 190.6 ps
+     - 249.5 ps
+   * - TT
+     - 147.6 ps
+     - 199.3 ps
+   * - FF
+     - 125.5 ps
+     - 173.4 ps
+
+The arcs are written without the 5% derates of the constraints. With them,
+the R3 database reads 181.1 to 261.9 ps at SS and 119.2 to 182.1 ps at FF,
+and with the driving cell of the tile's own constraints at the pin
+(``BUFx4_ASAP7_75t_R``) 204.5 to 290.0 ps at SS, the range given in the
+record of R3.
+
+The top's insertion delay at SS and FF will be given from its final run and
+is not stated here (see Open items).
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - block
+     - kind
+     - minimum low time
+   * - ``rst_n``
+     - top
+     - asynchronous at the port, active low, synchronized into ``clk`` and
+       ``fclk``
+     - 14 ns
+   * - ``frst_n``
+     - top
+     - asynchronous at the port, active low, synchronized into ``clk`` and
+       ``fclk``
+     - 14 ns
+   * - ``rst_n``
+     - tile
+     - synchronous to ``clk``, active low, taken by a reset register at the
+       pin and timed as a hop input
+     - eight ``clk`` cycles
+
+The 14 ns cover three ``fclk`` cycles for the synchronizer and edge
+detection on the fabric side and eight ``clk`` cycles for the two
+synchronizer stages and the reset pipeline to the tiles. In the top, each
+tile's ``rst_n`` comes from a reset register beside the tile's clock pin, so
+all tiles leave reset in the same cycle.
+
+The checks in the RTL arm only after a reset has been held low for eight
+``clk`` cycles in a row (compute side and tile) or three ``fclk`` cycles in a
+row (AHB-Lite registers). A testbench must hold each reset at least that
+long, because with a shorter reset the checks stay disarmed and prove
+nothing. Synthesis removes the checks, so they leave no gates.
+
+Port budgets
+------------
+
+The block's own constraints assume the budgets below, measured from the
+mean clock arrival at the port registers. Inputs are driven by
+``BUFx4_ASAP7_75t_R`` and outputs load 10 fF at the top and 4 fF at the
+tile. ``scan_en`` and ``test_mode`` are held constant by case analysis (low
+in func, high in shift) and are not timed.
+
+.. list-table:: ``stc_top``, func
+   :header-rows: 1
+
    * - ports
      - clock
-     - input delay
-     - output delay
-   * - ``act_*``
+     - input delay, max / min
+     - output delay, max / min
+   * - ``act_valid``, ``act_data``, ``act_ready``
      - ``clk``
-     - 400 ps
-     - 400 ps
-   * - ``wgt_*``
+     - 400 / 0 ps
+     - 400 / 0 ps
+   * - ``wgt_valid``, ``wgt_data``, ``wgt_ready``
      - ``clk``
-     - 445 ps
-     - 445 ps
-   * - ``res_*``
+     - 445 / 0 ps
+     - 445 / 0 ps
+   * - ``res_ready``, ``res_valid``, ``res_data``
      - ``clk``
-     - 355 ps
-     - 355 ps
+     - 355 / 0 ps
+     - 355 / 0 ps
    * - ``ahb_*``
      - ``fclk``
-     - 1.0 ns
-     - 1.0 ns
+     - 1,000 / 0 ps
+     - 1,000 / 0 ps
+   * - ``scan_in``, ``scan_out`` 0 to 10
+     - ``clk``
+     - 100 / 0 ps
+     - 100 / 0 ps
+   * - ``scan_in``, ``scan_out`` 11
+     - ``fclk``
+     - 100 / 0 ps
+     - 100 / 0 ps
+
+``rst_n`` and ``frst_n`` have no input delay. Their paths to the reset
+synchronizers are bounded to 889 ps without clock latency and have no hold
+check, in both modes. The scan ports carry no functional data, and the small
+budget only keeps them timed. Setup through the tiles' ``scan_out`` pins is
+left to the shift constraints, and hold is kept.
+
+.. list-table:: ``stc_top``, shift (both clocks at 10 ns)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay, max / min
+     - output delay, max / min
+   * - fill and result ports, ``scan_in`` and ``scan_out`` 0 to 10
+     - ``clk``
+     - 4,000 / 0 ps
+     - 4,000 / 0 ps
+   * - ``ahb_*``, ``scan_in`` and ``scan_out`` 11
+     - ``fclk``
+     - 4,000 / 0 ps
+     - 4,000 / 0 ps
 
 Every AHB-Lite output comes from a register, and a word write to CTRL takes
 one wait state.
 
+The tile's budgets follow from the tile-to-tile hop (Lundy-STC design plan,
+Budgets), which gives the sending tile 310 ps, the channel 40 ps and the
+receiving tile 512 ps of the 862 ps left after setup uncertainty.
+
+.. list-table:: ``stc_tile``, ``clk`` at 889 ps (func) and 10 ns (shift)
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - input delay, max / min
+     - output delay, max / min
+   * - ``act_in``, ``act_ctl_in``, ``wgt_in``, ``wgt_vld_in``, ``res_in``,
+       ``pos_in``, ``rst_n``
+     - func and shift
+     - 350 / 40 ps
+     - none
+   * - ``act_out``, ``act_ctl_out``, ``wgt_out``, ``wgt_vld_out``,
+       ``res_out``, ``pos_out``, ``credit``
+     - func and shift
+     - none
+     - 552 / -62 ps
+   * - ``scan_in``, ``scan_out``
+     - func
+     - 350 / 40 ps
+     - -62 ps, hold only
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 5,350 / 40 ps
+     - 4,663 / -62 ps
+
+Neighbouring tiles may be clocked 30 ps apart, and inputs are taken to
+change no earlier than 40 ps after the clock, so each tile must hold its
+outputs for 70 ps. The output minimum of -62 ps with the 8 ps hold
+uncertainty demands that. The scan outputs leave through lockup latches that
+launch on the falling edge, so in shift the scan data crosses a hop half a
+period after functional data.
+
+Scan
+----
+
+Shift runs with ``scan_en`` and ``test_mode`` high and both clocks at
+100 MHz (10 ns). ``test_mode`` opens every clock gate. Every register is an
+``SDFHx1`` on a chain, and no chain mixes clocks. The SRAMs are not
+scanned.
+
+.. list-table:: ``stc_tile``, run R3
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - registers
+     - lockup latches
+   * - 0
+     - ``scan_in[0]`` (W, 1.260 um), ``scan_out[0]`` (E, 1.260 um)
+     - 1,863
+     - 1
+   * - 1
+     - ``scan_in[1]`` (W, 46.524 um), ``scan_out[1]`` (E, 46.524 um)
+     - 1,864
+     - 1
+   * - 2
+     - ``scan_in[2]`` (W, 48.540 um), ``scan_out[2]`` (E, 48.540 um)
+     - 1,864
+     - 1
+   * - 3
+     - ``scan_in[3]`` (W, 93.804 um), ``scan_out[3]`` (E, 93.804 um)
+     - 1,864
+     - 1
+
+The tile holds 7,455 scan registers, all on its chains. Each chain ends in a
+lockup latch (``DLLx1``) that launches on the falling edge of ``clk``, and
+a buffer at the port.
+
+Chain ``4r + k`` of the top runs through chain ``k`` of the four tiles of
+row ``r``.
+
+.. list-table:: ``stc_top``, run T5 with the R3 tile
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - contents
+     - registers per chain
+     - lockup latches per chain
+   * - 0 to 3
+     - ``scan_in`` W, ``scan_out`` E
+     - chain ``k`` of ``u_tile_r0_c0`` to ``u_tile_r0_c3``, west to east
+     - 7,452 (chain 0), 7,456
+     - 4
+   * - 4 to 7
+     - ``scan_in`` W, ``scan_out`` E
+     - chain ``k`` of ``u_tile_r1_c0`` to ``u_tile_r1_c3``, west to east
+     - 7,452 (chain 4), 7,456
+     - 4
+   * - 8 to 10
+     - N
+     - the top's own ``clk`` registers
+     - 2,040, 2,040, 2,041
+     - none
+   * - 11
+     - N
+     - the ``fclk`` registers
+     - 65
+     - none
+
+The top holds 6,186 scan registers of its own, all on chains 8 to 11, and
+the array 59,640 in its tiles, 65,826 in all. The top's own chains end at
+their ports without a lockup latch, so ``scan_out`` 8 to 11 change after
+the rising edge of their clock, and ``scan_out`` 0 to 7 after the falling
+edge of ``clk``. A load or unload takes 7,456 shift cycles, the length of
+the longest chains.
+
 Power
 -----
 
-The block is powered from M8 and M9. Its static IR-drop share is 2.0% for
-the top and 1.0% for each tile, with 6 mW per SRAM and each tile's own
-workload power counted. The top's feed points assume one bump per rail every
-50 um.
+The tile's supply pins are its M5 straps, 18 for VDD and 18 for VSS,
+0.12 um wide at a 5.4 um pitch, running from y 1.06 to 93.98 um. Their
+centres lie at 1.572 to 93.372 um (VDD) and 1.380 to 93.180 um (VSS) from
+the west edge, so each VSS strap is 0.192 um west of its VDD strap (run
+R3). The tile's grid is M1 and M2 rails joined to these straps, and it uses
+no layer above M5.
+
+The top lands on them from its M6 straps (0.288 um wide, one pair every
+5.4 um) with a two-cut via at each crossing, through a macro grid that
+joins M5 to M6 over every tile. In run T5 this gives 324 vias per net on
+each tile of row 0 and 306 on each tile of row 1, where 17 M6 pairs cross
+the tile instead of 18.
+
+The top's supply pins are M9 straps only, 1.6 um wide, one per net every
+25 um, with VDD and VSS 12.5 um apart. There are 20 for VDD (x 20.91 to
+495.91 um) and 21 for VSS (x 8.41 to 508.41 um), from y 2.15 to 313.21 um
+(run T5).
+M8 carries straps of the same pitch below them but has no pins. A bump on a
+50 um pitch therefore always lands on a strap of its own net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - static IR-drop share
+     - last measured
+   * - tile
+     - 1.0% of the supply
+     - 0.43% (R3)
+   * - top
+     - 2.0% of the supply
+     - 4.47% on VDD and 3.59% on VSS (T4), not measured on T5
+
+The shares add to the 3% of the design plan (Lundy-STC design plan,
+Budgets). The top's figure counts each tile's own workload power at its M5
+pins and 6 mW per SRAM. Its feed points assume one bump per rail every
+50 um, each modelled as three points 6 um apart on the nearest M9 strap of
+its net.
+
+Typical-only SRAM models
+------------------------
+
+The kit's Liberty files for ``fakeram7_256x256``, ``fakeram_256x64`` and
+``fakeram_256x128`` have one typical view, which the top loads at SS and FF
+alike. The tile contains no SRAM, so none of its figures rest on them. In
+the top the following are estimates:
+
+* setup and hold of every path that starts or ends at an SRAM, at SS and at
+  FF, in the flow and at sign-off,
+* the SRAMs' power, which is taken as 6 mW each rather than read from the
+  model, and with it the top's power and static IR drop.
+
+To allow for the missing corners, the top's constraints give the SRAM cells
+derates of 10% in place of 5%.
+
+The kit also ships no layout for these macros, so their cells in
+``stc_top.gds`` are empty.
 
 Open items
 ----------
 
 The tile is signed off (run R3) and its abstract and timing models are
 written from its routed database, one corner a session. The top is not
-signed off (run T4). The run table in ``runs/`` and the pending list in
-``signoff/pending`` give the state of each check. The top's abstract and
-timing models have not yet been written, and the hand-off target has not
-been run.
+signed off (run T4). The top's pin, supply and scan figures in this note are
+read from the database of run T5, which has not been through sign-off, and
+will be read again from the final run. The top's insertion delay at SS and
+FF is not yet given. T4, the last run read on sign-off parasitics, had
+597.3 ps at SS against 595 ps. The run table in ``runs/`` and the pending
+list in ``signoff/pending`` give the state of each check. The top's
+abstract and timing models have not yet been written, and the hand-off
+target has not been run.
