@@ -228,24 +228,58 @@ Surviving mutants
 -----------------
 
 The tile's sign-off run R3 drew 30 mutants of all kinds and 20 of the
-control logic, and the top's bench left five of them alive. They pass the
-bounds (28 of 30 and 17 of 20 caught, against 85% and 70%), but each is a
-gap in the bench, which a better test must close. None has been closed yet.
+control logic, and the top's bench left five of them alive. They passed the
+bounds (28 of 30 and 17 of 20 caught, against 85% and 70%), but each was a
+gap in the bench.
+
+The sign-off runs its mutants on the ``workload`` run alone, and random 2:4
+data almost never matches all eight pairs of a step or carries a NaN. After
+its own job and figures, the run now takes a second job from the
+``leftover`` case. This is one buffer at K_WORDS 29 with every step fully
+matched, and with a weight NaN in columns 5 and 8 (one even and one odd
+column of the block, which reach the two PE columns of a tile). Because 29
+steps leave every output tile on seven leftover pairs, the next tile's first
+step waits two cycles in each PE, and the step FIFO of every tile holds more
+than four steps. The job is checked beat by beat and for an output tile
+interval of 47 cycles (LANES/8). The workload figures are unchanged, but
+an activity taken over the whole run, such as the tile's power on the
+workload, now includes the second job. Each mutant below was applied by hand
+to a copy of the RTL and run on the ``workload`` run with Verilator.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - what the bench does not show
+     - what the bench did not show
+     - state
    * - ``stc_pe_pack.sv`` line 66, bit 12 of ``leftover_next`` stuck at 0
      - a leftover that reaches the upper lanes when more than LANES pairs
        match
+     - Caught by ``workload``. Leftover pair 6 is written only when a step
+       of eight pairs meets four leftover pairs, and the ``leftover`` job
+       fails at result beat 0.
    * - ``stc_pe_align.sv`` line 39, ``term_nan`` stuck at 0
-     - a NaN operand in the column of PE (0, 1), which the generated cases
-       do not place there
+     - a NaN operand in the column of PE (0, 1)
+     - Caught by ``workload``. Column 5 reads as a number instead of the
+       canonical NaN at result beat 1.
    * - ``stc_pe_intersect.sv`` line 105, ``step_first`` stuck at 0
      - the first step of a job in PE (1, 0) being told apart from the rest
+     - Caught by ``workload``. The first step of the second output tile is
+       packed into the last lane group of the first, whose end mark is lost,
+       and the ``leftover`` job stops with no result beat.
    * - ``stc_pe_pack.sv`` line 81, ``group_valid`` stuck at 1
      - an idle cycle of the packer between two groups
+     - Still alive, and no port test can catch it. Outside reset every lane
+       of an idle group is zero and its end and NaN marks are low, so the
+       group adds zero to the accumulator and changes no result, ready or
+       slot. It stays listed as a gap.
    * - ``stc_step_fifo.sv`` line 53, bit 2 of ``ring_count - 1`` stuck at 0
      - the step FIFO drained from more than four entries
+     - Caught by ``workload``. A drain from five to eight entries leaves the
+       count four short, steps are lost, and the ``leftover`` job fails at
+       result beat 0.
+
+A sign-off run of the mutants alone (``--only mutants``) on this bench drew
+the same mutants as R3 and caught 30 of 30 of all kinds (100%) and 19 of 20
+of the control logic (95%). One further mutant of all kinds was proved
+equivalent, as in R3, and the ``group_valid`` mutant was the only survivor.

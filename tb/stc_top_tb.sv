@@ -640,6 +640,12 @@ module stc_top_tb;
     $display("FIGURE cycles %0d", window);
     $display("FIGURE sustained_permille %0d", permille);
     if (permille < 950) fail($sformatf("sustained rate %0d steps per 1000 cycles is below 950", permille));
+
+    // the sign-off mutants run this test alone, so a fully matched job with
+    // weight NaNs follows, which random 2:4 data almost never gives
+    load_case("leftover");
+    run_job();
+    check_interval(1);
   endtask
 
   // steady output tile interval
