@@ -145,6 +145,6 @@ handoff: $(TILE_VIEWS) $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/6_final.v \
 # Every level is built to GDS, then the sign-off command and the project's own
 # checks run on the final databases.
 signoff: $(TILE_VIEWS) $(TILE_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds
-	NUM_THREADS=$(NUM_THREADS) scripts/signoff.sh
+	NUM_THREADS=$(NUM_THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff.sh
 
 FORCE:

@@ -3,10 +3,12 @@
 # databases; each runs whatever the one before gave
 set -u
 threads="${NUM_THREADS:-4}"
+flags="${SIGNOFF_FLAGS:-}"
 status=0
 
-signoff run signoff/stc_tile.toml --out build/signoff/stc_tile -j "$threads" || status=1
-signoff run signoff/stc_top.toml --out build/signoff/stc_top -j "$threads" || status=1
+# SIGNOFF_FLAGS="--release --record" makes the release run
+signoff run signoff/stc_tile.toml --out build/signoff/stc_tile -j "$threads" $flags || status=1
+signoff run signoff/stc_top.toml --out build/signoff/stc_top -j "$threads" $flags || status=1
 make own-checks NUM_THREADS="$threads" \
   SCAN_TILE_DB=build/tile/6_final.odb SCAN_TOP_DB=build/top/6_final.odb \
   PINS_DB=build/top/6_final.odb UTIL_TOP_DB=build/top/6_final.odb UTIL_TOP_STAGE=final \

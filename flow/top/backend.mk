@@ -30,7 +30,7 @@ $(TOP_BUILD)/6_route.odb: $(TOP_STAMPS)/route
 # without it put HB4xp67 cells on the SRAM address paths and took setup at
 # SS from -31.8 to -274.5 ps (run T4).
 $(TOP_STAMPS)/eco: $(TOP_BUILD)/6_route.odb FORCE
-	$(call stamp,,$< flow/top/eco.tcl $(TOP_BACKEND_TCL))
+	$(call stamp,,$< flow/top/eco.tcl flow/top/clock_groups.tcl $(TOP_BACKEND_TCL))
 
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
 	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_3_eco.log flow/top/eco.tcl

@@ -167,10 +167,13 @@ foreach inst [$block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-# the net list is read as plain text, so escaped names must not be quoted again
+# The net list is read as plain text, so escaped names must not be quoted
+# again. Clusters are kept to 30 um across, because with the default size
+# one leaf behind a drain clock gate spread five registers over a 27.5 fF
+# net, and their clock pins read 127.5 ps of slew at TT against 60 (run T5).
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable \
+  -sink_clustering_enable -sink_clustering_max_diameter 30 \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

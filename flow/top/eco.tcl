@@ -23,28 +23,108 @@ tee -file $report.slack.txt {report_worst_slack -max -digits 1}
 tee -file $report.slack.txt -append {report_worst_slack -min -digits 1}
 tee -file $report.slack.txt -append {report_tns -min -digits 1}
 
-# repair on extracted wires
-# Resizing calls into the global router, which crashed in addDirtyNet when
-# the session had no global route, so the old wires are removed and the
-# block routed globally first.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# clock balance on extracted wires
+# The clock tree stage pads gates and leaves on placement estimates. Routed,
+# run T5's top registers spread from 479.3 to 570.5 ps at SS while the tile
+# registers span 454.0 to 535.2, so the skew over both levels read 116.5 ps
+# against 100; every group above 560 ps sat behind a clock gate with three
+# pads. Each gate group and each ungated leaf is moved towards the middle of
+# the tile registers' window by taking pads out or putting pads in, one pad
+# being about one step of delay at SS. Groups that stay late with no pad left
+# to take out are met by padding both tile rows, which moves the window, as
+# far as the latest register stays 15 ps inside the 595 ps insertion limit.
+source flow/top/clock_groups.tcl
+cg_collect
+lassign [cg_tile_window SS] window_low window_high
+set step 28.0
+set pad_cell BUFx4_ASAP7_75t_L
+set insertion_limit 580.0
+set row_pads -1
+for {set pads 0} {$pads <= 3} {incr pads} {
+  set shift [expr {$pads * $step}]
+  set trial_target [expr {($window_low + $window_high) / 2.0 + $shift}]
+  set trial [cg_plan $trial_target $step]
+  set latest [expr {max([dict get $trial latest], $window_high + $shift)}]
+  set trial_span [expr {$latest - min([dict get $trial earliest], $window_low + $shift)}]
+  if {$pads == 0} {
+    set unpadded_latest $latest
+  } elseif {$latest > max($insertion_limit, $unpadded_latest)} {
+    break
+  }
+  if {$row_pads < 0 || $trial_span < $span - 5.0} {
+    set row_pads $pads
+    set target $trial_target
+    set plan $trial
+    set span $trial_span
+  }
+  if {$span <= 95.0} break
+}
+set removals [dict get $plan removals]
+set additions [dict get $plan additions]
+foreach row {0 1} {
+  if {$row_pads > 0} {
+    lappend additions [list [[[ord::get_db_block] findInst clk_row${row}_corner] findITerm A] $row_pads]
   }
 }
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $report.congestion.first.rpt
+puts [format "clock balance: window %.1f to %.1f ps, %d row pads, target %.1f, %d pads out, %d pins padded, expected span %.1f" \
+  $window_low $window_high $row_pads $target [llength $removals] [llength $additions] $span]
+
+# ECO round on the routed database
+# The edits are made inside an incremental global route, so that only the
+# nets they touch get new guides, and the repair reads extracted parasitics
+# on every other net. Run T5 routed globally again from scratch before its
+# repair, which then read global-route estimates, and its hold was 28 ps
+# worse once routed.
+proc net_snapshot {} {
+  set snapshot [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set snapshot [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]
+    }]]
+  }
+  return $snapshot
+}
+set before [net_snapshot]
+global_route -start_incremental
+foreach pad $removals {
+  cg_remove_buffer $pad
+}
+foreach addition $additions {
+  lassign $addition iterm count
+  lassign [cg_pin_location $iterm] x y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $pad_cell -load_pins [cg_sta_pin $iterm] -location [list $x $y] \
+      -buffer_name clk_eco_pad -net_name clk_eco_pad_net
+  }
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0 -max_passes 30 -max_buffer_percent 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose
+set after [net_snapshot]
 
-# routing again
-global_route -congestion_report_file $report.congestion.rpt -verbose
+# wires
+# The incremental global route gives new guides to the nets that changed and
+# keeps every other guide. The detailed router routes each guide again even
+# where a net kept its wires, which gave 980,852 violations in a trial on
+# run T5, so every signal wire is removed and the block routed again on its
+# guides.
+set changed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [dict get $after $name]} {
+    incr changed
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: $changed nets changed"
+global_route -end_incremental -congestion_report_file $report.congestion.rpt
 detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
 
 tee -file $report.area.txt {report_design_area}

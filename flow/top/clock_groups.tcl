@@ -1,0 +1,194 @@
+# Clock groups of the top's own registers, read from a routed database.
+#
+# A group is the registers that one clock buffer or clock gate drives. The
+# procedures walk the clk tree from the port through buffers and clock gates,
+# take each group's mean arrival from the timer, and find the pad buffers
+# that the clock tree stage put in front of a gate or a leaf. The eco stage
+# uses them to move each group towards the middle of the tile registers'
+# latency on extracted wires (see flow/top/eco.tcl).
+
+proc cg_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc cg_sta_pin {iterm} {
+  return [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+
+proc cg_arrival {iterm} {
+  return [get_property [cg_sta_pin $iterm] arrival_max_rise]
+}
+
+proc cg_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Walks below a net. Registers are collected by the instance that drives
+# their clock net (the leaf) and by the clock gate above them; tile and ram
+# clock pins are collected apart.
+proc cg_walk {net gate} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "stc_tile"} {
+      lappend ::cg_tile_pins $iterm
+    } elseif {$master in $::rams} {
+      lappend ::cg_ram_pins $iterm
+    } elseif {[string match ICG* $master]} {
+      if {[[$iterm getMTerm] getName] ne "CLK"} continue
+      set ::cg_gate_inst([$inst getName]) $inst
+      cg_walk [cg_output_net $inst] [$inst getName]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      cg_walk [cg_output_net $inst] $gate
+    } else {
+      dict lappend ::cg_leaves $driver $iterm
+      if {$gate ne ""} {
+        dict lappend ::cg_gates $gate $iterm
+        set ::cg_leaf_gate($driver) $gate
+      } else {
+        set ::cg_leaf_gate($driver) ""
+      }
+    }
+  }
+}
+
+proc cg_collect {} {
+  set ::cg_leaves [dict create]
+  set ::cg_gates [dict create]
+  set ::cg_tile_pins {}
+  set ::cg_ram_pins {}
+  array unset ::cg_gate_inst
+  array unset ::cg_leaf_gate
+  set block [ord::get_db_block]
+  cg_walk [[$block findBTerm clk] getNet] ""
+}
+
+# The pad buffers in a single-fanout chain ending at an input pin, nearest
+# first, by the name that the clock tree stage gave them.
+proc cg_pads_before {iterm pattern} {
+  set pads {}
+  while 1 {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set loads 0
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "NULL" || $loads != 1 || ![string match $pattern [$driver getName]]} break
+    lappend pads $driver
+    set iterm [$driver findITerm A]
+  }
+  return $pads
+}
+
+# Takes one buffer out of the tree: its loads move to its input net.
+proc cg_remove_buffer {inst} {
+  set in_net [[$inst findITerm A] getNet]
+  set out_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  foreach iterm $loads {
+    $iterm connect $in_net
+  }
+}
+
+# the tile registers' window: each tile clock pin plus the tile's own
+# latency, from its view
+proc cg_tile_window {kit} {
+  lassign [tile_internal_latency $kit] low high
+  set pins [lsort -real [lmap iterm $::cg_tile_pins {cg_arrival $iterm}]]
+  return [list [expr {[lindex $pins 0] + $low}] [expr {[lindex $pins end] + $high}] \
+    [lindex $pins 0] [lindex $pins end]]
+}
+
+proc cg_report {path} {
+  set handle [open $path w]
+  lassign [cg_tile_window SS] low high pin_low pin_high
+  puts $handle [format "tile clock pins %.1f to %.1f ps, tile registers %.1f to %.1f ps" $pin_low $pin_high $low $high]
+  set all {}
+  dict for {leaf iterms} $::cg_leaves {
+    set values [lmap iterm $iterms {cg_arrival $iterm}]
+    lappend all {*}$values
+    set sorted [lsort -real $values]
+    set gate $::cg_leaf_gate($leaf)
+    set leaf_pads [llength [cg_pads_before [[[ord::get_db_block] findInst $leaf] findITerm A] clk_leaf_pad*]]
+    set gate_pads [expr {$gate eq "" ? 0 : [llength [cg_pads_before [$::cg_gate_inst($gate) findITerm CLK] clk_gate_pad*]]}]
+    puts $handle [format "%7.1f %7.1f %7.1f %4d leaf_pads %d gate_pads %d %s %s" [cg_mean $values] \
+      [lindex $sorted 0] [lindex $sorted end] [llength $values] $leaf_pads $gate_pads $leaf $gate]
+  }
+  set all [lsort -real $all]
+  puts $handle [format "top registers %.1f to %.1f ps (%d)" [lindex $all 0] [lindex $all end] [llength $all]]
+  close $handle
+}
+
+# the centre of a pin, in microns
+proc cg_pin_location {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Plans the pads that move every group towards a target: a late group loses
+# the pads in front of it, up to as many as it has, and an early one gets
+# new pads. The groups are the registers behind each clock gate and the
+# registers of each ungated leaf. Gives the pads to remove, the pins to pad
+# with their counts, and the latest register expected afterwards.
+proc cg_plan {target step} {
+  set removals {}
+  set additions {}
+  set latest 0.0
+  set earliest 1e9
+  set groups {}
+  dict for {gate iterms} $::cg_gates {
+    lappend groups [$::cg_gate_inst($gate) findITerm CLK] clk_gate_pad* $iterms
+  }
+  dict for {leaf iterms} $::cg_leaves {
+    if {$::cg_leaf_gate($leaf) eq ""} {
+      lappend groups [[[ord::get_db_block] findInst $leaf] findITerm A] clk_leaf_pad* $iterms
+    }
+  }
+  foreach {pin pattern iterms} $groups {
+    set values [lsort -real [lmap iterm $iterms {cg_arrival $iterm}]]
+    set count [expr {round(([cg_mean $values] - $target) / $step)}]
+    set moved 0
+    if {$count > 0} {
+      set pads [cg_pads_before $pin $pattern]
+      set moved [expr {-min($count, [llength $pads])}]
+      lappend removals {*}[lrange $pads 0 [expr {-$moved - 1}]]
+    } elseif {$count < 0} {
+      set moved [expr {-$count}]
+      lappend additions [list $pin $moved]
+    }
+    set latest [expr {max($latest, [lindex $values end] + $moved * $step)}]
+    set earliest [expr {min($earliest, [lindex $values 0] + $moved * $step)}]
+  }
+  return [dict create removals $removals additions $additions latest $latest earliest $earliest]
+}
