@@ -179,6 +179,17 @@ foreach {part pattern master} {
 }
 puts [format "weight pairs: gap %.3f um, rams at y %.3f um" [to_um $pair_gap] [to_um $ram_y]]
 
+# The core grid stops 1 um short of the rams, so the rows just below the
+# north rams reach no M5 strap, and cells there read 3.27% of drop on VSS
+# (run T5). Six rows below each ram are kept empty.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $rams} continue
+  set box [$inst getBBox]
+  if {[$box yMin] != $ram_y} continue
+  odb::dbBlockage_create $block [expr {[$box xMin] - [um 1]}] [expr {$ram_y - [um 1.62]}] \
+    [expr {[$box xMax] + [um 1]}] $ram_y
+}
+
 # vertical channels between tiles take no cells
 for {set row 0} {$row < 2} {incr row} {
   set low [expr {$array_y + (1 - $row) * $pitch_y}]
