@@ -14,10 +14,6 @@ set ::clock_tree_built 1
 read_sdc constraints/stc_tile.func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
-# The platform bars every *xp* cell, the hold buffers HB1xp67 to HB4xp67
-# among them. They give the most delay for their area, so hold repair may use
-# them.
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 
 # extracted parasitics
 # Hold at the fast corner reads about 20 ps worse on extracted clock leaves
@@ -32,33 +28,31 @@ tee -file $report.slack.txt {report_worst_slack -max -digits 1}
 tee -file $report.slack.txt -append {report_worst_slack -min -digits 1}
 tee -file $report.slack.txt -append {report_tns -min -digits 1}
 
-# routing again
-# The detailed router, given the old wires of untouched nets with new guides,
-# broke the connectivity of a port net (DRT "checkConnectivity break") in one
-# attempt and reported close to a million markers in another. Every signal
-# wire is therefore removed and the block routed again from a fresh global
-# route, which costs the time of the routing stage. The global route comes
-# ahead of the repair, because a cell swap without one crashed the router's
-# callback (addDirtyNet).
-set block [ord::get_db_block]
-foreach net [$block getNets] {
+# ECO round on the routed database
+# The repair runs inside an incremental global route, so that it reads the
+# extracted parasitics of every net it has not changed. Rebuilt from a fresh
+# global route before its repair, the tile read setup -109.1 ps at SS once
+# routed again: an HB4xp67 hold cell on act_out[12], whose new net the repair
+# had seen without wires. The platform's dont-use list, which bars the HB
+# delay cells, is kept, as at the top.
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 0 -max_passes 30 -max_buffer_percent 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+check_placement -verbose
+
+# wires
+# The detailed router routes every guide again, also where a net kept its
+# wires, so every signal wire is removed and the block routed again on the
+# guides that the incremental global route has kept or renewed.
+foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set_routing_layers -signal M2-M5 -clock M2-M5
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M5 0.25
-global_route -congestion_iterations 50 -congestion_report_file $report.congestion.first.rpt
-
-# hold repair
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -setup -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 10
-detailed_placement
-check_placement -verbose
-
-global_route -congestion_iterations 50 -congestion_report_file $report.congestion.rpt
+global_route -end_incremental -congestion_report_file $report.congestion.rpt
 detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $report.antenna.txt
 
