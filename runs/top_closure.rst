@@ -171,6 +171,97 @@ swapped. The ECO stage now routes globally before the repair (commit
 The map shows the worst drop in each 2 um bin, white for none and red at 5%
 of the supply; SRAMs and tiles are grey.
 
+T5 finished
+-----------
+
+T5's ECO stage, with the repair of commit c6d0e88 (every wire removed, a
+fresh global route, repair on its estimates, detailed routing again), and
+its finish stage ran to the end. On the flow's extraction at both corners
+it read setup -23.1 ps at SS and hold -18.2 ps at FF, with 7,755 hold
+buffers (2,802 of them from the ECO's repair). The repair had met hold on
+the global-route estimates, and the new wires took 28 ps of it back.
+
+.. code-block:: text
+
+   slow: top registers 479.3 to 570.5 ps (6131), tile clock pins 263.4 to 285.8 ps, tile registers 454.0 to 535.2 ps
+   slow: insertion at most 570.5 ps, skew over both levels 116.5 ps, neighbouring tile pins within 20.5 ps
+
+The worst setup path ran inside the drain, from a register behind three
+clock gate pads (534.5 ps) to one behind an unpadded word gate (448.8 ps):
+the pads set on placement estimates came out up to 45 ps off once routed.
+The sign-off drop and clock checks alone (``--only ir,clocks,antenna`` on
+T5's GDS with the R3 tile) read:
+
+.. code-block:: text
+
+   fail drop/VDD: 2.8757 % (at most 2), 20.1 mV at u_tile_r0_c3 (441.888, 162)
+   fail drop/VSS: 3.2703 % (at most 2), 22.9 mV at clkbuf_leaf_135_clk_north_east_net_regs (336.582, 228.42)
+   fail slew/func/TT: 127.49 ps (at most 60), u_drain.g_row[0].held_column[0]_reg/CLK; 18 of 6186 pins over
+   pass port_skew/func/SS/clk: 0.029421 ns (at most 0.04445)
+
+The gap fix took the west SRAM cells out of the drop map. The VSS point lies
+in the rows just below the north SRAMs (y 227.6 to 229.2 um), where the core
+grid's M5 straps end at the SRAMs' halo and the SRAMs' own straps begin
+above, so those rows again reach no strap. The VDD point is the tiles'
+feed. The slew is on one leaf behind the drain's ``held_clk`` gate, which
+the tree builder gave five registers spread over a 27.5 fF net.
+
+ECO on extracted wires
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage was rewritten (commit 75ac76a) and tried on T5's routed
+database. It reads the extracted parasitics and first balances the clock
+(``flow/top/clock_groups.tcl``): each clock gate group and each ungated
+leaf is moved towards the middle of the tile registers' window by taking
+out the pads in front of it or adding new ones, one pad being about 28 ps
+at SS. The repair then runs inside ``global_route -start_incremental``, so
+it reads extracted parasitics on every net it has not changed. Keeping the
+untouched nets' wires for the detailed router gave 980,852 violations in a
+first trial, because the router routes every guide again; so every signal
+wire is removed and the block routed again on the guides, which the
+incremental global route keeps for unchanged nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, T5 after its ECO and finish
+     - old ECO stage
+     - new ECO stage
+   * - pads taken out
+     - none
+     - 79
+   * - hold buffers added by the ECO
+     - 2,802
+     - 630
+   * - setup at SS, flow extraction
+     - -23.1 ps
+     - +3.7 ps
+   * - hold at FF, flow extraction
+     - -18.2 ps
+     - -0.4 ps
+   * - top registers at SS
+     - 479.3 to 570.5 ps
+     - 488.0 to 584.1 ps
+   * - skew over both levels at SS
+     - 116.5 ps
+     - 126.1 ps
+
+After the new stage every top register group lies between 488 and 556 ps
+except the ``held_clk`` leaf (577 to 584 ps), whose slew also fails. The
+clock tree now keeps sink clusters to 30 um (commit 75ac76a), and the ECO
+pads both tile rows when late groups with no pad left would otherwise hold
+the skew over 95 ps, as far as the insertion stays under 580 ps. A second
+trial of the stage on T5 exercised the row pads.
+
+The grid was changed for the drop (commit 388e0b9): six rows below every
+north SRAM are placement blockages, and M7 and M8 run at half their pitch
+(5.4 and 12.5 um). The M7 and M8 change rests on a hand estimate of the
+tiles' feed, which put most of their 20.1 mV on M7 between M8 crossings.
+OpenROAD's own drop analysis on T5's placed database, with its default
+activity, moved only from 7.65% to 7.47% with the denser M7 and M8. It
+reads almost no drop at the tiles, and its worst point is the rows below the
+north SRAMs, which the blockages remove.
+
 Not run
 -------
 
