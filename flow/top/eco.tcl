@@ -30,44 +30,22 @@ tee -file $report.slack.txt -append {report_tns -min -digits 1}
 # against 100; every group above 560 ps sat behind a clock gate with three
 # pads. Each gate group and each ungated leaf is moved towards the middle of
 # the tile registers' window by taking pads out or putting pads in, one pad
-# being about one step of delay at SS. Groups that stay late with no pad left
-# to take out are met by padding both tile rows, which moves the window, as
-# far as the latest register stays 15 ps inside the 595 ps insertion limit.
+# being about one step of delay at SS. The tile rows are not padded: in a
+# trial on T5 that moved the window 20 ps later, and with it the registers
+# that the port budgets refer to, so setup into early top registers read
+# -17.4 ps against +3.7 without.
 source flow/top/clock_groups.tcl
 cg_collect
 lassign [cg_tile_window SS] window_low window_high
 set step 28.0
 set pad_cell BUFx4_ASAP7_75t_L
-set insertion_limit 580.0
-set row_pads -1
-for {set pads 0} {$pads <= 3} {incr pads} {
-  set shift [expr {$pads * $step}]
-  set trial_target [expr {($window_low + $window_high) / 2.0 + $shift}]
-  set trial [cg_plan $trial_target $step]
-  set latest [expr {max([dict get $trial latest], $window_high + $shift)}]
-  set trial_span [expr {$latest - min([dict get $trial earliest], $window_low + $shift)}]
-  if {$pads == 0} {
-    set unpadded_latest $latest
-  } elseif {$latest > max($insertion_limit, $unpadded_latest)} {
-    break
-  }
-  if {$row_pads < 0 || $trial_span < $span - 5.0} {
-    set row_pads $pads
-    set target $trial_target
-    set plan $trial
-    set span $trial_span
-  }
-  if {$span <= 95.0} break
-}
+set target [expr {($window_low + $window_high) / 2.0}]
+set plan [cg_plan $target $step]
 set removals [dict get $plan removals]
 set additions [dict get $plan additions]
-foreach row {0 1} {
-  if {$row_pads > 0} {
-    lappend additions [list [[[ord::get_db_block] findInst clk_row${row}_corner] findITerm A] $row_pads]
-  }
-}
-puts [format "clock balance: window %.1f to %.1f ps, %d row pads, target %.1f, %d pads out, %d pins padded, expected span %.1f" \
-  $window_low $window_high $row_pads $target [llength $removals] [llength $additions] $span]
+set span [expr {max([dict get $plan latest], $window_high) - min([dict get $plan earliest], $window_low)}]
+puts [format "clock balance: window %.1f to %.1f ps, target %.1f, %d pads out, %d pins padded, expected span %.1f" \
+  $window_low $window_high $target [llength $removals] [llength $additions] $span]
 
 # ECO round on the routed database
 # The edits are made inside an incremental global route, so that only the

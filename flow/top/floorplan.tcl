@@ -186,8 +186,8 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $rams} continue
   set box [$inst getBBox]
   if {[$box yMin] != $ram_y} continue
-  odb::dbBlockage_create $block [expr {[$box xMin] - [um 1]}] [expr {$ram_y - [um 1.62]}] \
-    [expr {[$box xMax] + [um 1]}] $ram_y
+  lappend ram_gaps [odb::dbBlockage_create $block [expr {[$box xMin] - [um 1]}] [expr {$ram_y - [um 1.62]}] \
+    [expr {[$box xMax] + [um 1]}] $ram_y]
 }
 
 # vertical channels between tiles take no cells
@@ -206,8 +206,8 @@ set halo_x [to_um [expr {($pitch_x - $tile_width + 1) / 2}]]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo_x -halo_width_y 0.27
 
-# tapcell cuts the rows under the ram gaps but leaves their end and tap cells
-# there, outside any row
+# tapcell cuts the rows under the blockages beside the rams but leaves their
+# end and tap cells there, outside any row
 set stray 0
 foreach inst [$block getInsts] {
   if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
@@ -221,7 +221,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "removed $stray end and tap cells from the ram gaps"
+puts "removed $stray end and tap cells beside the rams"
 
 # pins
 proc line_up {ports layer side start step} {
