@@ -77,7 +77,9 @@ foreach addition $additions {
   }
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0 -max_passes 30 -max_buffer_percent 10
+# Buffer removal is barred, because on the tile it took the port buffer off
+# scan_in[2], which sign-off requires.
+repair_timing -setup -setup_margin 0 -max_passes 30 -max_buffer_percent 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
