@@ -262,6 +262,65 @@ activity, moved only from 7.65% to 7.47% with the denser M7 and M8. It
 reads almost no drop at the tiles, and its worst point is the rows below the
 north SRAMs, which the blockages remove.
 
+T6: the release build
+---------------------
+
+T6 is the top built by ``make signoff`` in a clean checkout (commit
+5628cf5, 8 threads) on the rebuilt tile R6 (``runs/tile_rebuild.rst``),
+with the flow changes above: sink clusters of 30 um, the ECO on extracted
+wires without tile row pads, setup repair without buffer removal, the
+denser M7 and M8 and the empty rows below the north SRAMs. The flow's own
+figures, at both corners on its extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T5 (old ECO)
+     - T6
+   * - top registers after balancing, estimated
+     - 504.9 to 581.6 ps
+     - 504.1 to 563.8 ps
+   * - hold buffers after the clock tree
+     - 4,577
+     - 4,386
+   * - detailed routing
+     - 0 violations
+     - 0 violations
+   * - setup / hold on extracted wires, before the ECO
+     - -30.3 / -17.5 ps
+     - -32.2 / -21.8 ps
+   * - ECO: pads out, pins padded, hold buffers
+     - none, none, 2,802
+     - 77, 25, 498
+   * - setup at SS / hold at FF, final
+     - -23.1 / -18.2 ps
+     - -11.0 / -3.2 ps
+   * - top registers at SS, final
+     - 479.3 to 570.5 ps
+     - 479.2 to 567.1 ps
+   * - skew over both levels at SS, final
+     - 116.5 ps
+     - 112.1 ps
+   * - insertion at SS, final
+     - 570.5 ps
+     - 567.1 ps
+   * - hold buffers, final
+     - 7,755
+     - 5,393
+
+The worst setup paths are ``wgt_valid`` and ``act_valid`` into the
+sequencer, whose leaf (``clkbuf_leaf_2_clk_north_west_net_regs``, 30
+registers) is clocked at 433.5 ps against 502.0 ps at the register that the
+port budget refers to. The balance had planned it near its 498.1 ps target
+on the route stage's wires; routed again after the ECO, such leaves moved
+by up to 50 ps, so balancing once on the route stage's extraction does not
+hold the groups within a step. The worst hold path at FF is inside the
+activation feeder (``early_act[67]`` to ``act_west[545]``, -3.2 ps).
+
+.. image:: img/top_route_t6.png
+   :width: 640
+
 Not run
 -------
 

@@ -6,7 +6,8 @@ threads="${NUM_THREADS:-4}"
 flags="${SIGNOFF_FLAGS:-}"
 status=0
 
-# SIGNOFF_FLAGS="--release --record" makes the release run
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv; --release runs compare
+# with that record, so they come from a run of their own after it
 signoff run signoff/stc_tile.toml --out build/signoff/stc_tile -j "$threads" $flags || status=1
 signoff run signoff/stc_top.toml --out build/signoff/stc_top -j "$threads" $flags || status=1
 make own-checks NUM_THREADS="$threads" \

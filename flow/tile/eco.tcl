@@ -36,8 +36,14 @@ tee -file $report.slack.txt -append {report_tns -min -digits 1}
 # had seen without wires. The platform's dont-use list, which bars the HB
 # delay cells, is kept, as at the top.
 global_route -start_incremental
+# The rebuilt tile's first pass of this stage left 32 input pins over the
+# 320 ps slew limit behind one BUFx10 with 86 loads, setup at -3.5 ps on a
+# res hop once routed again, and no port buffer on scan_in[2], which the
+# setup repair had removed. Slew is repaired on the extracted wires, setup
+# keeps a 10 ps margin, and buffers are never removed.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 0 -max_passes 30 -max_buffer_percent 10
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 10 -max_passes 30 -max_buffer_percent 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
