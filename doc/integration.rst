@@ -215,8 +215,9 @@ Clock insertion delay
 
 The tile presents its clock tree to the parent through the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of ``clk`` in its
-timing models. The figures of run R3 are below, for a rising edge at the
-pin. The load of the pin is 10.10 fF at SS and 11.09 fF at FF.
+timing models. The figures of run R6, the tile of release 1.0, are below,
+for a rising edge at the pin. The load of the pin is 10.02 fF at SS and
+11.01 fF at FF.
 
 .. list-table::
    :header-rows: 1
@@ -225,23 +226,24 @@ pin. The load of the pin is 10.10 fF at SS and 11.09 fF at FF.
      - min_clock_tree_path
      - max_clock_tree_path
    * - SS
-     - 190.6 ps
-     - 249.5 ps
+     - 188.9 ps
+     - 249.0 ps
    * - TT
-     - 147.6 ps
-     - 199.3 ps
+     - 146.2 ps
+     - 201.1 ps
    * - FF
-     - 125.5 ps
-     - 173.4 ps
+     - 124.1 ps
+     - 176.8 ps
 
-The arcs are written without the 5% derates of the constraints. With them,
-the R3 database reads 181.1 to 261.9 ps at SS and 119.2 to 182.1 ps at FF,
-and with the driving cell of the tile's own constraints at the pin
-(``BUFx4_ASAP7_75t_R``) 204.5 to 290.0 ps at SS, the range given in the
-record of R3.
+The arcs are written without the 5% derates of the constraints. On R3's
+database the derates moved the SS range from 190.6 to 249.5 ps to 181.1 to
+261.9 ps, and the driving cell of the tile's own constraints at the pin
+(``BUFx4_ASAP7_75t_R``) to 204.5 to 290.0 ps.
 
-The top's insertion delay at SS and FF will be given from its final run and
-is not stated here (see Open items).
+The top presents 567.1 ps of insertion at SS (a drain register) and
+372.6 ps at FF, from its ``clk`` pin to the latest register of either level,
+read flat on the sign-off parasitics of run T6 by ``make check-clocks``. The
+skew over both levels is 112.2 ps at SS, against 100, and 73.1 ps at FF.
 
 Resets
 ~~~~~~
@@ -523,13 +525,12 @@ The kit also ships no layout for these macros, so their cells in
 Open items
 ----------
 
-The tile is signed off (run R3) and its abstract and timing models are
-written from its routed database, one corner a session. The top is not
-signed off (run T4). The top's pin, supply and scan figures in this note are
-read from the database of run T5, which has not been through sign-off, and
-will be read again from the final run. The top's insertion delay at SS and
-FF is not yet given. T4, the last run read on sign-off parasitics, had
-597.3 ps at SS against 595 ps. The run table in ``runs/`` and the pending
-list in ``signoff/pending`` give the state of each check. The top's
-abstract and timing models have not yet been written, and the hand-off
-target has not been run.
+Release 1.0 (tile run R6, top run T6, commit 5628cf5) is not signed off.
+Both sign-off runs end SIGNOFF FAIL, and ``doc/release.rst`` lists each miss
+with its figure and cause; ``signoff/pending`` holds the same items. The
+top's pin, supply and scan figures in this note were read from run T5,
+whose floorplan, pins and chains T6 repeats; the tile's from R3 and R6.
+An integrator should note three items in particular: the top's clock skew
+over both levels (112.2 ps at SS against 100), the tile's ``scan_in[2]``,
+which has no port buffer in R6 and so misses hold by up to 17.3 ps from the
+top's scan inputs, and the static drop of the top (2.31% against 2.0%).

@@ -141,13 +141,13 @@ counts are from synthesis. Records of the runs are in this folder.
      - ``top_route.rst``
    * - T5
      - top
-     - clock tree and global route, flow c6d0e88 on the R3 views; not finished
-     - +8.8 (after the tree, estimated)
+     - GDS, flow c6d0e88 on the R3 views; drop and clock checks alone
+     - -23.1 (SS, flow extraction)
+     - -287.6
+     - -18.2 ps at FF, 7,755 hold buffers
      - 0
-     - -2.2 ps at FF after the tree, estimated; 4,577 hold buffers
-     - not read
-     - not run
-     - 97,794 um2 with macros, 62%
+     - 0 router
+     - 97,870 um2 with macros, 62%
      - ``top_closure.rst``
    * - R4
      - tile
@@ -159,6 +159,46 @@ counts are from synthesis. Records of the runs are in this folder.
      - not read
      - 28,189 cells
      - ``top_closure.rst``
+   * - R5
+     - tile
+     - GDS, current RTL, ECO from a fresh global route, clean checkout
+     - -109.1 (SS, flow extraction)
+     - -3,186.7
+     - -6.3 ps at FF
+     - 0
+     - 0 router
+     - 28,189 cells
+     - ``tile_rebuild.rst``
+   * - R6
+     - tile
+     - GDS and whole sign-off run, ECO on extracted wires, SIGNOFF FAIL; release 1.0
+     - -3.5 (SS, sign-off)
+     - -7.0
+     - +2.8 ps at FF
+     - 0
+     - 0 router
+     - 5,434 um2 of cells, 58.6% at the floorplan
+     - ``tile_rebuild.rst``
+   * - T6
+     - top
+     - GDS, whole sign-off and release runs on R6, SIGNOFF FAIL; release 1.0
+     - -16.1 (SS, sign-off)
+     - -69.5
+     - -3.2 ps at FF, 2 endpoints; 5,393 hold buffers
+     - 0
+     - 0 router
+     - 97,829 um2 with macros, 62%
+     - ``top_closure.rst``
+   * - R7
+     - tile
+     - R6's routed database through the fixed ECO, whole sign-off run, SIGNOFF FAIL (port buffer, record)
+     - +12.7 (SS, sign-off)
+     - 0
+     - +4.2 ps
+     - 0
+     - 0 router
+     - 5,435 um2 of cells
+     - ``tile_rebuild.rst``
    * - B1
      - top
      - bench, coverage and mutants on the RTL

@@ -1,30 +1,30 @@
 name,figure,value
 stc_tile,bench_cycles,4180
 stc_tile,bench_sustained_permille,979
-stc_tile,cell_area_um2,5513.27
+stc_tile,cell_area_um2,5434.07
 stc_tile,core_area_um2,8626.69
 stc_tile,die_area_um2,9032.6
 stc_tile,excepted_endpoints,4
 stc_tile,exceptions,3
-stc_tile,hold_slack_ns,0.002517
+stc_tile,hold_slack_ns,0.002821
 stc_tile,period_ns,0.889
-stc_tile,power_mw,21.665
-stc_tile,setup_slack_ns,0.020371
-stc_tile,synth_cells,28202
+stc_tile,power_mw,21.3328
+stc_tile,setup_slack_ns,-0.003493
+stc_tile,synth_cells,28189
 stc_tile,timed_endpoints,30738
-stc_tile,wire_length_um,210351
+stc_tile,wire_length_um,200879
 stc_top,bench_cycles,4180
 stc_top,bench_sustained_permille,979
-stc_top,cell_area_um2,4723.5
+stc_top,cell_area_um2,4327.48
 stc_top,core_area_um2,158421
 stc_top,die_area_um2,161984
 stc_top,excepted_endpoints,180
 stc_top,exceptions,17
-stc_top,hold_slack_ns,-0.025367
+stc_top,hold_slack_ns,-0.003238
 stc_top,max_delays_ns,0.889
 stc_top,period_ns,0.889
-stc_top,power_mw,285.92
-stc_top,setup_slack_ns,-0.009664
-stc_top,synth_cells,20547
+stc_top,power_mw,281.062
+stc_top,setup_slack_ns,-0.016094
+stc_top,synth_cells,20539
 stc_top,timed_endpoints,35844
-stc_top,wire_length_um,519364
+stc_top,wire_length_um,519728

@@ -56,3 +56,28 @@ R7: repair of slew, setup margin, no buffer removal
 The ECO stage repairs slew on the extracted wires before timing, keeps a
 10 ps setup margin and never removes a buffer. R7 is that stage on R6's
 routed database.
+The repair inserted 3 slew buffers and 118 hold buffers and made 4
+threshold swaps. Its whole sign-off run (``--out`` of its own, 5 threads):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   FAIL  electrical   12 of 13 items passed
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[2]
+   FAIL  record       wire_length_um: 2.0091e+05, recorded as 2.1035e+05 (R3's figure)
+   figures: setup_slack_ns=0.012679 hold_slack_ns=0.004189 power_mw=21.337
+   SIGNOFF FAIL stc_tile (not signed off): 26 passed; failed: electrical, record
+
+The port buffer on ``scan_in[2]`` was removed before the ECO stage, by the
+setup repair of the clock tree or route stage, which allows buffer removal;
+no run has been made with it barred there. The top of release 1.0 (T6) was
+built on R6, not on R7.
+
+Release runs
+------------
+
+In the release build (commit 5628cf5, ``make signoff``), R6's record run
+wrote the tile's figures to ``runs/signoff.csv`` and ended SIGNOFF FAIL
+(25 passed; slack and electrical failed, as above). Its ``--release`` run
+on the same database ended SIGNOFF FAIL with 26 passed and the same two
+checks failed.

@@ -1,0 +1,158 @@
+Lundy-STC release 1.0
+=====================
+
+Release 1.0 is the eight-tile array of the two-sided 2:4-sparse FP8 tensor
+core at LANES 5, hardened as ``stc_tile`` and ``stc_top`` on ASAP7 for a
+889 ps compute clock and a 2.0 ns fabric clock. **Release 1.0 is not signed
+off.** Both levels were built to GDS and judged by the sign-off command, and
+both verdicts are SIGNOFF FAIL. The misses are listed below with their
+figures and causes.
+
+Build and runs
+--------------
+
+Every figure in this document comes from one build, made by ``make signoff``
+in a clean checkout of commit 5628cf5 with 8 threads: the tile run R6 and the
+top run T6 (``runs/tile_rebuild.rst``, ``runs/top_closure.rst``). The first
+``make signoff`` built both levels and stopped, because the sign-off command
+refuses ``--release`` and ``--record`` together. ``make signoff
+SIGNOFF_FLAGS=--record`` then ran both sign-off runs and the project's own
+checks on the same databases, and wrote ``runs/signoff.csv``. The own checks
+stopped at the flat timing failure, so the scan-out proof and the clock
+check were run after it with ``make -k check-scan-out check-clocks``. The
+release runs (``signoff run --release``) were made last on the same
+databases, each with its own output folder.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - tile
+     - top
+   * - cells after synthesis
+     - 28,189
+     - 20,539
+   * - die
+     - 95.04 x 95.04 um (9,032.6 um2)
+     - 513.648 x 315.36 um (161,984 um2)
+   * - macros
+     - none
+     - eight tiles, ten SRAMs
+   * - scan chains
+     - four, 1,863 to 1,864 registers
+     - twelve, 65,826 registers in all
+   * - hand-off views
+     - GDS, LEF, netlist, SPEF at SS and FF, SDC by mode, Liberty at SS, TT and FF, pin order
+     - GDS, LEF, netlist, SPEF at SS and FF, SDC by mode, Liberty at SS and FF
+
+``make handoff`` writes the views and a manifest with each file's size,
+checksum and commit; in the release build it wrote 21 files. The SPEF at SS
+and at FF are the same file, because the sign-off extraction uses one set
+of RC rules for both corners. The interfaces are in the interface specification and
+the integration notes.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tile (R6)
+     - top (T6)
+   * - ``make signoff``, record run
+     - SIGNOFF FAIL: 25 passed, failed slack and electrical
+     - SIGNOFF FAIL: 22 passed, failed gatesim and electrical, open ir, lvs, slack, clocks and levels
+   * - ``signoff run --release``
+     - SIGNOFF FAIL: 26 passed, failed slack and electrical
+     - see the README's release table
+
+The top's gatesim failure is a stale pending row: the gate-level bench
+passes from every start state, and the sign-off command fails the row
+because nothing fails under it. The row has been removed since.
+
+Closed
+------
+
+- Pin offsets: all 2,319 tile-to-tile mating pairs at zero (``make
+  check-pin-offsets``).
+- Tile-to-tile timing, flat: every path meets setup and hold at SS and FF,
+  worst hold +42.5 ps at FF (``act`` hop, ``u_tile_r1_c1`` to
+  ``u_tile_r1_c2``), worst setup +129.0 ps at SS (``res`` hop).
+- Top-to-tile and tile-to-top timing, flat, except the two scan inputs
+  below: worst top-to-tile hold +12.7 ps at FF (``act``), worst tile-to-top
+  hold +23.6 ps at FF (``res``).
+- Clock insertion 567.1 ps at SS against 595 (``make check-clocks``);
+  neighbouring tile clock pins within 20.2 ps against 30.
+- Gate-level simulation at both levels, bench, coverage and mutants (tile 30
+  of 30 and 19 of 20, one control mutant listed as a gap), equivalence, DRC,
+  routing, grid, power, crossings, constraints and exceptions.
+- Tile: static drop 0.42% on VDD and 0.59% on VSS against 1.0%; clock checks.
+- Scan: every chain of both levels shifts a pattern through on the final
+  netlists (``make check-scan-shift``), and the scan-out false path is proved
+  (``make check-scan-out``: 96 through-points, none live).
+
+Open
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - tile setup
+     - -3.5 ps at SS, 3 endpoints (``res_in[54]`` to ``res_out[45]_reg``)
+     - the ECO met +4.2 ps with the cells it had touched timed without wires
+   * - tile slew
+     - 0.352 ns against 0.32 on 32 pins
+     - one placement BUFx10 with 86 loads, not repaired after routing
+   * - tile port buffer
+     - ``scan_in[2]`` reaches an SI pin directly
+     - removed by a setup repair before the ECO stage
+   * - top setup
+     - -16.1 ps at SS, 7 endpoints (``wgt_valid``, ``act_valid`` into the sequencer)
+     - the sequencer's leaf is clocked 68.5 ps before the port budgets' reference register
+   * - top hold
+     - -3.2 ps at FF, 2 endpoints (activation feeder SI)
+     - as above, clock groups moved after the ECO's routing
+   * - top slew
+     - 0.329 ns against 0.32 on 18 pins
+     - one placement BUFx10 with 66 loads
+   * - top static drop
+     - 2.31% on VDD, 2.13% on VSS against 2.0%
+     - a ram clock buffer at the north core edge
+   * - top port register skew
+     - 50.5 ps against 44.45
+     - two drain registers clocked late
+   * - clock skew, both levels
+     - 112.2 ps at SS against 100
+     - drain groups up to 567.1 ps against tile registers from 454.9 ps
+   * - flat timing, scan inputs
+     - hold -17.3 ps at SS and -12.9 ps at FF on the top's ``scan_in[6]`` (and ``scan_in[2]``)
+     - the tile's missing port buffer on ``scan_in[2]``
+   * - top lvs wells
+     - 1,376 n-wells named
+     - tool: they lie inside the tiles, whose own lvs finds them tapped
+   * - top levels
+     - the tile's run fails
+     - as the tile items above
+
+The tile ECO of commit 2a2f70c (slew repair on extracted wires, a 10 ps
+setup margin, no buffer removal) was run on R6's routed database as run R7.
+Its whole sign-off run passes slack (setup +12.7 ps, hold +4.2 ps) and every
+other check but the ``scan_in[2]`` port buffer and the record, which it was
+not allowed to write. R7 is not part of 1.0: the top was built on R6.
+
+Not run
+-------
+
+- A top built on R7, and a top ECO with slew repair.
+- The drop map of T6.
+- Any run with the port buffer kept through the tile's clock tree and route
+  stages.
+- Silicon-accurate SRAM timing: the SRAMs have a typical view only, so
+  every path through them, their power and the drop they draw are estimates.
