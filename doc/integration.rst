@@ -103,7 +103,37 @@ the tiles (``rst_n``, ``act`` and ``wgt``), the paths between tiles (``act``,
 the tile pin it crosses, and the flat run times the worst path through that
 same pin, so that both slacks belong to one connection. The check lists both
 slacks and their difference at SS and FF, and fails only when it cannot
-time a group. It has been run on the final databases of R3 and T4 only.
+time a group. On release 1.0 (R6 in T6, sign-off parasitics) it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flat minus model, SS
+     - flat minus model, FF
+   * - top to tile, setup
+     - -32.7 to +12.3 ps
+     - -26.2 to +58.3 ps
+   * - top to tile, hold
+     - +1.4 to +8.6 ps
+     - +3.9 to +6.0 ps
+   * - tile to tile, setup
+     - -29.2 to -17.4 ps
+     - -18.9 to -10.0 ps
+   * - tile to tile, hold
+     - -32.8 to -29.2 ps
+     - -19.1 to -17.7 ps
+   * - tile to top, setup
+     - +23.4 to +56.5 ps
+     - +19.2 to +33.9 ps
+   * - tile to top, hold
+     - -71.6 to -36.4 ps
+     - -46.7 to -26.8 ps
+
+The model is pessimistic for hold into the tiles and optimistic by up to
+71.6 ps for hold out of them, so a parent must time hold on paths that the
+tiles launch flat, or keep that much margin on them. Every tile-to-tile and
+tile-to-top path still meets hold flat.
 
 Placement of the tile
 ---------------------
