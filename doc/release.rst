@@ -68,9 +68,11 @@ Verdicts
      - SIGNOFF FAIL: 22 passed, failed gatesim and electrical, open ir, lvs, slack, clocks and levels
    * - ``signoff run --release``
      - SIGNOFF FAIL: 26 passed, failed slack and electrical
-     - see the README's release table
+     - SIGNOFF FAIL: 23 passed, failed gatesim, ir, lvs, slack, clocks, electrical and levels
 
-The top's gatesim failure is a stale pending row: the gate-level bench
+A release run honours no pending row, so every open item of the record run
+fails there, the lvs wells item among them. The top's gatesim failure is a
+stale pending row: the gate-level bench
 passes from every start state, and the sign-off command fails the row
 because nothing fails under it. The row has been removed since.
 

@@ -321,9 +321,35 @@ activation feeder (``early_act[67]`` to ``act_west[545]``, -3.2 ps).
 .. image:: img/top_route_t6.png
    :width: 640
 
+T6 sign-off
+~~~~~~~~~~~
+
+The record run (``make signoff SIGNOFF_FLAGS=--record``, 8 threads, 47
+minutes) and the ``--release`` run (6 threads) on the same database:
+
+.. code-block:: text
+
+   FAIL  electrical   slew/func/SS: 18 pins over; worst _17057_/B 0.3292 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.016094 ns, wgt_valid to u_sequencer.wgt_left[7]_reg/D; 7 of 17753 endpoints miss
+                      hold/func/FF: -0.003238 ns, u_act_feeder.early_act[67]_reg/QN to act_west[545]_reg/SI; 2 of 17773 endpoints miss
+   OPEN  clocks       port_skew/func/SS/clk: 0.050516 ns (at most 0.04445); slew passes
+   OPEN  ir           drop/VDD: 2.3129 % (at most 2), 16.2 mV at clk_ram_5 (262.386, 312.93)
+                      drop/VSS: 2.1341 % (at most 2), 14.9 mV at clk_ram_5 (262.386, 312.66)
+   OPEN  lvs          wells: 1376 n-wells reach no tap (tool: row, inside the tiles)
+   OPEN  levels       the tile's report says FAIL (R6)
+   FAIL  gatesim      nothing fails under the pending row stc_top:gatesim: remove the row
+   SIGNOFF FAIL stc_top (record run): 22 passed
+   SIGNOFF FAIL stc_top (release run): 23 passed; failed: gatesim, ir, lvs, slack, clocks, electrical, levels
+
+The project's own checks on T6: pin offsets pass (2,319 pairs), scan shift
+passes on every chain of both levels, the scan-out proof passes (96
+through-points, none live), SLVT shares are 5.5% and 2.2%, clock insertion
+is 567.1 ps at SS and the skew over both levels 112.2 ps (fail). Flat timing
+fails only the hold of the top's ``scan_in[2]`` and ``scan_in[6]`` into the
+tiles' ``scan_in[2]``, which has no port buffer in R6.
+
 Not run
 -------
 
-T5's routing, ECO and sign-off, the tile's rebuild and sign-off with the new
-checks, the LVS trial with the tile's report, the drop map after the gap
-fix, and ``make signoff`` end to end from a clean checkout.
+A top built on R7, a top ECO with slew repair, a clock balance read again
+after the ECO's routing, and the drop map of T6.

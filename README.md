@@ -72,6 +72,8 @@ own-check figures from `make signoff`'s own checks.
 | mutants, tile | at least 85% of all, 70% of control | 30 of 30, 19 of 20 | R6 |
 | sign-off verdict, tile | SIGNOFF PASS | SIGNOFF FAIL (slack, electrical); release run the same | R6 |
 | sign-off verdict, top | SIGNOFF PASS | SIGNOFF FAIL (gatesim row, electrical; open ir, lvs, slack, clocks, levels) | T6 |
+| release run, tile | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; slack, electrical | R6 |
+| release run, top | SIGNOFF PASS | SIGNOFF FAIL: 23 passed; gatesim, ir, lvs, slack, clocks, electrical, levels | T6 |
 
 ## Building
 
