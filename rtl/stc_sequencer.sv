@@ -183,6 +183,9 @@ module stc_sequencer (
   assign wgt_wr_part   = wgt_part;
 
   // buffers left to fill
+  // The fill strobes select a decremented count rather than feed the
+  // subtraction, so that act_valid and wgt_valid pass a multiplexer and not
+  // the borrow chain on their way from the port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       act_left <= '0;
@@ -191,8 +194,12 @@ module stc_sequencer (
       act_left <= buffers;
       wgt_left <= buffers;
     end else begin
-      act_left <= act_left - 8'(act_filled);
-      wgt_left <= wgt_left - 8'(wgt_filled);
+      if (act_filled) begin
+        act_left <= act_left - 8'd1;
+      end
+      if (wgt_filled) begin
+        wgt_left <= wgt_left - 8'd1;
+      end
     end
   end
 
