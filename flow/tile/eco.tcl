@@ -38,10 +38,40 @@ tee -file $report.slack.txt -append {report_tns -min -digits 1}
 global_route -start_incremental
 # The rebuilt tile's first pass of this stage left 32 input pins over the
 # 320 ps slew limit behind one BUFx10 with 86 loads, setup at -3.5 ps on a
-# res hop once routed again, and no port buffer on scan_in[2], which the
-# setup repair had removed. Slew is repaired on the extracted wires, setup
-# keeps a 10 ps margin, and buffers are never removed.
+# res hop once routed again, and no port buffer on scan_in[2] (see below).
+# Slew is repaired on the extracted wires, setup keeps a 10 ps margin, and
+# buffers are never removed.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# port buffers
+# The scan stitch (flow/tile/scan.tcl) joins each chain's first SI pin to its
+# scan_in port after buffer_ports has run, so a scan input has a buffer only
+# where hold repair happened to put one. In runs R6 and R7, scan_in[2] drove
+# its first flop directly from the placed database on, and sign-off's
+# electrical check requires a buffer at every switching port. Every input
+# port whose single load is not a buffer gets one here, beside the port.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  if {[llength $loads] == 1} {
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[string match BUF* [$master getName]] || [string match HB* [$master getName]]} continue
+  }
+  set box [$bterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -location [list $x $y] -buffer_name port_buffer -net_name port_buffer_net
+  puts "port buffer on [$bterm getName]"
+  incr port_buffers
+}
+puts "eco: $port_buffers port buffers added"
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -max_passes 30 -max_buffer_percent 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
