@@ -175,20 +175,80 @@ proc cg_plan {target step} {
       lappend groups [[[ord::get_db_block] findInst $leaf] findITerm A] clk_leaf_pad* $iterms
     }
   }
+  set hoists {}
   foreach {pin pattern iterms} $groups {
     set values [lsort -real [lmap iterm $iterms {cg_arrival $iterm}]]
     set count [expr {round(([cg_mean $values] - $target) / $step)}]
     set moved 0
+    set shift 0.0
     if {$count > 0} {
       set pads [cg_pads_before $pin $pattern]
       set moved [expr {-min($count, [llength $pads])}]
       lappend removals {*}[lrange $pads 0 [expr {-$moved - 1}]]
+      set shift [expr {$moved * $step}]
+      # A group still a step or more late with no pad left is moved up one
+      # level of the tree, where that does not take it more than half a
+      # step before the target.
+      if {$count + $moved >= 1} {
+        set hoist [cg_hoist_gain $pin]
+        if {$hoist ne ""} {
+          lassign $hoist driver gain
+          if {[cg_mean $values] + $shift - $gain >= $target - $step / 2.0} {
+            lappend hoists [list $pin $driver]
+            set shift [expr {$shift - $gain}]
+          }
+        }
+      }
     } elseif {$count < 0} {
       set moved [expr {-$count}]
       lappend additions [list $pin $moved]
+      set shift [expr {$moved * $step}]
     }
-    set latest [expr {max($latest, [lindex $values end] + $moved * $step)}]
-    set earliest [expr {min($earliest, [lindex $values 0] + $moved * $step)}]
+    set latest [expr {max($latest, [lindex $values end] + $shift)}]
+    set earliest [expr {min($earliest, [lindex $values 0] + $shift)}]
   }
-  return [dict create removals $removals additions $additions latest $latest earliest $earliest]
+  return [dict create removals $removals additions $additions hoists $hoists latest $latest earliest $earliest]
+}
+
+# The clock buffer that drives a group's input pin, and the delay from that
+# buffer's input to the pin; empty where the driver is not a plain clock
+# buffer of the tree (a pad, a gate, a trunk buffer or the port).
+proc cg_hoist_gain {pin} {
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set name [$driver getName]
+  if {![string match BUF* [[$driver getMaster] getName]] || ![string match clkbuf_* $name]} {
+    return ""
+  }
+  set input [$driver findITerm A]
+  if {[$input getNet] eq "NULL"} {
+    return ""
+  }
+  return [list $driver [expr {[cg_arrival $pin] - [cg_arrival $input]}]]
+}
+
+# Moves a group's input pin from its net to the input net of the buffer that
+# drives it. A buffer left without loads is taken out.
+proc cg_hoist {pin driver} {
+  set upper [[$driver findITerm A] getNet]
+  $pin disconnect
+  $pin connect $upper
+  set out_net [[$driver findITerm Y] getNet]
+  if {[llength [$out_net getITerms]] == 1} {
+    [$driver findITerm A] disconnect
+    [$driver findITerm Y] disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $out_net
+  }
 }

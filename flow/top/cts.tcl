@@ -256,7 +256,10 @@ foreach iterm $ram_pins {
   set name clk_ram_$count
   incr count
   set inst [odb::dbInst_create $block $ram_master $name]
-  $inst setLocation [expr {min([$box xMin], [[$block getCoreArea] xMax] - [$ram_master getWidth])}] [$box yMin]
+  # The top rows beside the north rams are kept empty (flow/top/floorplan.tcl),
+  # so a buffer for a pin there starts just below them.
+  $inst setLocation [expr {min([$box xMin], [[$block getCoreArea] xMax] - [$ram_master getWidth])}] \
+    [expr {min([$box yMin], [[$block getCoreArea] yMax] - 3 * $dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect [[$best findITerm A] getNet]
   set net [odb::dbNet_create $block ${name}_net]

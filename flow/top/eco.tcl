@@ -43,9 +43,10 @@ set target [expr {($window_low + $window_high) / 2.0}]
 set plan [cg_plan $target $step]
 set removals [dict get $plan removals]
 set additions [dict get $plan additions]
+set hoists [dict get $plan hoists]
 set span [expr {max([dict get $plan latest], $window_high) - min([dict get $plan earliest], $window_low)}]
-puts [format "clock balance: window %.1f to %.1f ps, target %.1f, %d pads out, %d pins padded, expected span %.1f" \
-  $window_low $window_high $target [llength $removals] [llength $additions] $span]
+puts [format "clock balance: window %.1f to %.1f ps, target %.1f, %d pads out, %d pins padded, %d groups moved up, expected span %.1f" \
+  $window_low $window_high $target [llength $removals] [llength $additions] [llength $hoists] $span]
 
 # ECO round on the routed database
 # The edits are made inside an incremental global route, so that only the
@@ -76,11 +77,22 @@ foreach addition $additions {
       -buffer_name clk_eco_pad -net_name clk_eco_pad_net
   }
 }
+# Run T6 kept eleven drain word-gate groups at 555 to 565 ps at SS with no
+# pad left in front of them, which held the skew over both levels at 112.2 ps
+# and the port register skew at 50.5 ps. Such a group is moved up one level
+# of the tree (cg_plan in flow/top/clock_groups.tcl).
+foreach hoist $hoists {
+  cg_hoist {*}$hoist
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
-# Buffer removal is barred, because on the tile it took the port buffer off
-# scan_in[2], which sign-off requires.
+# Slew is repaired on the extracted wires: run T6, without this, left 18
+# input pins over the 320 ps limit behind one BUFx10 with 66 loads.
+repair_design -slew_margin 10 -cap_margin 10
+# Buffer removal is barred, so that no port loses its buffer.
 repair_timing -setup -setup_margin 0 -max_passes 30 -max_buffer_percent 10 -skip_buffer_removal
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
+# The hold margin is 15 ps, because routing every net again after the repair
+# moved hold by up to 13 ps: run T6 read -3.2 ps at FF with a 10 ps margin.
+repair_timing -hold -hold_margin 15 -max_buffer_percent 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement -verbose

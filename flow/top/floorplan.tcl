@@ -190,6 +190,24 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + [um 1]}] $ram_y]
 }
 
+# The rows that begin beside a north ram reach their first M5 strap only
+# several microns in, and the input and hold buffers of the weight ports that
+# the placer put at the start of the top rows beside a ram read 16.2 mV of
+# drop on VDD (2.31%, run T6), against about 2 mV two microns further down.
+# The first 13 um of the top ten rows beside each north ram are kept empty.
+set ram_side [um 13]
+set ram_top_rows [um 2.7]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $rams} continue
+  set box [$inst getBBox]
+  if {[$box yMin] != $ram_y} continue
+  set ram_top [$box yMax]
+  lappend ram_gaps [odb::dbBlockage_create $block [expr {max($edge, [$box xMin] - $ram_side)}] \
+    [expr {$ram_top - $ram_top_rows}] [$box xMin] $ram_top]
+  lappend ram_gaps [odb::dbBlockage_create $block [$box xMax] [expr {$ram_top - $ram_top_rows}] \
+    [expr {min($core_right, [$box xMax] + $ram_side)}] $ram_top]
+}
+
 # vertical channels between tiles take no cells
 for {set row 0} {$row < 2} {incr row} {
   set low [expr {$array_y + (1 - $row) * $pitch_y}]
