@@ -1,18 +1,18 @@
 name,figure,value
 stc_tile,bench_cycles,4180
 stc_tile,bench_sustained_permille,979
-stc_tile,cell_area_um2,5434.07
+stc_tile,cell_area_um2,5435.41
 stc_tile,core_area_um2,8626.69
 stc_tile,die_area_um2,9032.6
 stc_tile,excepted_endpoints,4
 stc_tile,exceptions,3
-stc_tile,hold_slack_ns,0.002821
+stc_tile,hold_slack_ns,0.003318
 stc_tile,period_ns,0.889
-stc_tile,power_mw,21.3328
-stc_tile,setup_slack_ns,-0.003493
+stc_tile,power_mw,21.3369
+stc_tile,setup_slack_ns,0.010845
 stc_tile,synth_cells,28189
 stc_tile,timed_endpoints,30738
-stc_tile,wire_length_um,200879
+stc_tile,wire_length_um,200921
 stc_top,bench_cycles,4180
 stc_top,bench_sustained_permille,979
 stc_top,cell_area_um2,4327.48

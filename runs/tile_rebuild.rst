@@ -68,9 +68,13 @@ threshold swaps. Its whole sign-off run (``--out`` of its own, 5 threads):
    figures: setup_slack_ns=0.012679 hold_slack_ns=0.004189 power_mw=21.337
    SIGNOFF FAIL stc_tile (not signed off): 26 passed; failed: electrical, record
 
-The port buffer on ``scan_in[2]`` was removed before the ECO stage, by the
-setup repair of the clock tree or route stage, which allows buffer removal;
-no run has been made with it barred there. The top of release 1.0 (T6) was
+The first reading of this miss, that the setup repair of the clock tree or
+route stage had removed the port buffer on ``scan_in[2]``, was wrong. A later
+look at R7's databases (commit a0a10ca) showed that ``scan_in[2]`` drives its
+first flop directly from the placed database on: the scan stitch
+(``flow/tile/scan.tcl``) joins each chain's first SI pin to its ``scan_in``
+port after ``buffer_ports`` has run, and hold repair happened to put a
+buffer on the other three scan inputs only. The top of release 1.0 (T6) was
 built on R6, not on R7.
 
 Release runs
@@ -81,3 +85,36 @@ wrote the tile's figures to ``runs/signoff.csv`` and ended SIGNOFF FAIL
 (25 passed; slack and electrical failed, as above). Its ``--release`` run
 on the same database ended SIGNOFF FAIL with 26 passed and the same two
 checks failed.
+
+R8: port buffers in the ECO
+---------------------------
+
+Commit a0a10ca, in the working build (8 threads). The ECO stage now puts a
+buffer on every input port whose single load is not a buffer, beside the
+port, before its repair; it found one (``port buffer on scan_in[2]``). R8 is
+that stage on R6's routed database, which the content stamps kept, followed
+by finish, views and GDS. The repair inserted 3 slew buffers and 118 hold
+buffers and made 4 threshold swaps.
+
+The record run (``signoff run ... --record``, 6 threads) failed only on the
+two pending rows of R6, which no longer matched a miss; with the rows
+removed the whole run reads:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+           setup/func/SS 0.010845 ns, res_in[54] to res_out[45]_reg/D
+   PASS  clocks       10 of 10 items passed
+           slew/func/TT 53.158 ps (at most 60); port_skew/func/SS/clk 0.017586 ns (at most 0.04445)
+   PASS  ir           drop/VDD 0.42343 %, drop/VSS 0.59371 % (at most 1)
+   PASS  mutants      30 of 30 and 19 of 20 (at least 85% and 70%)
+   PASS  record       16 of 16 items passed
+   figures: setup_slack_ns=0.010845 hold_slack_ns=0.003318 power_mw=21.337 wire_length_um=2.0092e+05
+   SIGNOFF PASS stc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+.. image:: img/tile_route_r8.png
+   :width: 480
+
+The picture is R8's final layout (``build/tile/reports/6_final.png``,
+scaled down).
