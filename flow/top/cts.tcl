@@ -176,6 +176,52 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf BUFx12_ASAP7_75t_
   -sink_clustering_enable -sink_clustering_max_diameter 30 \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
 set_propagated_clock [all_clocks]
+
+# clock buffers beside their loads
+# The tree builder puts a buffer at the middle of its loads, which can fall
+# on a ram; legalized to the far side of that ram, one buffer drove its
+# loads across the ram, 133.5 um from their median, and clocked 120 weight
+# write registers, which capture from the ports, at 567 to 571 ps at SS
+# against about 505 for the others (run T7). A tree buffer that stands on a
+# macro, or more than 100 um from the median of its loads, is moved to that
+# median where no macro covers it.
+proc macro_at {x y} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] - 2 * $::dbu && $x <= [$box xMax] + 2 * $::dbu &&
+        $y >= [$box yMin] - 2 * $::dbu && $y <= [$box yMax] + 2 * $::dbu} {
+      return 1
+    }
+  }
+  return 0
+}
+set moved_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [centroid [list $iterm]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] == 0} continue
+  set median_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+  set median_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($x - $median_x) + abs($y - $median_y)}]
+  if {([macro_at $x $y] || $distance > 100 * $dbu) && ![macro_at $median_x $median_y]} {
+    $inst setLocation [expr {$median_x - [[$inst getMaster] getWidth] / 2}] $median_y
+    puts [format "clock buffer %s moved %.1f um to the median of its %d loads" [$inst getName] \
+      [expr {$distance / double($dbu)}] [llength $xs]]
+    incr moved_buffers
+  }
+}
+puts "clock buffers moved: $moved_buffers"
 estimate_parasitics -placement
 
 proc sta_pin {iterm} {
