@@ -348,6 +348,77 @@ is 567.1 ps at SS and the skew over both levels 112.2 ps (fail). Flat timing
 fails only the hold of the top's ``scan_in[2]`` and ``scan_in[6]`` into the
 tiles' ``scan_in[2]``, which has no port buffer in R6.
 
+T7: the top on R8
+-----------------
+
+T7 is the top built in the working build (8 threads) on the tile R8, from
+synthesis, with commits 39d42b8 (the sequencer's fill strobes select the
+decremented count), a0a10ca (tile) and c2412ac (top flow): the first 13 um of
+the top ten rows beside each north ram kept empty, the ram clock buffers
+3 um below the core edge, clock groups with no pad left moved up one level
+of the tree in the ECO, slew repair on extracted wires in the ECO and a
+15 ps hold margin there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow)
+     - T6
+     - T7
+   * - setup / hold after the clock tree
+     - not kept
+     - -1.2 / -1.1 ps
+   * - hold buffers after the clock tree
+     - 4,386
+     - 4,860
+   * - ECO: pads out, pins padded, groups moved up
+     - 77, 25, none
+     - 76, 26, 30
+   * - ECO: slew buffers, setup swaps, hold buffers
+     - none, not kept, 498
+     - 3, 105, 1,991
+   * - setup at SS / hold at FF, final, flow extraction
+     - -11.0 / -3.2 ps
+     - -6.9 / -0.8 ps
+   * - top registers at SS, final
+     - 479.2 to 567.1 ps
+     - 484.5 to 571.1 ps
+
+The drain word-gate groups, the latest in T6, now end at 544.5 ps. The
+latest registers are 120 weight write registers (``wgt_data`` capture,
+``u_wgt_bank.g_buffer[0].u_values_high.wdata``) behind four leaves at 567
+to 571 ps, which the balance could not move: their driver
+``clkbuf_2_1__f_clk_north_east_net_regs`` stood on the far side of a north
+ram, 133.5 um from the median of its loads (the tree builder had put it on
+the ram; legalization moved it across), so the net ran over the ram to the
+leaves and two ram clock buffers. The late capture clock cost nine hold
+buffers on ``wgt_data[224]`` and with them the setup miss.
+
+Whole sign-off run (``signoff run``, 6 threads, in a clean checkout of
+commit 36f20ab with copies of the R8 and T7 databases; 60 minutes):
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS: -0.019443 ns, wgt_data[224] to u_wgt_bank.g_buffer[0].u_values_high.wdata[224]_reg/D; 13 of 17753 endpoints miss
+                      hold/func/FF: -0.000811 ns, col_wgt[4]_reg/QN to col_wgt[6]_reg/SI; 1 of 17773 endpoints miss
+   FAIL  ir           drop/VDD: 2.0094 % (at most 2), 14.1 mV at clk_ram_5 (262.386, 310.23)
+   FAIL  clocks       port_skew/func/SS/clk: 0.058645 ns (at most 0.04445), u_wgt_bank.g_buffer[0].u_values_high.wdata[153]_reg/CLK at 0.5341, mean 0.4754; 120 of 712 port registers over
+   PASS  electrical   13 of 13 items passed
+   PASS  gatesim      22 of 22 items passed
+   PASS  levels       1 of 1 items passed
+   OPEN  lvs          wells: 1376 n-wells reach no tap (the tool: row)
+   FAIL  record       cell_area_um2: 4466.6, recorded as 4327.5 (T6's record)
+   SIGNOFF FAIL stc_top (not signed off): 25 passed; failed: ir, slack, clocks, record; open: lvs
+
+Slew, the drain's port register skew, gate-level simulation and the levels
+check now pass. The drop on VSS passes; on VDD it follows the ram clock
+buffer ``clk_ram_5``, which the new blockage pushed 3 um down but not away
+from the ram's side, where the rows reach their first M5 strap only several
+microns in.
+
+.. image:: img/top_route_t7.png
+   :width: 640
+
 Not run
 -------
 

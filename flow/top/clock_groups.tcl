@@ -186,16 +186,28 @@ proc cg_plan {target step} {
       set moved [expr {-min($count, [llength $pads])}]
       lappend removals {*}[lrange $pads 0 [expr {-$moved - 1}]]
       set shift [expr {$moved * $step}]
-      # A group still a step or more late with no pad left is moved up one
-      # level of the tree, where that does not take it more than half a
-      # step before the target.
+      # A group still a step or more late with no pad left is moved up the
+      # tree, one level or more, as far as that does not take it more than
+      # half a step before the target.
       if {$count + $moved >= 1} {
-        set hoist [cg_hoist_gain $pin]
-        if {$hoist ne ""} {
+        # A level that overshoots is taken with pads after it, which the
+        # eco stage puts in once the pin has moved.
+        set chosen ""
+        for {set levels 1} {$levels <= 3} {incr levels} {
+          set hoist [cg_hoist_gain $pin $levels]
+          if {$hoist eq ""} break
           lassign $hoist driver gain
-          if {[cg_mean $values] + $shift - $gain >= $target - $step / 2.0} {
-            lappend hoists [list $pin $driver]
-            set shift [expr {$shift - $gain}]
+          set landing [expr {[cg_mean $values] + $shift - $gain}]
+          set back [expr {max(0, round(($target - $landing) / $step))}]
+          set chosen [list $driver $gain $back]
+          if {$landing < $target + $step / 2.0} break
+        }
+        if {$chosen ne ""} {
+          lassign $chosen driver gain back
+          lappend hoists [list $pin $driver]
+          set shift [expr {$shift - $gain + $back * $step}]
+          if {$back > 0} {
+            lappend additions [list $pin $back]
           }
         }
       }
@@ -204,51 +216,66 @@ proc cg_plan {target step} {
       lappend additions [list $pin $moved]
       set shift [expr {$moved * $step}]
     }
+    if {[lindex $values end] + $shift > $target + 45.0 || [lindex $values 0] + $shift < $target - 45.0} {
+      puts [format "cg_plan: %s/%s stays at %.1f to %.1f ps (%d registers, moved %.1f)" \
+        [[$pin getInst] getName] [[$pin getMTerm] getName] [expr {[lindex $values 0] + $shift}] \
+        [expr {[lindex $values end] + $shift}] [llength $values] $shift]
+    }
     set latest [expr {max($latest, [lindex $values end] + $shift)}]
     set earliest [expr {min($earliest, [lindex $values 0] + $shift)}]
   }
   return [dict create removals $removals additions $additions hoists $hoists latest $latest earliest $earliest]
 }
 
-# The clock buffer that drives a group's input pin, and the delay from that
-# buffer's input to the pin; empty where the driver is not a plain clock
-# buffer of the tree (a pad, a gate, a trunk buffer or the port).
-proc cg_hoist_gain {pin} {
-  set net [$pin getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
+# The clock buffer a number of levels above a group's input pin, and the
+# delay from that buffer's input to the pin; empty where a buffer on the way
+# is not a buffer of a register tree (a pad, a gate, a trunk buffer or the
+# port).
+proc cg_hoist_gain {pin levels} {
+  set iterm $pin
   set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+  for {set level 0} {$level < $levels} {incr level} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
     }
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    # tree buffers, and the buffers that the tree's net repair put on its
+    # long nets
+    set name [$driver getName]
+    if {![string match BUF* [[$driver getMaster] getName]] ||
+        !([string match clkbuf_* $name] || [string match max_length* $name] || [string match wire* $name])} {
+      return ""
+    }
+    set iterm [$driver findITerm A]
   }
-  if {$driver eq "NULL"} {
+  if {[$iterm getNet] eq "NULL"} {
     return ""
   }
-  set name [$driver getName]
-  if {![string match BUF* [[$driver getMaster] getName]] || ![string match clkbuf_* $name]} {
-    return ""
-  }
-  set input [$driver findITerm A]
-  if {[$input getNet] eq "NULL"} {
-    return ""
-  }
-  return [list $driver [expr {[cg_arrival $pin] - [cg_arrival $input]}]]
+  return [list $driver [expr {[cg_arrival $pin] - [cg_arrival $iterm]}]]
 }
 
-# Moves a group's input pin from its net to the input net of the buffer that
-# drives it. A buffer left without loads is taken out.
+# Moves a group's input pin from its net to the input net of a buffer above
+# it. A buffer left without loads is taken out, and so on up the tree.
 proc cg_hoist {pin driver} {
-  set upper [[$driver findITerm A] getNet]
+  set old_net [$pin getNet]
   $pin disconnect
-  $pin connect $upper
-  set out_net [[$driver findITerm Y] getNet]
-  if {[llength [$out_net getITerms]] == 1} {
-    [$driver findITerm A] disconnect
-    [$driver findITerm Y] disconnect
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $out_net
+  $pin connect [[$driver findITerm A] getNet]
+  while {[llength [$old_net getITerms]] == 1} {
+    set old [[lindex [$old_net getITerms] 0] getInst]
+    set upper [[$old findITerm A] getNet]
+    [$old findITerm A] disconnect
+    [$old findITerm Y] disconnect
+    odb::dbInst_destroy $old
+    odb::dbNet_destroy $old_net
+    set old_net $upper
   }
 }
