@@ -114,13 +114,22 @@ Open
      - one placement BUFx10 with 86 loads, not repaired after routing
    * - tile port buffer
      - ``scan_in[2]`` reaches an SI pin directly
-     - removed by a setup repair before the ECO stage
+     - the scan stitch joins each chain's first SI pin to its port after
+       ``buffer_ports``, and hold repair had buffered the other three scan
+       inputs only (found on R7's databases after the release; these notes
+       first blamed a setup repair)
    * - top setup
      - -16.1 ps at SS, 7 endpoints (``wgt_valid``, ``act_valid`` into the sequencer)
-     - the sequencer's leaf is clocked 68.5 ps before the port budgets' reference register
+     - the strobe ran through the count's 8-bit borrow chain (153 ps) after
+       240 um of wire from ``wgt_valid``; with the sign-off's 5% early and
+       late derates the capture register read 433.5 ps against 507.1 ps at
+       the port budgets' reference register, though both sit near 500 ps
+       without derates (first read as a clock balance that moved; corrected after
+       the release)
    * - top hold
      - -3.2 ps at FF, 2 endpoints (activation feeder SI)
-     - as above, clock groups moved after the ECO's routing
+     - routing every net again after the ECO's repair moved hold by up to
+       13 ps against its 10 ps margin
    * - top slew
      - 0.329 ns against 0.32 on 18 pins
      - one placement BUFx10 with 66 loads
@@ -148,6 +157,24 @@ setup margin, no buffer removal) was run on R6's routed database as run R7.
 Its whole sign-off run passes slack (setup +12.7 ps, hold +4.2 ps) and every
 other check but the ``scan_in[2]`` port buffer and the record, which it was
 not allowed to write. R7 is not part of 1.0: the top was built on R6.
+
+After 1.0
+---------
+
+Runs made after the release, in the working build (8 threads), are not part
+of 1.0, and no later release has been made.
+
+- Tile R8 (commit a0a10ca, R6's routed database through an ECO that puts a
+  buffer on every input port whose single load is not a buffer): SIGNOFF
+  PASS in its record run and in its ``--release`` run (28 passed each; setup
+  +10.8 ps at SS, hold +3.3 ps at FF, drop 0.42% and 0.59%).
+- Top T7 (commit c2412ac, on R8, from synthesis with the sequencer change of
+  commit 39d42b8): SIGNOFF FAIL with 25 passed; slack (setup -19.4 ps at SS
+  on ``wgt_data``, hold -0.8 ps at FF), drop 2.0094% on VDD, port register
+  skew 58.6 ps and the record failed. Slew, gate-level simulation, levels
+  and the drain's port skew now pass.
+- Top T8 (commits 62d4910 and 0b3bb51, from the clock tree stage of T7): see
+  ``runs/top_closure.rst`` and the README for its sign-off run.
 
 Not run
 -------

@@ -199,6 +199,26 @@ counts are from synthesis. Records of the runs are in this folder.
      - 0 router
      - 5,435 um2 of cells
      - ``tile_rebuild.rst``
+   * - R8
+     - tile
+     - R6's routed database through the ECO with port buffers, whole sign-off, record and release runs: SIGNOFF PASS
+     - +10.8 (SS, sign-off)
+     - 0
+     - +3.3 ps at FF
+     - 0
+     - 0 router
+     - 5,435 um2 of cells
+     - ``tile_rebuild.rst``
+   * - T7
+     - top
+     - GDS on R8 from synthesis, whole sign-off run, SIGNOFF FAIL (ir, slack, clocks, record)
+     - -19.4 (SS, sign-off)
+     - -134.2
+     - -0.8 ps at FF, 1 endpoint; 7,496 hold buffers
+     - 0
+     - 0 router
+     - 4,467 um2 of top cells
+     - ``top_closure.rst``
    * - B1
      - top
      - bench, coverage and mutants on the RTL

@@ -419,6 +419,52 @@ microns in.
 .. image:: img/top_route_t7.png
    :width: 640
 
+T8: tree buffers beside their loads, ECO in two rounds
+------------------------------------------------------
+
+T8 is T7's placement built again from the clock tree stage (commits 62d4910
+and 0b3bb51, 8 threads): a tree buffer standing on a macro, or more than
+100 um from the median of its loads, is moved to that median before the
+balance (22 buffers moved, the T7 culprit by 128.0 um), and the ECO edits
+the clock in a round of its own, routes, extracts again and repairs in a
+second round. Groups may move up to three levels, with pads after them
+where a move overshoots; the ram clock buffers are moved 13 um off the
+ram's side after the repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow)
+     - T7
+     - T8
+   * - setup / hold after the clock tree
+     - -1.2 / -1.1 ps
+     - -7.4 / -0.6 ps
+   * - ECO plan: pads out, pins padded, groups moved up, expected span
+     - 76, 26, 30, 118.2 ps
+     - 65, 44, 62, 87.8 ps
+   * - top registers at SS after the clock round (measured)
+     - n/a
+     - 475.6 to 569.7 ps
+   * - ECO repair: setup swaps, hold buffers
+     - 105, 1,991
+     - 52, 1,877
+   * - setup at SS / hold at FF, final, flow extraction
+     - -6.9 / -0.8 ps
+     - +0.6 / -15.5 ps
+
+The plan's gain for a group moved up counts the wire from the buffer above
+to the group's pin, which the move keeps: the drain word-gate groups,
+planned near 525 ps, were measured at 566 to 568 ps after the clock round,
+so the skew over both levels is not closed by this stage. The hold misses
+at FF (five endpoints, worst -15.5 ps) are on the write data of
+``u_wgt_bank.g_buffer[0].u_index.u_ram``, whose clock buffer
+(``clk_ram_5``) moved 13 um after the hold repair had run: the move that
+serves the drop made the ram's clock later than the repair had seen.
+
+.. image:: img/top_route_t8.png
+   :width: 640
+
 Not run
 -------
 
