@@ -564,3 +564,11 @@ An integrator should note three items in particular: the top's clock skew
 over both levels (112.2 ps at SS against 100), the tile's ``scan_in[2]``,
 which has no port buffer in R6 and so misses hold by up to 17.3 ps from the
 top's scan inputs, and the static drop of the top (2.31% against 2.0%).
+
+Since the release, the tile run R8 (commit a0a10ca) signs off and buffers
+``scan_in[2]``; its views are not yet in a hand-off build. The top was
+rebuilt on it (runs T7 and T8, ``runs/top_closure.rst``) and is still not
+signed off: on T8 the skew over both levels reads 112.3 ps at SS, insertion
+569.8 ps, and flat timing misses hold at FF on ``scan_in[3]`` into
+``u_tile_r0_c0`` (-4.5 ps) and on one ``res`` path from ``u_tile_r0_c3``
+into the drain (-3.2 ps).

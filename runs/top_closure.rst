@@ -315,7 +315,11 @@ registers) is clocked at 433.5 ps against 502.0 ps at the register that the
 port budget refers to. The balance had planned it near its 498.1 ps target
 on the route stage's wires; routed again after the ECO, such leaves moved
 by up to 50 ps, so balancing once on the route stage's extraction does not
-hold the groups within a step. The worst hold path at FF is inside the
+hold the groups within a step. (Corrected after the release: read again on
+T6's databases, every group landed within 10.5 ps of its planned move, and
+the sequencer's registers sit at 500.2 ps without derates. The 433.5 ps is
+the early-derated capture clock against a late-derated reference, and the
+strobe ran through the count's borrow chain; see T7.) The worst hold path at FF is inside the
 activation feeder (``early_act[67]`` to ``act_west[545]``, -3.2 ps).
 
 .. image:: img/top_route_t6.png

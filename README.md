@@ -9,7 +9,7 @@ conversion to FP32. The design is hardened as `stc_tile` (a logic-only
 partition of four PEs, placed eight times in a 2 x 4 array) and `stc_top`
 (ten SRAMs, pruner, sequencer, feeders, drain and AHB-Lite registers).
 
-![Top level routed (run T6)](runs/img/top_route_t6.png)
+![Top level routed (run T8)](runs/img/top_route_t8.png)
 
 The specification is in `doc/interface.rst` (ports, formats, registers,
 resets) and `doc/plan.rst` (structure, clocking, floorplan, budgets). The
@@ -19,29 +19,61 @@ the release notes `doc/release.rst`, and the runs are recorded in `runs/`.
 
 ## Status
 
-Release 1.0 is built and judged, and **it is not signed off**. `make
-signoff` in a clean checkout of commit 5628cf5 built the tile (run R6) and
-the top on it (run T6) to GDS, and both sign-off runs end SIGNOFF FAIL, as do
-both `--release` runs. The misses are small but real: setup -3.5 ps and 32
-slew pins in the tile, and in the top setup -16.1 ps, hold -3.2 ps, 18 slew
-pins, static drop 2.31% against 2.0%, port register skew 50.5 ps against
-44.45 and clock skew 112.2 ps against 100 over both levels. A port buffer
-that the tile's flow removes from `scan_in[2]` makes two flat top-to-tile
-scan hold paths miss. Each item is in `signoff/pending` and in
-`doc/release.rst` with its cause. The tile's ECO stage has since been fixed
-(commit 2a2f70c); its run R7 passes slack and slew in a whole sign-off run,
-but the top has not been rebuilt on it.
+**Neither release 1.0 nor any later build of the top is signed off.** Release
+1.0 (commit 5628cf5: tile run R6, top run T6, built by `make signoff` in a
+clean checkout) ends SIGNOFF FAIL at both levels; its table is below and
+`doc/release.rst` lists each miss with its cause.
+
+Since 1.0, in the working build with 8 threads:
+
+- The tile signs off. Run R8 (commit a0a10ca) is R6's routed database through
+  an ECO that buffers every input port whose single load is not a buffer: the
+  scan stitch had joined `scan_in[2]` to its first flop after `buffer_ports`.
+  Its record run and its `--release` run both end SIGNOFF PASS (28 passed).
+- The top was rebuilt twice on R8. T7 (commit c2412ac, with the sequencer
+  change of commit 39d42b8) ends SIGNOFF FAIL with 25 passed: setup -19.4 ps
+  and hold -0.8 ps, drop 2.0094% against 2.0%, port register skew 58.6 ps
+  against 44.45 and the record. T8 (commits 62d4910 and 0b3bb51, from T7's
+  clock tree stage) is the top whose figures stand in the table below; its
+  sign-off verdict is given there and in `runs/top_closure.rst`.
+- No clean-checkout `make signoff`, hand-off build or release was made on
+  R8 and T8; the hand-off views of 1.0 are those of R6 and T6.
 
 The lvs wells item is kept as a 'tool:' row. The top's lvs traces each tile
 to its pins only, yet names 1,376 n-wells that lie inside the tiles (172 a
 tile), also when the tile's macro entry names the tile's report on the same
-GDS. The tile's own runs (R3, R6) found every one of them tapped, and those
-runs stand in for the item.
+GDS (T4, T6, T7, T8). The tile's own runs (R3, R6, R8) found every one of
+them tapped, and those runs stand in for the item.
 
 The functional SDC of both levels names the scan-out proof
 (`make check-scan-out`) beside its false path. The RTL is frozen at commit
-004c0cc; the change of commit f16f116 has its reason (T4's gate-level
-simulation) in its message.
+004c0cc; the changes of commits f16f116 (T4's gate-level simulation) and
+39d42b8 (T6's setup path from `wgt_valid` through the count's borrow chain)
+have their reasons in their messages.
+
+### Latest runs against the targets
+
+Tile figures are from R8 (commit a0a10ca), top figures from T8 (commit
+0b3bb51): sign-off figures from the record runs, own-check figures from
+`make` targets run on those databases.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| compute clock, tile | 889 ps | setup +10.8 ps at SS, hold +3.3 ps at FF (sign-off) | R8 |
+| compute clock, top | 889 ps | T8_SLACK | T8 |
+| tile-to-tile pin offsets | all zero | 2,319 pairs at zero | T8 |
+| flat timing, tile to tile | setup and hold met at SS and FF | met at SS and FF | T8 |
+| flat timing, top to tile and tile to top | setup and hold met at SS and FF | two hold misses at FF: `scan_in[3]` into `u_tile_r0_c0` (-4.5 ps) and `res_out[101]` of `u_tile_r0_c3` into the drain (-3.2 ps); met at SS | T8 |
+| clock insertion at SS | at most 595 ps | 569.8 ps | T8 |
+| clock skew, both levels | at most 100 ps | 112.3 ps at SS | T8 |
+| port register skew, top | at most 44.45 ps | T8_PORTSKEW | T8 |
+| static IR drop, tile | 1.0% | 0.42% on VDD, 0.59% on VSS | R8 |
+| static IR drop, top | 2.0% | T8_IR | T8 |
+| SLVT share | at most 35% per level | tile 5.5%, top 2.1% (final netlists) | R8, T8 |
+| mutants, tile | at least 85% of all, 70% of control | 30 of 30, 19 of 20 | R8 |
+| mutants, top | at least 85% of all, 70% of control | 30 of 30, 20 of 20 | T8 |
+| sign-off verdict, tile | SIGNOFF PASS | SIGNOFF PASS, 28 passed; release run the same | R8 |
+| sign-off verdict, top | SIGNOFF PASS | T8_VERDICT | T8 |
 
 ### Release 1.0 against the targets
 
