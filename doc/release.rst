@@ -173,8 +173,14 @@ of 1.0, and no later release has been made.
   on ``wgt_data``, hold -0.8 ps at FF), drop 2.0094% on VDD, port register
   skew 58.6 ps and the record failed. Slew, gate-level simulation, levels
   and the drain's port skew now pass.
-- Top T8 (commits 62d4910 and 0b3bb51, from the clock tree stage of T7): see
-  ``runs/top_closure.rst`` and the README for its sign-off run.
+- Top T8 (commits 62d4910 and 0b3bb51, from the clock tree stage of T7):
+  SIGNOFF FAIL with 27 passed; only slack fails (setup -3.9 ps at SS on 11
+  ``wgt_data`` endpoints, hold -15.5 ps at FF on 48 write-data pins of
+  ``u_wgt_bank.g_buffer[0].u_index.u_ram``), and the lvs 'tool:' row stays
+  open. Drop 1.86% on both supplies, port register skew 41.2 ps. The own
+  checks on T8 fail on the skew over both levels (112.3 ps) and on two hold
+  paths in flat timing at FF (-4.5 and -3.2 ps). No ``--release`` run,
+  hand-off build or clean-checkout ``make signoff`` was made on T8.
 
 Not run
 -------

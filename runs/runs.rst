@@ -219,6 +219,16 @@ counts are from synthesis. Records of the runs are in this folder.
      - 0 router
      - 4,467 um2 of top cells
      - ``top_closure.rst``
+   * - T8
+     - top
+     - T7 from the clock tree, tree buffers beside their loads, ECO in two rounds; whole sign-off run, SIGNOFF FAIL (slack)
+     - -3.9 (SS, sign-off)
+     - -16.9
+     - -15.5 ps at FF, 48 endpoints; 7,260 hold buffers
+     - 0
+     - 0 router
+     - 4,452 um2 of top cells
+     - ``top_closure.rst``
    * - B1
      - top
      - bench, coverage and mutants on the RTL

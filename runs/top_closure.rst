@@ -469,8 +469,37 @@ serves the drop made the ram's clock later than the repair had seen.
 .. image:: img/top_route_t8.png
    :width: 640
 
+T8 sign-off
+~~~~~~~~~~~
+
+Record run (``signoff run ... --record``, 10 threads, 47 minutes) on the
+working build:
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/SS: -0.0039 ns, wgt_data[49] to u_wgt_bank.g_buffer[0].u_index.wdata[49]_reg/D; 11 of 17753 endpoints miss
+                      hold/func/FF: -0.015461 ns, u_wgt_bank.g_buffer[0].u_index.wdata[106]_reg/QN to u_wgt_bank.g_buffer[0].u_index.u_ram/wd_in[106]; 48 of 17773 endpoints miss
+   PASS  ir           drop/VDD 1.8566 %, drop/VSS 1.8557 % (at most 2), 13 mV at the tiles' feed
+   PASS  clocks       port_skew/func/SS/clk: 0.041233 ns (at most 0.04445); 0 of 712 port registers over
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  lvs          wells: 1376 n-wells reach no tap (the tool: row)
+   N/A   record       15 figures were written to runs/signoff.csv
+   SIGNOFF FAIL stc_top (not signed off): 27 passed; failed: slack; open: lvs
+
+Own checks on T8 (``make`` targets with the settings of ``make signoff``):
+pin offsets pass (2,319 pairs), SLVT 5.5% and 2.1%, utilization, scan
+shift on every chain, four-state simulation and the scan-out proof pass.
+``check-clocks`` fails on the skew over both levels, 112.3 ps at SS
+(insertion 569.8 ps passes); ``check-flat-timing`` fails hold at FF on the
+top's ``scan_in[3]`` into ``u_tile_r0_c0`` (-4.5 ps) and on
+``u_tile_r0_c3/res_out[101]`` into ``u_drain.g_row[1].bus_sum[46]``
+(-3.2 ps).
+
 Not run
 -------
 
-A top built on R7, a top ECO with slew repair, a clock balance read again
-after the ECO's routing, and the drop map of T6.
+A third ECO round on T8 that repairs hold after the ram clock buffers have
+moved; a top clock tree that builds the drain's word-gate trees shallower
+(the ECO's moves gained less than planned); ``--release`` runs, a hand-off
+build and a clean-checkout ``make signoff`` on R8 and T8.

@@ -34,8 +34,11 @@ Since 1.0, in the working build with 8 threads:
   change of commit 39d42b8) ends SIGNOFF FAIL with 25 passed: setup -19.4 ps
   and hold -0.8 ps, drop 2.0094% against 2.0%, port register skew 58.6 ps
   against 44.45 and the record. T8 (commits 62d4910 and 0b3bb51, from T7's
-  clock tree stage) is the top whose figures stand in the table below; its
-  sign-off verdict is given there and in `runs/top_closure.rst`.
+  clock tree stage) ends SIGNOFF FAIL with 27 passed: only slack fails
+  (setup -3.9 ps at SS, hold -15.5 ps at FF on one weight index ram's write
+  data, whose clock buffer the ECO moved after its hold repair), and the lvs
+  'tool:' row stays open. Drop, port register skew, clock slew, electrical
+  and DRC pass. Its figures stand in the table below.
 - No clean-checkout `make signoff`, hand-off build or release was made on
   R8 and T8; the hand-off views of 1.0 are those of R6 and T6.
 
@@ -60,20 +63,20 @@ Tile figures are from R8 (commit a0a10ca), top figures from T8 (commit
 | target | specification | measured | run |
 |---|---|---|---|
 | compute clock, tile | 889 ps | setup +10.8 ps at SS, hold +3.3 ps at FF (sign-off) | R8 |
-| compute clock, top | 889 ps | T8_SLACK | T8 |
+| compute clock, top | 889 ps | setup -3.9 ps at SS (11 endpoints, `wgt_data` into the weight index bank), hold -15.5 ps at FF (48 endpoints, write data of one weight index ram) (sign-off) | T8 |
 | tile-to-tile pin offsets | all zero | 2,319 pairs at zero | T8 |
 | flat timing, tile to tile | setup and hold met at SS and FF | met at SS and FF | T8 |
 | flat timing, top to tile and tile to top | setup and hold met at SS and FF | two hold misses at FF: `scan_in[3]` into `u_tile_r0_c0` (-4.5 ps) and `res_out[101]` of `u_tile_r0_c3` into the drain (-3.2 ps); met at SS | T8 |
 | clock insertion at SS | at most 595 ps | 569.8 ps | T8 |
 | clock skew, both levels | at most 100 ps | 112.3 ps at SS | T8 |
-| port register skew, top | at most 44.45 ps | T8_PORTSKEW | T8 |
+| port register skew, top | at most 44.45 ps | 41.2 ps at SS (sign-off) | T8 |
 | static IR drop, tile | 1.0% | 0.42% on VDD, 0.59% on VSS | R8 |
-| static IR drop, top | 2.0% | T8_IR | T8 |
+| static IR drop, top | 2.0% | 1.86% on VDD, 1.86% on VSS (sign-off) | T8 |
 | SLVT share | at most 35% per level | tile 5.5%, top 2.1% (final netlists) | R8, T8 |
 | mutants, tile | at least 85% of all, 70% of control | 30 of 30, 19 of 20 | R8 |
 | mutants, top | at least 85% of all, 70% of control | 30 of 30, 20 of 20 | T8 |
 | sign-off verdict, tile | SIGNOFF PASS | SIGNOFF PASS, 28 passed; release run the same | R8 |
-| sign-off verdict, top | SIGNOFF PASS | T8_VERDICT | T8 |
+| sign-off verdict, top | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; failed slack; open lvs (the 'tool:' row) | T8 |
 
 ### Release 1.0 against the targets
 
