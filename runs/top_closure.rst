@@ -496,6 +496,45 @@ top's ``scan_in[3]`` into ``u_tile_r0_c0`` (-4.5 ps) and on
 ``u_tile_r0_c3/res_out[101]`` into ``u_drain.g_row[1].bus_sum[46]``
 (-3.2 ps).
 
+T9: the ECO in three sessions, measured pad steps, margins at the tiles' boundary
+-------------------------------------------------------------------------------
+
+T9 is T8's routed database (``6_route.odb``, commit 0b3bb51) through a new
+ECO stage (commit recorded in the run table). Each change answers a reading
+of T8's final database, timed in OpenROAD at both corners on the final
+SPEF:
+
+- The drain's late gated groups: the clock path to
+  ``u_drain.g_slot[0].g_row[1].g_column[5].stored[12]_reg`` runs through
+  ``clkbuf_0_clk_north_east_net`` (100.5 ps at SS, 19 loads, 27.7 fF), an
+  ECO pad ``clk_eco_pad13484`` (BUFx4, 37.5 ps) and the gate, and reaches
+  the register at 568.5 ps. The plan had counted 28 ps a pad, so a group
+  that a move up the tree left early was padded past the target. The step
+  is now the measured delay of the BUFx4 pads on the routed database, and a
+  second clock round plans again on the extracted wires of the first: it
+  takes out any pad that overshot (the pattern now takes the ECO's own pads
+  as well as the clock tree stage's) and moves up what is still late.
+- The ram clock buffers are moved in the first clock round instead of after
+  the repair, so that the repair round reads the rams' clocks on extracted
+  wires (T8's hold miss of -15.5 ps at FF).
+- Hold at the tiles' boundary, which the flat check failed on T8: the model
+  gives ``u_tile_r0_c3/res_out[101]`` into ``u_drain.g_row[1].bus_sum[46]``
+  35.9 ps of hold at FF, flat timing -3.2 ps; ``scan_in[3]`` into
+  ``u_tile_r0_c0`` 15.8 ps against -4.5 ps. A Liberty view holds one delay
+  an arc, so the tile's early clock-to-output is lost. For the repair alone,
+  the 228 register clock pins that capture from a tile carry 40 ps more hold
+  uncertainty, and the eight scan inputs that reach a tile arrive 45 ps
+  earlier; the constraints are put back before routing.
+- In a first try, with all rounds in one session, the second clock round's
+  detailed route stopped with a segmentation fault in pin access
+  (``drt::FlexPA::genInstRowPattern``) after the round had taken out pads
+  that the first round's route had seen. Its plan, on the first round's
+  extracted wires, measured a pad step of 34.3 ps and took out 41 pads,
+  padded 43 pins and moved 46 groups up. The ECO now runs as three
+  sessions, each from the database of the one before
+  (``6_3_eco_1.odb``, ``6_3_eco_2.odb``, ``6_3_eco.odb``), so a restart
+  begins at the round that changed.
+
 Not run
 -------
 

@@ -139,14 +139,33 @@ proc cg_report {path} {
     lappend all {*}$values
     set sorted [lsort -real $values]
     set gate $::cg_leaf_gate($leaf)
-    set leaf_pads [llength [cg_pads_before [[[ord::get_db_block] findInst $leaf] findITerm A] clk_leaf_pad*]]
-    set gate_pads [expr {$gate eq "" ? 0 : [llength [cg_pads_before [$::cg_gate_inst($gate) findITerm CLK] clk_gate_pad*]]}]
+    set leaf_pads [llength [cg_pads_before [[[ord::get_db_block] findInst $leaf] findITerm A] clk_*_pad*]]
+    set gate_pads [expr {$gate eq "" ? 0 : [llength [cg_pads_before [$::cg_gate_inst($gate) findITerm CLK] clk_*_pad*]]}]
     puts $handle [format "%7.1f %7.1f %7.1f %4d leaf_pads %d gate_pads %d %s %s" [cg_mean $values] \
       [lindex $sorted 0] [lindex $sorted end] [llength $values] $leaf_pads $gate_pads $leaf $gate]
   }
   set all [lsort -real $all]
   puts $handle [format "top registers %.1f to %.1f ps (%d)" [lindex $all 0] [lindex $all end] [llength $all]]
   close $handle
+}
+
+# The mean delay of the pads of one cell that drive a single clock input,
+# from their input to the pin they drive, on the parasitics loaded now; the
+# fallback where there is no such pad.
+proc cg_pad_step {cell fallback} {
+  set delays {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clk_*_pad* [$inst getName]] || [[$inst getMaster] getName] ne $cell} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {[llength $loads] != 1} continue
+    lappend delays [expr {[cg_arrival [lindex $loads 0]] - [cg_arrival [$inst findITerm A]]}]
+  }
+  if {![llength $delays]} {
+    return $fallback
+  }
+  return [cg_mean $delays]
 }
 
 # the centre of a pin, in microns
@@ -167,12 +186,14 @@ proc cg_plan {target step} {
   set latest 0.0
   set earliest 1e9
   set groups {}
+  # Pads of the clock tree stage (clk_gate_pad, clk_leaf_pad) and of an
+  # earlier round (clk_eco_pad) may all be taken out.
   dict for {gate iterms} $::cg_gates {
-    lappend groups [$::cg_gate_inst($gate) findITerm CLK] clk_gate_pad* $iterms
+    lappend groups [$::cg_gate_inst($gate) findITerm CLK] clk_*_pad* $iterms
   }
   dict for {leaf iterms} $::cg_leaves {
     if {$::cg_leaf_gate($leaf) eq ""} {
-      lappend groups [[[ord::get_db_block] findInst $leaf] findITerm A] clk_leaf_pad* $iterms
+      lappend groups [[[ord::get_db_block] findInst $leaf] findITerm A] clk_*_pad* $iterms
     }
   }
   set hoists {}

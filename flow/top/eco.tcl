@@ -1,7 +1,17 @@
 source flow/top/setup.tcl
 source flow/top/corners.tcl
 
-read_db $build/6_route.odb
+# The ECO runs in three sessions, each from the database of the one before:
+# two clock rounds and a repair round. In run T9's first try all rounds ran
+# in one session, and the second round's detailed route stopped with a
+# segmentation fault in pin access (FlexPA) after that round had taken out
+# pad buffers which the first round's detailed route had seen.
+set round $::env(ECO_ROUND)
+set input [dict get {1 6_route 2 6_3_eco_1 3 6_3_eco_2} $round]
+set output [dict get {1 6_3_eco_1 2 6_3_eco_2 3 6_3_eco} $round]
+set report $build/reports/$output
+
+read_db $build/$input.odb
 read_corner_libs
 set ::clock_tree_built 1
 read_sdc constraints/stc_top.func.sdc
@@ -12,13 +22,14 @@ set_dont_use $dont_use_cells
 # extracted parasitics
 # Hold at the fast corner read 25 ps worse after extraction than on the
 # global-route estimate (run T3), so it is repaired again on the real wires.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_3_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_3_eco.spef
+proc extract_again {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/$::output.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build/$::output.spef
+  }
 }
-
-set report $build/reports/6_3_eco
+extract_again
 tee -file $report.slack.txt {report_worst_slack -max -digits 1}
 tee -file $report.slack.txt -append {report_worst_slack -min -digits 1}
 tee -file $report.slack.txt -append {report_tns -min -digits 1}
@@ -35,18 +46,7 @@ tee -file $report.slack.txt -append {report_tns -min -digits 1}
 # that the port budgets refer to, so setup into early top registers read
 # -17.4 ps against +3.7 without.
 source flow/top/clock_groups.tcl
-cg_collect
-lassign [cg_tile_window SS] window_low window_high
-set step 28.0
 set pad_cell BUFx4_ASAP7_75t_L
-set target [expr {($window_low + $window_high) / 2.0}]
-set plan [cg_plan $target $step]
-set removals [dict get $plan removals]
-set additions [dict get $plan additions]
-set hoists [dict get $plan hoists]
-set span [expr {max([dict get $plan latest], $window_high) - min([dict get $plan earliest], $window_low)}]
-puts [format "clock balance: window %.1f to %.1f ps, target %.1f, %d pads out, %d pins padded, %d groups moved up, expected span %.1f" \
-  $window_low $window_high $target [llength $removals] [llength $additions] [llength $hoists] $span]
 
 # ECO round on the routed database
 # The edits are made inside an incremental global route, so that only the
@@ -90,46 +90,182 @@ proc route_again {report} {
   detailed_route -output_drc $report.drc.rpt -droute_end_iter 64 -verbose 1
 }
 
-# round one: the clock alone
+# ram clock buffers away from the ram's side
+# The rows beside a ram reach their first M5 strap only some microns in. Run
+# T7 read 14.1 mV of drop on VDD (2.01%) at clk_ram_5, the buffer beside a
+# north ram's clock pin, 5 um from the ram's edge. Each ram's clock buffer
+# that stands within 13 um of the ram's side is moved 13 um out from it.
+# Run T8 moved them after its repair, which then had not seen the rams'
+# new clock arrival: one ram's write data read -15.5 ps of hold at FF. They
+# are moved in the first clock round, so that the repair of round two reads
+# them on extracted wires.
+proc move_ram_clock_buffers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match clk_ram_* [$inst getName]]} continue
+    set ram ""
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+        set ram [$iterm getInst]
+      }
+    }
+    if {$ram eq ""} continue
+    set box [$ram getBBox]
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set side [expr {13 * $dbu}]
+    if {$x >= [$box xMax] && $x < [$box xMax] + $side} {
+      set new_x [expr {[$box xMax] + $side}]
+    } elseif {$x + $width <= [$box xMin] && $x + $width > [$box xMin] - $side} {
+      set new_x [expr {[$box xMin] - $side - $width}]
+    } else {
+      continue
+    }
+    $inst setLocation $new_x $y
+    puts [format "eco: %s moved to %.2f um, 13 um from its ram" [$inst getName] [expr {$new_x / double($dbu)}]]
+  }
+}
+
+# clock rounds: the clock alone
 # A moved group's new nets have no extracted parasitics, so a repair in the
 # same round reads them without wires: in a first try of run T8, with groups
 # moved up to three levels, setup repair then found 210 endpoints and had
 # not finished after 20 minutes. The clock is edited and routed first, and
-# the design is repaired in a second round on the wires of the first.
-set ::before [net_snapshot]
-global_route -start_incremental
-
-foreach pad $removals {
-  cg_remove_buffer $pad
-}
-# Run T6 kept eleven drain word-gate groups at 555 to 565 ps at SS with no
-# pad left in front of them, which held the skew over both levels at 112.2 ps
-# and the port register skew at 50.5 ps. Such a group is moved up the tree
-# (cg_plan in flow/top/clock_groups.tcl).
-foreach hoist $hoists {
-  cg_hoist {*}$hoist
-}
-# Pads go in after the moves, because a group moved up past its target gets
-# pads on its new net.
-foreach addition $additions {
-  lassign $addition iterm count
-  lassign [cg_pin_location $iterm] x y
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $pad_cell -load_pins [cg_sta_pin $iterm] -location [list $x $y] \
-      -buffer_name clk_eco_pad -net_name clk_eco_pad_net
+# the design is repaired in a later round on the wires of the clock rounds.
+#
+# Run T8 planned with a fixed step of 28 ps a pad and with the delay from a
+# group's pin up to the buffer it moves to. Routed, a BUFx4 pad in front of
+# a gate took 37.5 ps at SS, and a moved pin kept most of its wire, so the
+# drain's gated groups landed at 562 to 570 ps where 502 was planned, and the
+# skew over both levels read 112.3 ps against 100. The step is now measured
+# on the routed pads, and a second round plans again from the extracted
+# wires of the first: it takes out the pads that overshot, whatever stage
+# put them in, and moves up what is still late.
+proc clock_round {round report} {
+  cg_collect
+  lassign [cg_tile_window SS] window_low window_high
+  set step [cg_pad_step $::pad_cell 28.0]
+  set target [expr {($window_low + $window_high) / 2.0}]
+  set plan [cg_plan $target $step]
+  set removals [dict get $plan removals]
+  set additions [dict get $plan additions]
+  set hoists [dict get $plan hoists]
+  set span [expr {max([dict get $plan latest], $window_high) - min([dict get $plan earliest], $window_low)}]
+  puts [format "clock round %d: window %.1f to %.1f ps, target %.1f, step %.1f, %d pads out, %d pins padded, %d groups moved up, expected span %.1f" \
+    $round $window_low $window_high $target $step [llength $removals] [llength $additions] [llength $hoists] $span]
+  if {$round > 1 && [llength $removals] + [llength $additions] + [llength $hoists] == 0} {
+    puts "clock round $round: nothing to change"
+    return
   }
+  set ::before [net_snapshot]
+  global_route -start_incremental
+  foreach pad $removals {
+    cg_remove_buffer $pad
+  }
+  # Run T6 kept eleven drain word-gate groups at 555 to 565 ps at SS with
+  # no pad left in front of them, which held the skew over both levels at
+  # 112.2 ps and the port register skew at 50.5 ps. Such a group is moved
+  # up the tree (cg_plan in flow/top/clock_groups.tcl).
+  foreach hoist $hoists {
+    cg_hoist {*}$hoist
+  }
+  # Pads go in after the moves, because a group moved up past its target
+  # gets pads on its new net.
+  foreach addition $additions {
+    lassign $addition iterm count
+    lassign [cg_pin_location $iterm] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $::pad_cell -load_pins [cg_sta_pin $iterm] -location [list $x $y] \
+        -buffer_name clk_eco_pad -net_name clk_eco_pad_net
+    }
+  }
+  if {$round == 1} {
+    move_ram_clock_buffers
+  }
+  route_again $report
 }
-route_again $report.clock
 
-# round two: repair on the extracted wires of round one
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_3_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_3_eco.spef
+if {$round < 3} {
+  clock_round $round $report
+  write_db $build/$output.odb
+  exit
 }
-tee -file $report.slack.txt -append {report_worst_slack -max -digits 1}
-tee -file $report.slack.txt -append {report_worst_slack -min -digits 1}
-tee -file $report.slack.txt -append {report_tns -min -digits 1}
+
+# register clock pins that capture data launched by a tile, through
+# combinational logic; clock gates are left out, since an uncertainty on a
+# gate's clock pin would pass to every register behind it
+proc tile_capture_clock_pins {} {
+  set block [ord::get_db_block]
+  set seen [dict create]
+  set clock_pins {}
+  set frontier {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "stc_tile"} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend frontier [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master getType] eq "BLOCK"} continue
+        if {[$inst findITerm CLK] ne "NULL"} {
+          if {![string match ICG* [$master getName]]} {
+            lappend clock_pins [string map {\\ {}} [$inst getName]]/CLK
+          }
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [lsort -unique $clock_pins]
+}
+
+# the scan input ports whose net reaches a tile through buffers
+proc tile_scan_inputs {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set nets [list [$bterm getNet]]
+    set found 0
+    for {set depth 0} {$depth < 6 && !$found && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] getName] eq "stc_tile"} {
+            set found 1
+          } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend next [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+    if {$found} {
+      lappend ports [$bterm getName]
+    }
+  }
+  return $ports
+}
+
+# last round: repair on the extracted wires of the clock rounds
 cg_collect
 cg_report $report.groups.txt
 set ::before [net_snapshot]
@@ -142,42 +278,31 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_passes 30 -max_buffer_percent 10 -skip_buffer_removal
 # The hold margin is 15 ps, because routing every net again after the repair
 # moved hold by up to 13 ps: run T6 read -3.2 ps at FF with a 10 ps margin.
+#
+# The tile's timing model reads hold better than flat timing does on the
+# tiles' boundary. Own checks on R8 in T8 read, at FF, -3.2 ps flat on
+# u_tile_r0_c3/res_out[101] into u_drain.g_row[1].bus_sum[46]_reg, which the
+# model gave 35.9 ps (model check on release 1.0: 26.8 to 46.7 ps optimistic
+# at FF for hold out of the tiles), and -4.5 ps flat on scan_in[3] into
+# u_tile_r0_c0, which the model gave 15.8 ps. A liberty view holds one delay
+# for each arc, so the model cannot give the tile's early clock-to-output.
+# For this repair alone, the registers that capture from a tile carry 40 ps
+# more hold uncertainty, and the scan inputs that the tiles capture arrive
+# 45 ps earlier; both are put back before routing. Setup on these paths has
+# over 500 ps to spare.
+set boundary_clocks [tile_capture_clock_pins]
+puts "eco: [llength $boundary_clocks] register clock pins capture from the tiles"
+set clock_uncertainty_hold 8
+set_clock_uncertainty -hold [expr {$clock_uncertainty_hold + 40}] [get_pins $boundary_clocks]
+set tile_scan_in [tile_scan_inputs]
+puts "eco: [llength $tile_scan_in] scan inputs reach a tile"
+set_input_delay {*}[at_mean_arrival clk] -min -45 [get_ports $tile_scan_in]
 repair_timing -hold -hold_margin 15 -max_buffer_percent 10
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-
-# ram clock buffers away from the ram's side
-# The rows beside a ram reach their first M5 strap only some microns in. Run
-# T7 read 14.1 mV of drop on VDD (2.01%) at clk_ram_5, the buffer beside a
-# north ram's clock pin, 5 um from the ram's edge. Each ram's clock buffer
-# that stands within 13 um of the ram's side is moved 13 um out from it.
-# This comes after the repair: moved before it, the buffers' nets had no
-# parasitics, the rams read early clocks, and setup repair found 210
-# endpoints and had not finished after 20 minutes (first try of run T8).
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  if {![string match clk_ram_* [$inst getName]]} continue
-  set ram ""
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
-      set ram [$iterm getInst]
-    }
-  }
-  if {$ram eq ""} continue
-  set box [$ram getBBox]
-  lassign [$inst getLocation] x y
-  set width [[$inst getMaster] getWidth]
-  set side [expr {13 * $dbu}]
-  if {$x >= [$box xMax] && $x < [$box xMax] + $side} {
-    set new_x [expr {[$box xMax] + $side}]
-  } elseif {$x + $width <= [$box xMin] && $x + $width > [$box xMin] - $side} {
-    set new_x [expr {[$box xMin] - $side - $width}]
-  } else {
-    continue
-  }
-  $inst setLocation $new_x $y
-  puts [format "eco: %s moved to %.2f um, 13 um from its ram" [$inst getName] [expr {$new_x / double($dbu)}]]
-}
+set_clock_uncertainty -hold $clock_uncertainty_hold [get_pins $boundary_clocks]
+read_sdc constraints/stc_top.func.sdc
+set_propagated_clock [all_clocks]
+tee -file $report.slack.txt -append {report_worst_slack -max -digits 1}
+tee -file $report.slack.txt -append {report_worst_slack -min -digits 1}
 
 route_again $report
 
