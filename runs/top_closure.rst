@@ -534,6 +534,16 @@ SPEF:
   sessions, each from the database of the one before
   (``6_3_eco_1.odb``, ``6_3_eco_2.odb``, ``6_3_eco.odb``), so a restart
   begins at the round that changed.
+- The second try ran the three sessions. After the first clock round the
+  top registers read 476.9 to 572.5 ps at SS, the drain's late word-gate
+  groups each with one ECO pad in front of the gate. The second round took
+  those pads out and moved the same groups up the tree again, and the
+  groups landed at 611 to 614 ps: ``clkbuf_0_clk_north_east_net``, which
+  now drove 13 gates across the drain's north half, went from 100.5 to
+  136.1 ps at SS, and ``clk_north_east`` from 14 to 24 loads. Hold before
+  the repair read -57.6 ps at FF with a TNS of -12,303 ps. The repair round
+  was stopped. Groups now move up the tree in the first round only; the
+  second round takes pads out and puts pads in.
 
 Not run
 -------

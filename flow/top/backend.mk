@@ -29,25 +29,19 @@ $(TOP_BUILD)/6_route.odb: $(TOP_STAMPS)/route
 # The repair keeps the dont-use list, which bars the HB delay cells: a trial
 # without it put HB4xp67 cells on the SRAM address paths and took setup at
 # SS from -31.8 to -274.5 ps (run T4).
-# It runs as three sessions (flow/top/eco.tcl): two clock rounds, then the
-# repair, each from the database of the one before.
+# It runs as two sessions (flow/top/eco.tcl): a clock round, then the
+# repair from the clock round's database.
 $(TOP_STAMPS)/eco_1: $(TOP_BUILD)/6_route.odb FORCE
 	$(call stamp,,$< flow/top/eco.tcl flow/top/clock_groups.tcl $(TOP_BACKEND_TCL))
 
 $(TOP_BUILD)/6_3_eco_1.odb: $(TOP_STAMPS)/eco_1
 	ECO_ROUND=1 $(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_3_eco_1.log flow/top/eco.tcl
 
-$(TOP_STAMPS)/eco_2: $(TOP_BUILD)/6_3_eco_1.odb FORCE
-	$(call stamp,,$< flow/top/eco.tcl flow/top/clock_groups.tcl $(TOP_BACKEND_TCL))
-
-$(TOP_BUILD)/6_3_eco_2.odb: $(TOP_STAMPS)/eco_2
-	ECO_ROUND=2 $(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_3_eco_2.log flow/top/eco.tcl
-
-$(TOP_STAMPS)/eco: $(TOP_BUILD)/6_3_eco_2.odb FORCE
+$(TOP_STAMPS)/eco: $(TOP_BUILD)/6_3_eco_1.odb FORCE
 	$(call stamp,,$< flow/top/eco.tcl flow/top/clock_groups.tcl $(TOP_BACKEND_TCL))
 
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
-	ECO_ROUND=3 $(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_3_eco.log flow/top/eco.tcl
+	ECO_ROUND=2 $(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_3_eco.log flow/top/eco.tcl
 
 # fill, final database and the routed reports
 $(TOP_STAMPS)/finish: $(TOP_BUILD)/6_3_eco.odb FORCE

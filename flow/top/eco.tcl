@@ -1,14 +1,23 @@
 source flow/top/setup.tcl
 source flow/top/corners.tcl
 
-# The ECO runs in three sessions, each from the database of the one before:
-# two clock rounds and a repair round. In run T9's first try all rounds ran
-# in one session, and the second round's detailed route stopped with a
-# segmentation fault in pin access (FlexPA) after that round had taken out
-# pad buffers which the first round's detailed route had seen.
+# The ECO runs in two sessions: a clock round, then a repair round from the
+# clock round's database. In run T9's first try a second clock round ran
+# in the same session, and its detailed route stopped with a segmentation
+# fault in pin access (FlexPA) after it had taken out pad buffers which the
+# first round's detailed route had seen.
+#
+# A second clock round was tried twice in run T9 and left out. Moving the
+# drain's late groups up the tree again took them from 571 to 614 ps at SS,
+# because the nets they joined were already loaded:
+# clkbuf_0_clk_north_east_net went from 100.5 to 136.1 ps. Taking out the
+# pads in front of them alone took them to 618 ps: each pad had kept its
+# gate's wire off that same net, and without it every gate on the net was
+# later. The drain's north half hangs on the north feeder's tree, and no
+# pad or move at this stage brings it inside the tiles' window.
 set round $::env(ECO_ROUND)
-set input [dict get {1 6_route 2 6_3_eco_1 3 6_3_eco_2} $round]
-set output [dict get {1 6_3_eco_1 2 6_3_eco_2 3 6_3_eco} $round]
+set input [dict get {1 6_route 2 6_3_eco_1} $round]
+set output [dict get {1 6_3_eco_1 2 6_3_eco} $round]
 set report $build/reports/$output
 
 read_db $build/$input.odb
@@ -127,21 +136,19 @@ proc move_ram_clock_buffers {} {
   }
 }
 
-# clock rounds: the clock alone
+# clock round: the clock alone
 # A moved group's new nets have no extracted parasitics, so a repair in the
 # same round reads them without wires: in a first try of run T8, with groups
 # moved up to three levels, setup repair then found 210 endpoints and had
 # not finished after 20 minutes. The clock is edited and routed first, and
-# the design is repaired in a later round on the wires of the clock rounds.
+# the design is repaired in a later round on the wires of the clock round.
 #
 # Run T8 planned with a fixed step of 28 ps a pad and with the delay from a
 # group's pin up to the buffer it moves to. Routed, a BUFx4 pad in front of
 # a gate took 37.5 ps at SS, and a moved pin kept most of its wire, so the
 # drain's gated groups landed at 562 to 570 ps where 502 was planned, and the
 # skew over both levels read 112.3 ps against 100. The step is now measured
-# on the routed pads, and a second round plans again from the extracted
-# wires of the first: it takes out the pads that overshot, whatever stage
-# put them in, and moves up what is still late.
+# on the routed pads.
 proc clock_round {round report} {
   cg_collect
   lassign [cg_tile_window SS] window_low window_high
@@ -154,10 +161,6 @@ proc clock_round {round report} {
   set span [expr {max([dict get $plan latest], $window_high) - min([dict get $plan earliest], $window_low)}]
   puts [format "clock round %d: window %.1f to %.1f ps, target %.1f, step %.1f, %d pads out, %d pins padded, %d groups moved up, expected span %.1f" \
     $round $window_low $window_high $target $step [llength $removals] [llength $additions] [llength $hoists] $span]
-  if {$round > 1 && [llength $removals] + [llength $additions] + [llength $hoists] == 0} {
-    puts "clock round $round: nothing to change"
-    return
-  }
   set ::before [net_snapshot]
   global_route -start_incremental
   foreach pad $removals {
@@ -186,7 +189,7 @@ proc clock_round {round report} {
   route_again $report
 }
 
-if {$round < 3} {
+if {$round == 1} {
   clock_round $round $report
   write_db $build/$output.odb
   exit
@@ -265,7 +268,7 @@ proc tile_scan_inputs {} {
   return $ports
 }
 
-# last round: repair on the extracted wires of the clock rounds
+# repair round: on the extracted wires of the clock round
 cg_collect
 cg_report $report.groups.txt
 set ::before [net_snapshot]
