@@ -22,9 +22,6 @@ set report $build/reports/$output
 
 read_db $build/$input.odb
 read_corner_libs
-set ::clock_tree_built 1
-read_sdc constraints/stc_top.func.sdc
-set_propagated_clock [all_clocks]
 set_flow_rc
 set_dont_use $dont_use_cells
 
@@ -39,6 +36,16 @@ proc extract_again {} {
   }
 }
 extract_again
+
+# The port budgets refer to the register nearest the mean clock arrival,
+# which the SDC chooses as it is read. Sign-off reads it after the
+# parasitics. Read before them, as in run T9's first repair, it chose a
+# register whose clock was early on the real wires: the repair then put
+# 290 ps of hold buffers on wgt_valid, and setup at SS read -169.3 ps into
+# u_sequencer.wgt_word[5] with the SDC read after the parasitics.
+set ::clock_tree_built 1
+read_sdc constraints/stc_top.func.sdc
+set_propagated_clock [all_clocks]
 tee -file $report.slack.txt {report_worst_slack -max -digits 1}
 tee -file $report.slack.txt -append {report_worst_slack -min -digits 1}
 tee -file $report.slack.txt -append {report_tns -min -digits 1}

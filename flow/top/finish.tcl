@@ -4,9 +4,6 @@ source flow/top/picture.tcl
 
 read_db $build/6_3_eco.odb
 read_corner_libs
-set ::clock_tree_built 1
-read_sdc constraints/stc_top.func.sdc
-set_propagated_clock [all_clocks]
 set_flow_rc
 
 # fill and supplies
@@ -32,6 +29,11 @@ write_spef $build/6_final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/6_final.spef
 }
+# The constraints follow the parasitics, as in sign-off, so that the port
+# budgets refer to the same register (flow/top/eco.tcl).
+set ::clock_tree_built 1
+read_sdc constraints/stc_top.func.sdc
+set_propagated_clock [all_clocks]
 
 # timing at both corners
 set report $build/reports/6_final
