@@ -544,6 +544,111 @@ SPEF:
   the repair read -57.6 ps at FF with a TNS of -12,303 ps. The repair round
   was stopped. Groups now move up the tree in the first round only; the
   second round takes pads out and puts pads in.
+- The third try ran that second round: it took out 41 pads and padded one
+  pin, and the top registers then read 489.6 to 618.0 ps. Each pad had kept
+  its gate's wire off ``clkbuf_0_clk_north_east_net``; without the pads
+  every gate on that net was later. The second clock round was left out
+  (commit ed83268): the ECO is one clock round, then the repair.
+- The fourth try (clock round, then repair) routed clean, but timed in
+  sign-off's order (one corner, SPEF, then SDC) it read setup -169.3 ps at
+  SS into ``u_sequencer.wgt_word[5]``: the repair had put four hold buffers
+  (290 ps) on ``wgt_valid``. The port budgets refer to the register nearest
+  the mean clock arrival, which the SDC chooses as it is read; the ECO read
+  it before the parasitics, and the register it chose was early on the
+  real wires. Hold at FF read +4.2 ps in the same timing, so the ram clock
+  buffer move ahead of the repair closed T8's hold miss. The ECO and the
+  finish stage now read the SDC after the parasitics (commit b1b4208).
+
+T9 as built
+~~~~~~~~~~~
+
+The fifth try is run T9 (commit b1b4208, 8 threads, from T8's
+``6_route.odb``; clock round 17 minutes, repair round 32 minutes, finish
+and GDS 10 minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow)
+     - T8
+     - T9
+   * - ECO clock round: pads out, pins padded, groups moved up, pad step
+     - 65, 44, 62, 28 ps (fixed)
+     - 65, 45, 62, 27.8 ps (measured)
+   * - top registers at SS after the clock round (measured)
+     - 475.6 to 569.7 ps
+     - 476.9 to 572.5 ps
+   * - ECO repair: setup endpoints and swaps, hold endpoints and buffers
+     - 52 swaps, 1,877 buffers
+     - 64 endpoints, 61 swaps; 2,066 endpoints, 2,623 buffers
+   * - hold buffers in the design after the ECO
+     - 7,260
+     - 8,006
+   * - setup at SS / hold at FF, final, flow extraction
+     - +0.6 / -15.5 ps
+     - -16.0 / +6.2 ps
+   * - the same in sign-off's order (one corner, SPEF, then SDC)
+     - not read
+     - -13.7 / +6.2 ps
+
+Hold at FF now passes with 6.2 ps: the ram clock buffers move before the
+repair. Setup misses at SS on ``wgt_data`` into the weight bank's write
+registers (worst ``wgt_data[231]`` into
+``u_wgt_bank.g_buffer[0].u_values_high.wdata[231]``, -16.0 ps in the
+flow). That path carries six hold buffers and an HB4xp67 (127 ps) ahead of
+its port buffer, because its capture leaf
+``clkbuf_leaf_8_clk_north_east_net_regs`` sits behind two ECO pads
+(84.2 ps and 24.9 ps at SS): the clock round padded it towards the target,
+which made the port's hold at FF longer to meet. The repair left setup at
++0.1 ps before routing; routing every net again cost about 16 ps on these
+paths. The ECO's repair had no setup margin to absorb that.
+
+.. image:: img/top_route_t9.png
+   :width: 640
+
+Clock tree trials on T8's placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To find what holds the drain's gated groups late, the clock tree stage
+(``flow/top/cts.tcl``) was run three more times on T8's ``4_place.odb``
+with one edit each, in a scratch build, 6 threads; the edits were not
+committed. Figures are the stage's own balance line (which counts the ram
+clock pins) and, where read, the top registers' mean by group from
+``cg_report`` on placement parasitics at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - edit
+     - registers after balance (stage line)
+     - latest group (``cg_report``)
+   * - T8 as built
+     - none
+     - 506.3 to 581.2 ps
+     - 574.4 ps, ``u_drain.g_slot[1].g_row[3].g_column[4]`` word gate
+   * - X1
+     - registers east of the tile array join the east feed
+     - 506.3 to 581.2 ps (no register moved: the late gates stand above
+       tile r0_c3, west of the array's east edge)
+     - not read
+   * - X2
+     - the clock gates of each region on a tree of their own, fed from the
+       net ahead of the region's tap
+     - 502.4 to 590.4 ps
+     - not read
+   * - X3
+     - one tree level less behind each gate (the gate drives its leaf
+       buffers directly, 75 gates, sized to ICGx4)
+     - 505.2 to 581.2 ps
+     - 565.6 ps, an ungated leaf of the north-west feed (564.8 ps); the
+       drain's word gates are no longer the latest
+
+The latest gated registers sit six stages below the region's tap (three
+tree levels, the gate at 45.6 ps with a 67.5 ps output slew, two levels
+behind it), against three for an ungated leaf, and the balance only adds
+delay. X3 takes 8.8 ps off the late end at this stage; the next limit is
+the north-west feed's own leaves. X3 was not taken through routing.
 
 Not run
 -------
