@@ -202,8 +202,8 @@ Closure findings
 ----------------
 
 Each finding on the routed top of run T4 is listed with the run that covers
-it. Where the covering run has not been made, the item stays open in the
-sign-off pending list.
+it: the latest sign-off run and own checks (tile R8, top T9). Where that run
+still misses, the item stays open in the sign-off pending list.
 
 .. list-table::
    :header-rows: 1
@@ -212,28 +212,36 @@ sign-off pending list.
      - change
      - covered by
    * - hold at FF on scan hops and top-to-tile inputs
-     - chains by clock branch, repair on extracted wires in the chain
-       (commit c6d0e88)
-     - T5 through the clock tree only; open
+     - chains by clock branch (commit c6d0e88); repair on extracted wires
+       with the ram clock buffers moved first and extra hold margin at the
+       tiles' boundary, SDC read after the parasitics (commits 32fcd28,
+       ed83268, b1b4208)
+     - T9 sign-off: hold +6.2 ps at FF; flat timing passes at SS and FF;
+       closed
    * - clock insertion, skew and slew
      - tree target from the tile latency, pads per 25 um bin, M6 clock
-       wire model (commit c6d0e88)
-     - T5 through the clock tree only; open
+       wire model (commit c6d0e88); tree buffers beside their loads and an
+       ECO clock round (commits 62d4910, 0b3bb51, 32fcd28)
+     - T9: insertion 574.7 ps and clock slew pass; skew over both levels
+       117.0 ps against 100; open
    * - static IR drop in the west strip
-     - SRAM gaps kept empty (commit c6d0e88)
-     - not run; open
+     - SRAM gaps kept empty (commit c6d0e88), empty top rows beside the
+       north SRAMs and ram clock buffers off their side (commit c2412ac)
+     - T9 sign-off: 1.86% on both supplies against 2.0%; closed
    * - setup on ``wgt_valid``
-     - none beyond the clock target
-     - not run; open
+     - fill strobes select the decremented count (commit 39d42b8)
+     - T9 sign-off: setup misses by 13.7 ps at SS, the worst path now
+       ``wgt_data`` into the weight bank's write registers; open
    * - tile check firing in random start states
      - checks arm after a reset of the minimum length (commit f16f116)
-     - RTL bench (15 of 15 runs pass); no gate-level run; open
+     - T9 sign-off gatesim: 22 of 22 items pass; closed
    * - lvs wells at the top
      - tile macro names its passing report
-     - lvs alone on the T4 GDS; the item still names the tiles' n-wells
+     - T9 sign-off with signoff 1.6d: the item still names the tiles'
+       n-wells; open as a 'tool:' row
    * - scan-out false path in func mode
      - flat proof ``make check-scan-out``
-     - R3 and T4 databases; passes
+     - R8 and T9 databases; passes (96 through-points, none live)
    * - NaN flag outside the accumulator proof
      - SBY property of its own
      - ``make formal``; passes

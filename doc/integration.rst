@@ -15,7 +15,10 @@ the final databases, the committed constraints and the sign-off parasitics.
 The folder is written only when every input is present and not empty, and
 when each parasitics file names its own block and is no older than that
 block's final database. Otherwise the target stops and names every input at
-fault, and an earlier folder is left as it was.
+fault, and an earlier folder is left as it was. The latest build of the
+folder was made from tile run R8 and top run T9 (21 views and the manifest,
+from commit 5feadc2 with documentation edits in the working tree); neither
+level of that pair is signed off at the top.
 
 .. list-table::
    :header-rows: 1
@@ -134,6 +137,14 @@ The model is pessimistic for hold into the tiles and optimistic by up to
 71.6 ps for hold out of them, so a parent must time hold on paths that the
 tiles launch flat, or keep that much margin on them. Every tile-to-tile and
 tile-to-top path still meets hold flat.
+
+On R8 in T9 (``make check-model``, sign-off parasitics) the same groups
+read, flat minus model: top to tile, hold +1.8 to +3.7 ps at SS and +2.4 to
++6.7 ps at FF; tile to tile, hold -32.8 to -29.3 ps at SS and -19.1 to
+-17.9 ps at FF; tile to top, hold -41.2 to -36.7 ps at SS and -43.5 to
+-26.8 ps at FF; setup differences lie between -60.1 and +64.9 ps. The
+worst of them, ``u_tile_r0_c3/res_out[67]`` at FF, reads 51.5 ps with the
+model and 8.1 ps flat.
 
 Placement of the tile
 ---------------------
@@ -566,9 +577,18 @@ which has no port buffer in R6 and so misses hold by up to 17.3 ps from the
 top's scan inputs, and the static drop of the top (2.31% against 2.0%).
 
 Since the release, the tile run R8 (commit a0a10ca) signs off and buffers
-``scan_in[2]``; its views are not yet in a hand-off build. The top was
-rebuilt on it (runs T7 and T8, ``runs/top_closure.rst``) and is still not
-signed off: on T8 the skew over both levels reads 112.3 ps at SS, insertion
-569.8 ps, and flat timing misses hold at FF on ``scan_in[3]`` into
-``u_tile_r0_c0`` (-4.5 ps) and on one ``res`` path from ``u_tile_r0_c3``
-into the drain (-3.2 ps).
+``scan_in[2]``. The top was rebuilt on it (runs T7, T8 and T9,
+``runs/top_closure.rst``) and is still not signed off. On T9 flat timing
+passes every path at SS and FF (worst top-to-tile or tile-to-top hold
++4.6 ps at FF), insertion is 574.7 ps at SS, and the skew over both levels
+reads 117.0 ps at SS against 100. The top's sign-off misses setup by
+13.7 ps at SS on ``wgt_data`` into the weight bank and the slew limit on
+five pins; both are in ``signoff/pending`` with their causes.
+
+The top's repair gives the registers that capture from a tile 40 ps more
+hold uncertainty and the scan inputs that reach a tile 45 ps earlier
+arrival, for the repair alone (``flow/top/eco.tcl``), because the tile's
+Liberty view reads hold out of the tile up to 46.7 ps better than flat
+timing (model check above). A parent that uses the views should keep such
+a margin, or time the tiles' boundary flat as ``make check-flat-timing``
+does.

@@ -181,6 +181,18 @@ of 1.0, and no later release has been made.
   checks on T8 fail on the skew over both levels (112.3 ps) and on two hold
   paths in flat timing at FF (-4.5 and -3.2 ps). No ``--release`` run,
   hand-off build or clean-checkout ``make signoff`` was made on T8.
+- Top T9 (commit b1b4208, T8's routed database through a new ECO stage: a
+  clock round that also moves the ram clock buffers, then a repair round
+  with extra hold margin at the tiles' boundary, with the SDC read after
+  the parasitics as at sign-off): SIGNOFF FAIL with 26 passed. Electrical
+  fails on five pins over the 320 ps slew limit at SS (worst 344.2 ps);
+  slack is open with setup -13.7 ps at SS on 10 ``wgt_data`` endpoints,
+  while hold at FF passes (+6.2 ps); the lvs 'tool:' row stays open with
+  signoff 1.6d. Drop 1.86%, port register skew 41.2 ps. The own checks on
+  T9 pass flat timing at SS and FF (worst boundary hold +4.6 ps at FF) and
+  fail only the skew over both levels (117.0 ps). A hand-off build and the
+  model check were run on R8 and T9; no ``--release`` run or
+  clean-checkout ``make signoff`` was made.
 
 Not run
 -------

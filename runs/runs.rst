@@ -229,6 +229,16 @@ counts are from synthesis. Records of the runs are in this folder.
      - 0 router
      - 4,452 um2 of top cells
      - ``top_closure.rst``
+   * - T9
+     - top
+     - T8's routed database through the ECO in two sessions (clock round with the ram clock buffers, then repair with margins at the tiles' boundary), SDC read after the parasitics; whole sign-off run, SIGNOFF FAIL (electrical; slack open)
+     - -13.7 (SS, sign-off)
+     - -55.8
+     - +6.2 ps at FF; 8,006 hold buffers
+     - 0
+     - 0 router
+     - 4,506 um2 of top cells
+     - ``top_closure.rst``
    * - B1
      - top
      - bench, coverage and mutants on the RTL

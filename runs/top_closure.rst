@@ -606,6 +606,41 @@ paths. The ECO's repair had no setup margin to absorb that.
 .. image:: img/top_route_t9.png
    :width: 640
 
+T9 sign-off
+~~~~~~~~~~~
+
+Record run (``signoff run ... --record``, 12 threads, 43 minutes, signoff
+1.6d) on the working build:
+
+.. code-block:: text
+
+   OPEN  lvs          wells: 1376 n-wells reach no tap (the tool: row)
+   FAIL  electrical   slew/func/SS: 5 pins over; worst _17997_/Y 0.3442 ns (at most 0.32), hold9900/Y 0.3382 ns (at most 0.32)
+                      slew/shift/SS: the same 5 pins
+   OPEN  slack        setup/func/SS: -0.013729 ns, wgt_data[231] to u_wgt_bank.g_buffer[0].u_values_high.wdata[231]_reg/D; 10 of 17753 endpoints miss
+   PASS  ir           drop/VDD 1.8566 %, drop/VSS 1.8557 % (at most 2)
+   PASS  clocks       port_skew/func/SS/clk: 0.041212 ns (at most 0.04445); 0 of 712 port registers over
+   PASS  drc          3 of 3 items passed
+   N/A   record       15 figures were written to runs/signoff.csv
+   SIGNOFF FAIL stc_top (not signed off): 26 passed; failed: electrical; open: lvs, slack
+
+Hold at FF passes at sign-off (+6.2 ps), and the lvs item, tried again with
+signoff 1.6d, still names the tiles' n-wells. Two slew pins lead the
+electrical miss: ``_17997_`` (INVx1, 8.5 um west of the tile) drives
+``col_wgt[638]`` into ``u_tile_r0_c3/wgt_in[158]``, and ``hold9900`` (BUFx2) drives
+a ram's ``wd_in[170]``. The ECO repairs slew before its hold repair and not
+after it; T8 passed this check.
+
+Own checks on R8 in T9 (``make`` targets with the settings of ``make
+signoff``): flat timing now passes every path at SS and FF, the worst
+top-to-tile or tile-to-top hold being +4.6 ps at FF
+(``u_tile_r0_c3/res_out[71]`` into ``u_drain.g_row[1].bus_sum[16]``) and
+the worst tile-to-tile hold +42.2 ps. Pin offsets (2,319 pairs), SLVT
+(5.5% and 2.1%), utilization, scan shift on every chain, four-state
+simulation and the scan-out proof (96 through-points, none live) pass.
+``check-clocks`` passes insertion (574.7 ps at SS) and fails the skew over
+both levels, 117.0 ps (T8: 112.3 ps).
+
 Clock tree trials on T8's placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -653,7 +688,8 @@ the north-west feed's own leaves. X3 was not taken through routing.
 Not run
 -------
 
-A third ECO round on T8 that repairs hold after the ram clock buffers have
-moved; a top clock tree that builds the drain's word-gate trees shallower
-(the ECO's moves gained less than planned); ``--release`` runs, a hand-off
-build and a clean-checkout ``make signoff`` on R8 and T8.
+An ECO repair round with a setup margin that covers the final routing,
+and slew repair after the hold repair and on the routed wires; the
+global-route stage's hold repair with the dont-use list; the clock tree
+trial X3 taken through routing; ``--release`` runs and a clean-checkout
+``make signoff`` on R8 and T9.

@@ -9,7 +9,7 @@ conversion to FP32. The design is hardened as `stc_tile` (a logic-only
 partition of four PEs, placed eight times in a 2 x 4 array) and `stc_top`
 (ten SRAMs, pruner, sequencer, feeders, drain and AHB-Lite registers).
 
-![Top level routed (run T8)](runs/img/top_route_t8.png)
+![Top level routed (run T9)](runs/img/top_route_t9.png)
 
 The specification is in `doc/interface.rst` (ports, formats, registers,
 resets) and `doc/plan.rst` (structure, clocking, floorplan, budgets). The
@@ -30,22 +30,30 @@ Since 1.0, in the working build with 8 threads:
   an ECO that buffers every input port whose single load is not a buffer: the
   scan stitch had joined `scan_in[2]` to its first flop after `buffer_ports`.
   Its record run and its `--release` run both end SIGNOFF PASS (28 passed).
-- The top was rebuilt twice on R8. T7 (commit c2412ac, with the sequencer
-  change of commit 39d42b8) ends SIGNOFF FAIL with 25 passed: setup -19.4 ps
-  and hold -0.8 ps, drop 2.0094% against 2.0%, port register skew 58.6 ps
-  against 44.45 and the record. T8 (commits 62d4910 and 0b3bb51, from T7's
-  clock tree stage) ends SIGNOFF FAIL with 27 passed: only slack fails
-  (setup -3.9 ps at SS, hold -15.5 ps at FF on one weight index ram's write
-  data, whose clock buffer the ECO moved after its hold repair), and the lvs
-  'tool:' row stays open. Drop, port register skew, clock slew, electrical
-  and DRC pass. Its figures stand in the table below.
-- No clean-checkout `make signoff`, hand-off build or release was made on
-  R8 and T8; the hand-off views of 1.0 are those of R6 and T6.
+- The top was rebuilt three times on R8. T7 (commit c2412ac) ends SIGNOFF
+  FAIL with 25 passed. T8 (commits 62d4910 and 0b3bb51) ends SIGNOFF FAIL
+  with 27 passed, on slack alone. T9 (commit b1b4208, T8's routed database
+  through a new ECO stage) ends SIGNOFF FAIL with 26 passed:
+  - hold at FF now passes (+6.2 ps; T8 -15.5 ps), because the ram clock
+    buffers move before the repair;
+  - flat timing now passes every top-to-tile, tile-to-top and tile-to-tile
+    path at SS and FF, because the ECO's repair gives the tiles' boundary
+    the hold margin that the tile's timing view cannot show;
+  - setup misses by 13.7 ps at SS on 10 `wgt_data` endpoints (open, with
+    its cause in `signoff/pending`), and five pins miss the 320 ps slew
+    limit at SS by up to 24.2 ps (electrical, now also listed as pending);
+  - drop (1.86%), port register skew (41.2 ps), clock slew and DRC pass;
+  - the skew over both levels reads 117.0 ps against 100 (own check).
+  Its figures stand in the table below; `runs/top_closure.rst` records
+  each try of the new ECO and what it showed.
+- No clean-checkout `make signoff` or release was made on R8 and T9. A
+  hand-off build and the model check were run on R8 and T9 (see
+  `doc/integration.rst`).
 
 The lvs wells item is kept as a 'tool:' row. The top's lvs traces each tile
 to its pins only, yet names 1,376 n-wells that lie inside the tiles (172 a
 tile), also when the tile's macro entry names the tile's report on the same
-GDS (T4, T6, T7, T8). The tile's own runs (R3, R6, R8) found every one of
+GDS (T4, T6, T7, T8, T9; T9 with signoff 1.6d). The tile's own runs (R3, R6, R8) found every one of
 them tapped, and those runs stand in for the item.
 
 The functional SDC of both levels names the scan-out proof
@@ -56,27 +64,27 @@ have their reasons in their messages.
 
 ### Latest runs against the targets
 
-Tile figures are from R8 (commit a0a10ca), top figures from T8 (commit
-0b3bb51): sign-off figures from the record runs, own-check figures from
+Tile figures are from R8 (commit a0a10ca), top figures from T9 (commit
+b1b4208): sign-off figures from the record runs, own-check figures from
 `make` targets run on those databases.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | compute clock, tile | 889 ps | setup +10.8 ps at SS, hold +3.3 ps at FF (sign-off) | R8 |
-| compute clock, top | 889 ps | setup -3.9 ps at SS (11 endpoints, `wgt_data` into the weight index bank), hold -15.5 ps at FF (48 endpoints, write data of one weight index ram) (sign-off) | T8 |
-| tile-to-tile pin offsets | all zero | 2,319 pairs at zero | T8 |
-| flat timing, tile to tile | setup and hold met at SS and FF | met at SS and FF | T8 |
-| flat timing, top to tile and tile to top | setup and hold met at SS and FF | two hold misses at FF: `scan_in[3]` into `u_tile_r0_c0` (-4.5 ps) and `res_out[101]` of `u_tile_r0_c3` into the drain (-3.2 ps); met at SS | T8 |
-| clock insertion at SS | at most 595 ps | 569.8 ps | T8 |
-| clock skew, both levels | at most 100 ps | 112.3 ps at SS | T8 |
-| port register skew, top | at most 44.45 ps | 41.2 ps at SS (sign-off) | T8 |
+| compute clock, top | 889 ps | setup -13.7 ps at SS (10 endpoints, `wgt_data` into the weight bank's write registers), hold +6.2 ps at FF (sign-off) | T9 |
+| tile-to-tile pin offsets | all zero | 2,319 pairs at zero | T9 |
+| flat timing, tile to tile | setup and hold met at SS and FF | met; worst hold +42.2 ps at FF, worst setup +143.0 ps at SS | T9 |
+| flat timing, top to tile and tile to top | setup and hold met at SS and FF | met; worst hold +4.6 ps at FF, worst setup +215.6 ps at SS | T9 |
+| clock insertion at SS | at most 595 ps | 574.7 ps | T9 |
+| clock skew, both levels | at most 100 ps | 117.0 ps at SS | T9 |
+| port register skew, top | at most 44.45 ps | 41.2 ps at SS (sign-off) | T9 |
 | static IR drop, tile | 1.0% | 0.42% on VDD, 0.59% on VSS | R8 |
-| static IR drop, top | 2.0% | 1.86% on VDD, 1.86% on VSS (sign-off) | T8 |
-| SLVT share | at most 35% per level | tile 5.5%, top 2.1% (final netlists) | R8, T8 |
+| static IR drop, top | 2.0% | 1.86% on VDD, 1.86% on VSS (sign-off) | T9 |
+| SLVT share | at most 35% per level | tile 5.5%, top 2.1% (final netlists) | R8, T9 |
 | mutants, tile | at least 85% of all, 70% of control | 30 of 30, 19 of 20 | R8 |
-| mutants, top | at least 85% of all, 70% of control | 30 of 30, 20 of 20 | T8 |
+| mutants, top | at least 85% of all, 70% of control | 30 of 30, 20 of 20 | T9 |
 | sign-off verdict, tile | SIGNOFF PASS | SIGNOFF PASS, 28 passed; release run the same | R8 |
-| sign-off verdict, top | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; failed slack; open lvs (the 'tool:' row) | T8 |
+| sign-off verdict, top | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; failed electrical (5 slew pins at SS); open slack and lvs (the 'tool:' row) | T9 |
 
 ### Release 1.0 against the targets
 
