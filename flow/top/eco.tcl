@@ -284,8 +284,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Slew is repaired on the extracted wires: run T6, without this, left 18
 # input pins over the 320 ps limit behind one BUFx10 with 66 loads.
 repair_design -slew_margin 10 -cap_margin 10
-# Buffer removal is barred, so that no port loses its buffer.
-repair_timing -setup -setup_margin 0 -max_passes 30 -max_buffer_percent 10 -skip_buffer_removal
+# Buffer removal is barred, so that no port loses its buffer. Setup is
+# repaired with a 20 ps margin, which the hold repair keeps too: run T9's
+# repair left +0.1 ps, and routing every net again then cost about 16 ps on
+# wgt_data into the weight bank (-13.7 ps at sign-off).
+repair_timing -setup -setup_margin 20 -max_passes 30 -max_buffer_percent 10 -skip_buffer_removal
 # The hold margin is 15 ps, because routing every net again after the repair
 # moved hold by up to 13 ps: run T6 read -3.2 ps at FF with a 10 ps margin.
 #
@@ -307,10 +310,16 @@ set_clock_uncertainty -hold [expr {$clock_uncertainty_hold + 40}] [get_pins $bou
 set tile_scan_in [tile_scan_inputs]
 puts "eco: [llength $tile_scan_in] scan inputs reach a tile"
 set_input_delay {*}[at_mean_arrival clk] -min -45 [get_ports $tile_scan_in]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 10
+repair_timing -hold -hold_margin 15 -setup_margin 20 -max_buffer_percent 10
 set_clock_uncertainty -hold $clock_uncertainty_hold [get_pins $boundary_clocks]
 read_sdc constraints/stc_top.func.sdc
 set_propagated_clock [all_clocks]
+# Slew is repaired again after the hold buffers: in run T9 five pins missed
+# the 320 ps limit at SS at sign-off, two of them hold buffers driving a
+# ram's write data.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 tee -file $report.slack.txt -append {report_worst_slack -max -digits 1}
 tee -file $report.slack.txt -append {report_worst_slack -min -digits 1}
 
