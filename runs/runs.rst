@@ -239,6 +239,16 @@ counts are from synthesis. Records of the runs are in this folder.
      - 0 router
      - 4,506 um2 of top cells
      - ``top_closure.rst``
+   * - T10
+     - top
+     - T9's ECO with a 20 ps setup margin in the repair and slew repair after the hold buffers; GDS, timed in sign-off's order in OpenROAD, no sign-off run
+     - -19.5 (SS, flow)
+     - -27.1
+     - +6.0 ps at FF; 8,009 hold buffers
+     - 0
+     - 0 router
+     - n/a
+     - ``top_closure.rst``
    * - B1
      - top
      - bench, coverage and mutants on the RTL

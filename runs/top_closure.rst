@@ -641,6 +641,43 @@ simulation and the scan-out proof (96 through-points, none live) pass.
 ``check-clocks`` passes insertion (574.7 ps at SS) and fails the skew over
 both levels, 117.0 ps (T8: 112.3 ps).
 
+T10: a setup margin in the ECO's repair (flow only)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T10 is T9 with commit 76f7d67: the repair round takes setup to a 20 ps
+margin, the hold repair keeps that margin, and slew is repaired again after
+the hold buffers. It was built from T8's ``6_route.odb`` like T9 (8
+threads, 60 minutes) and timed in sign-off's order in OpenROAD; no sign-off
+run was made on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T9
+     - T10
+   * - setup after the repair, before routing
+     - +0.1 ps
+     - +20.5 ps
+   * - setup at SS, final, sign-off's order: worst, TNS, endpoints
+     - -13.7 ps, -55.8 ps, 10 (sign-off)
+     - -19.5 ps, -27.1 ps, 3
+   * - hold at FF, final, flow extraction
+     - +6.2 ps
+     - +6.0 ps
+   * - pins over the 320 ps slew limit at SS (flow)
+     - 5 at sign-off
+     - 4, worst ``_17997_/Y`` 347.1 ps
+
+The margin took seven of the ten endpoints clear, but not the worst:
+``wgt_data[231]`` carries an HB4xp67 and three BUFx2 hold buffers that the
+global-route stage put in (``flow/top/route.tcl`` repairs hold without the
+dont-use list), which the ECO does not take out, since it bars buffer
+removal to keep the port buffers. The second slew repair left the same
+pins over the limit; why ``repair_design`` does not act on them was not
+found in this session. T9 remains the top's signed-off record; the
+working build holds T10.
+
 Clock tree trials on T8's placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -688,8 +725,8 @@ the north-west feed's own leaves. X3 was not taken through routing.
 Not run
 -------
 
-An ECO repair round with a setup margin that covers the final routing,
-and slew repair after the hold repair and on the routed wires; the
-global-route stage's hold repair with the dont-use list; the clock tree
+A sign-off run on T10; the global-route stage's hold repair with the
+dont-use list, and a top rebuilt from that stage; the cause of the slew
+pins that ``repair_design`` leaves; the clock tree
 trial X3 taken through routing; ``--release`` runs and a clean-checkout
 ``make signoff`` on R8 and T9.

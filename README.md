@@ -46,6 +46,12 @@ Since 1.0, in the working build with 8 threads:
   - the skew over both levels reads 117.0 ps against 100 (own check).
   Its figures stand in the table below; `runs/top_closure.rst` records
   each try of the new ECO and what it showed.
+- T10 (commit 76f7d67) adds a 20 ps setup margin to the ECO's repair and a
+  slew repair after its hold buffers. Timed in the flow only, it reads
+  setup -19.5 ps at SS on 3 endpoints (T9: 10) and leaves four slew pins;
+  its worst path keeps hold buffers from the global-route stage, whose
+  repair runs without the dont-use list. It has no sign-off run, and the
+  working build holds it.
 - No clean-checkout `make signoff` or release was made on R8 and T9. A
   hand-off build and the model check were run on R8 and T9 (see
   `doc/integration.rst`).
