@@ -674,8 +674,8 @@ The margin took seven of the ten endpoints clear, but not the worst:
 global-route stage put in (``flow/top/route.tcl`` repairs hold without the
 dont-use list), which the ECO does not take out, since it bars buffer
 removal to keep the port buffers. The second slew repair left the same
-pins over the limit; why ``repair_design`` does not act on them was not
-found in this session. T9 remains the top's signed-off record; the
+pins over the limit; why ``repair_design`` does not act on them has not
+been found. T9 remains the top's signed-off record; the
 working build holds T10.
 
 Clock tree trials on T8's placement
