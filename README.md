@@ -30,7 +30,7 @@ Since 1.0, in the working build with 8 threads:
   an ECO that buffers every input port whose single load is not a buffer: the
   scan stitch had joined `scan_in[2]` to its first flop after `buffer_ports`.
   Its record run and its `--release` run both end SIGNOFF PASS (28 passed).
-- The top was rebuilt three times on R8. T7 (commit c2412ac) ends SIGNOFF
+- The top was built on R8 in runs T7 to T10. T7 (commit c2412ac) ends SIGNOFF
   FAIL with 25 passed. T8 (commits 62d4910 and 0b3bb51) ends SIGNOFF FAIL
   with 27 passed, on slack alone. T9 (commit b1b4208, T8's routed database
   through a new ECO stage) ends SIGNOFF FAIL with 26 passed:
@@ -59,8 +59,9 @@ Since 1.0, in the working build with 8 threads:
 The lvs wells item is kept as a 'tool:' row. The top's lvs traces each tile
 to its pins only, yet names 1,376 n-wells that lie inside the tiles (172 a
 tile), also when the tile's macro entry names the tile's report on the same
-GDS (T4, T6, T7, T8, T9; T9 with signoff 1.6d). The tile's own runs (R3, R6, R8) found every one of
-them tapped, and those runs stand in for the item.
+GDS (T4, T6, T7, T8, T9; T9 with signoff 1.6d). The tile's own runs
+(R3, R6, R8) found every one of them tapped, and those runs stand in for
+the item.
 
 The functional SDC of both levels names the scan-out proof
 (`make check-scan-out`) beside its false path. The RTL is frozen at commit
