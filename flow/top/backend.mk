@@ -38,7 +38,7 @@ $(TOP_BUILD)/6_3_eco_1.odb: $(TOP_STAMPS)/eco_1
 	ECO_ROUND=1 $(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_3_eco_1.log flow/top/eco.tcl
 
 $(TOP_STAMPS)/eco: $(TOP_BUILD)/6_3_eco_1.odb FORCE
-	$(call stamp,,$< flow/top/eco.tcl flow/top/clock_groups.tcl $(TOP_BACKEND_TCL))
+	$(call stamp,,$< flow/top/eco.tcl flow/top/clock_groups.tcl flow/top/slew_fix.tcl $(TOP_BACKEND_TCL))
 
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
 	ECO_ROUND=2 $(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_3_eco.log flow/top/eco.tcl

@@ -431,11 +431,15 @@ tee -file $report.clock.txt -append {report_clock_skew -include_internal_latency
 # port budgets follow the tree
 # The scan controls are left free during repair so that shift paths get
 # hold buffers too.
+# The SDC follows the parasitics, as at sign-off, so that the register it
+# takes as the mean clock arrival is chosen on loaded wires. An estimate
+# made above already stood here before this order was set, and the stage's
+# figures did not change (runs T10 and T11).
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/stc_top.func.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports {scan_en test_mode}]
-estimate_parasitics -placement
 
 # repair at both corners
 repair_design -slew_margin 20 -cap_margin 20

@@ -28,11 +28,14 @@ set_dont_use $dont_use_cells
 # extracted parasitics
 # Hold at the fast corner read 25 ps worse after extraction than on the
 # global-route estimate (run T3), so it is repaired again on the real wires.
-proc extract_again {} {
+proc extract_again {{spef ""}} {
+  if {$spef eq ""} {
+    set spef $::build/$::output.spef
+  }
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build/$::output.spef
+  write_spef $spef
   foreach corner {slow fast} {
-    read_spef -corner $corner $::build/$::output.spef
+    read_spef -corner $corner $spef
   }
 }
 extract_again
@@ -324,6 +327,21 @@ tee -file $report.slack.txt -append {report_worst_slack -max -digits 1}
 tee -file $report.slack.txt -append {report_worst_slack -min -digits 1}
 
 route_again $report
+
+# slew on the routed wires (flow/top/slew_fix.tcl): drivers of pins above
+# 256 ps at SS on the extracted wires go one size up, and the block is
+# routed again.
+source flow/top/slew_fix.tcl
+extract_again $build/$output.routed.spef
+read_sdc constraints/stc_top.func.sdc
+set_propagated_clock [all_clocks]
+file delete $report.slew.txt
+set drivers [slew_drivers 256 $report.slew.txt]
+global_route -start_incremental
+set ::before [net_snapshot]
+if {[upsize_drivers $drivers $report.slew.txt] > 0} {
+  route_again $report.slew
+}
 
 tee -file $report.area.txt {report_design_area}
 note_hold_buffers $report.area.txt

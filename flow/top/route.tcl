@@ -3,10 +3,11 @@ source flow/top/corners.tcl
 
 read_db $build/5_cts.odb
 read_corner_libs
-set ::clock_tree_built 1
-read_sdc constraints/stc_top.func.sdc
-set_propagated_clock [all_clocks]
 set_flow_rc
+# The hold repair below keeps to the dont-use list, as every other stage
+# does: without it, run T9's repair put an HB4xp67 on wgt_data[231], whose
+# setup then missed by 13.7 ps at sign-off.
+set_dont_use $dont_use_cells
 
 # layers
 # Signals and clocks stop at M7, because M8 and M9 carry the supply. The tile
@@ -21,6 +22,16 @@ set report $build/reports/6_route
 global_route -congestion_report_file $report.congestion.first.rpt -verbose
 
 estimate_parasitics -global_routing
+
+# The port budgets refer to the register nearest the mean clock arrival,
+# which the SDC chooses as it is read, so it is read after the parasitics,
+# as sign-off reads it. Read before them, in runs T9 and T10, it chose its
+# reference on unloaded clock wires: the ports' inputs then arrived early,
+# and the hold repair here buffered wgt_data into the weight bank, which
+# missed setup at SS after routing.
+set ::clock_tree_built 1
+read_sdc constraints/stc_top.func.sdc
+set_propagated_clock [all_clocks]
 tee -file $report.global.txt {report_worst_slack -max -digits 1}
 tee -file $report.global.txt -append {report_worst_slack -min -digits 1}
 tee -file $report.global.txt -append {report_tns -digits 1}
