@@ -328,18 +328,20 @@ tee -file $report.slack.txt -append {report_worst_slack -min -digits 1}
 
 route_again $report
 
-# slew on the routed wires (flow/top/slew_fix.tcl): drivers of pins above
-# 256 ps at SS on the extracted wires go one size up, and the block is
-# routed again.
+# slew on the routed wires (flow/top/slew_fix.tcl): on the extracted wires,
+# slow drivers of pins above 256 ps at SS go one size up, slow loads of a
+# fast driver go onto a buffer, and the block is routed again.
 source flow/top/slew_fix.tcl
 extract_again $build/$output.routed.spef
 read_sdc constraints/stc_top.func.sdc
 set_propagated_clock [all_clocks]
 file delete $report.slew.txt
-set drivers [slew_drivers 256 $report.slew.txt]
+lassign [slew_pins 256 $report.slew.txt] drivers loads
 global_route -start_incremental
 set ::before [net_snapshot]
-if {[upsize_drivers $drivers $report.slew.txt] > 0} {
+set edits [buffer_slow_loads $loads $report.slew.txt]
+incr edits [upsize_drivers $drivers $report.slew.txt]
+if {$edits > 0} {
   route_again $report.slew
 }
 

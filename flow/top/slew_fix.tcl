@@ -1,4 +1,4 @@
-# Slew on the routed wires: drivers one size up
+# Slew on the routed wires: slow drivers one size up, slow loads buffered
 #
 # Sourced by flow/top/eco.tcl in its repair round, after the block has been
 # routed again on extracted parasitics.
@@ -14,17 +14,26 @@
 #  - Routing every net again moves long nets: _17997_ (INVx1, 101 um to a
 #    tile's wgt_in[158]) read 23.0 fF and 305.2 ps before the repair round's
 #    route and 26.3 fF and 347.1 ps after it.
-# Placement estimates (0.173 fF/um) miss both by far, so the fix is made on
-# the extracted wires of the routed block: every cell that drives a pin
-# above the threshold at SS is swapped for the next drive strength of the
-# same cell and threshold voltage, outside the dont-use list. The threshold
+#  - Some nets are slow along the wire, not at their driver: net6604, a
+#    BUFx10 with 66 loads over 27 by 34 um, had 69.7 ps at the driver and
+#    265.5 ps at _18951_/B, 87.8 ps of wire delay away. In a trial on T10
+#    that sized its driver up and routed again, its far loads read 318 ps.
+# Placement estimates (0.173 fF/um) miss all of these by far, so the fix is
+# made on the extracted wires of the routed block, at SS. A cell whose own
+# output is above the threshold is swapped for the next drive strength of
+# the same cell and threshold voltage, outside the dont-use list. Where the
+# driver is below it and loads are above it, those loads go onto a buffer
+# at their centre (halfway to the driver for a single load). The threshold
 # sits 20% under the limit, because a full route again moved _17997_ by
-# 14%. The swaps are legalized and the block is routed again by the caller.
+# 14%. The edits are legalized and the block routed again by the caller.
 
-# The cells that drive a pin above $threshold ps of slew, from the STA's
-# report (one "pin limit slew slack (VIOLATED)" line each). A line that
-# does not parse stops the run.
-proc slew_drivers {threshold report} {
+# The pins above $threshold ps of slew, from the STA's report (one "pin
+# limit slew slack (VIOLATED)" line each), sorted into two lists: cells to
+# size up, where the driver's own output is slow, and loads to buffer, where
+# the driver is fast and the slew builds up along the wire. A line that does
+# not parse stops the run. Returns {drivers loads}: a dict of driver name to
+# worst slew, and a dict of net name to a list of {pin slew}.
+proc slew_pins {threshold report} {
   set_max_transition $threshold [current_design]
   set file $report.slew_check.tmp
   tee -quiet -file $file {report_check_types -max_slew -violators -digits 1}
@@ -33,13 +42,13 @@ proc slew_drivers {threshold report} {
   close $in
   file delete $file
   set block [ord::get_db_block]
-  set drivers [dict create]
+  set over [dict create]
+  set skipped {}
   set pins 0
-  set fixed_inputs {}
   foreach line [split $text "\n"] {
     if {![string match "*(VIOLATED)*" $line]} continue
     if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} [string trim $line] -> pin limit slew slack]} {
-      error "slew_drivers: cannot parse '$line'"
+      error "slew_pins: cannot parse '$line'"
     }
     incr pins
     set cut [string last / $pin]
@@ -50,38 +59,104 @@ proc slew_drivers {threshold report} {
       set inst [$block findInst [string map {[ \\[ ] \\]} $iname]]
     }
     if {$inst eq "NULL"} {
-      # a port
-      lappend fixed_inputs "$pin $slew"
+      lappend skipped "$pin $slew (port)"
       continue
     }
     set iterm [$inst findITerm $mname]
-    if {$iterm eq "NULL"} { error "slew_drivers: no pin $mname on $iname" }
+    if {$iterm eq "NULL"} { error "slew_pins: no pin $mname on $iname" }
+    dict set over $iterm $slew
+  }
+  set drivers [dict create]
+  set loads [dict create]
+  dict for {iterm slew} $over {
+    set inst [$iterm getInst]
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    # a constant net (tie cells) is not timed at sign-off
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      lappend fixed_inputs "$pin $slew"
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      set driver [$net getFirstOutput]
+    }
+    if {$driver eq "NULL" && [llength [$net getBTerms]] > 0 && ![$iterm isOutputSignal]} {
+      # an input port's net: the wire
+      dict lappend loads [$net getName] [list $iterm $slew]
+      continue
+    }
+    # a constant (tie cell) or undriven net is not timed at sign-off
+    if {$driver eq "NULL" || [string match CORE_TIE* [[[$driver getInst] getMaster] getType]]} {
+      lappend skipped "[$inst getName]/[[$iterm getMTerm] getName] $slew (constant)"
       continue
     }
     set dinst [$driver getInst]
-    if {[[$dinst getMaster] getType] ne "CORE"} {
-      lappend fixed_inputs "$pin $slew"
-      continue
+    set sizable [expr {[[$dinst getMaster] getType] eq "CORE"}]
+    if {$driver eq $iterm} {
+      if {$sizable} {
+        set dname [$dinst getName]
+        if {![dict exists $drivers $dname] || [dict get $drivers $dname] < $slew} {
+          dict set drivers $dname $slew
+        }
+      } else {
+        lappend skipped "[$inst getName]/[[$iterm getMTerm] getName] $slew (macro output)"
+      }
+    } elseif {![dict exists $over $driver]} {
+      # fast driver, slow load: the wire
+      dict lappend loads [$net getName] [list $iterm $slew]
     }
-    set dname [$dinst getName]
-    if {![dict exists $drivers $dname] || [dict get $drivers $dname] < $slew} {
-      dict set drivers $dname $slew
-    }
+    # a load behind a slow driver is fixed with its driver
   }
   set_max_transition 320 [current_design]
   set out [open $report a]
-  puts $out "slew above $threshold ps at SS: $pins pins, [dict size $drivers] cells drive them"
-  foreach item $fixed_inputs {
-    puts $out "  not sizable (port, macro or constant driver): $item"
+  puts $out "slew above $threshold ps at SS: $pins pins; [dict size $drivers] cells drive slowly, [dict size $loads] nets are slow along the wire"
+  foreach item $skipped {
+    puts $out "  left: $item"
   }
   close $out
-  return $drivers
+  return [list $drivers $loads]
+}
+
+# Where a fast driver's wire makes the slew, the slow loads of each such net
+# are taken onto a buffer at their centre; a net with a single slow load
+# gets the buffer halfway between its driver and that load. Returns the
+# number of buffers.
+proc buffer_slow_loads {loads report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set out [open $report a]
+  set count 0
+  foreach net_name [lsort [dict keys $loads]] {
+    set items [dict get $loads $net_name]
+    set net [$block findNet $net_name]
+    set sx 0.0
+    set sy 0.0
+    set pins {}
+    set worst 0.0
+    foreach item $items {
+      lassign $item iterm slew
+      lassign [$iterm getAvgXY] ok x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, $slew)}]
+    }
+    set n [llength $items]
+    set x [expr {$sx / $n}]
+    set y [expr {$sy / $n}]
+    if {$n == 1 && [$net getFirstOutput] ne "NULL"} {
+      lassign [[$net getFirstOutput] getAvgXY] ok dx dy
+      set x [expr {($x + $dx) / 2.0}]
+      set y [expr {($y + $dy) / 2.0}]
+    }
+    set cell [expr {$n > 16 ? "BUFx6f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    set total [expr {[llength [$net getITerms]] - 1}]
+    insert_buffer -buffer_cell $cell -net [get_nets $net_name] -load_pins $pins \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name slew_buf_$count
+    puts $out [format "  %s: %d of %d loads (worst %.1f ps) onto %s slew_buf_%d at (%.1f, %.1f)" \
+      $net_name $n $total $worst $cell $count [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    incr count
+  }
+  puts $out "buffered $count nets"
+  close $out
+  return $count
 }
 
 # The next drive strength of the same cell and flavour, or "" if none.
