@@ -5,6 +5,36 @@ source flow/top/picture.tcl
 read_db $build/6_3_eco.odb
 read_corner_libs
 set_flow_rc
+set_dont_use $dont_use_cells
+set report $build/reports/6_final
+
+# setup on the routed wires: threshold-voltage swaps only
+# The ECO's repair round repairs on extracted wires, but the nets that it
+# makes have no parasitics there, and the block is routed again after it.
+# In run T11 the repair left +20.1 ps at SS, and the routed block read
+# -63.2 ps on wgt_data into the weight bank's index buffer: the port's hold
+# buffers there sit in the congested north-west corner and their wires
+# detoured (12 to 16 fF each). A threshold-voltage swap keeps each cell's
+# footprint and pins (the flavours' abstracts differ in their implant
+# layers alone), so the routed wires and their extraction still hold after
+# it, and no routing follows. A trial on T11's ECO database swapped 34
+# cells to +10.4 ps at SS, hold at FF unchanged (+1.9 ps). The global
+# router's incremental mode is opened first: without it the first swap
+# crashed in its callback (instItermsDirty), as in run R4's tile ECO.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_3_eco.final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/6_3_eco.final.spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/stc_top.func.sdc
+set_propagated_clock [all_clocks]
+tee -file $report.swap.txt {report_worst_slack -max -digits 1}
+tee -file $report.swap.txt -append {report_worst_slack -min -digits 1}
+global_route -start_incremental
+repair_timing -setup -sequence vt_swap -setup_margin 10 -max_passes 50
+tee -file $report.swap.txt -append {report_worst_slack -max -digits 1}
+tee -file $report.swap.txt -append {report_worst_slack -min -digits 1}
 
 # fill and supplies
 set fillers {}
@@ -36,7 +66,6 @@ read_sdc constraints/stc_top.func.sdc
 set_propagated_clock [all_clocks]
 
 # timing at both corners
-set report $build/reports/6_final
 tee -file $report.slack.txt {report_worst_slack -max -digits 1}
 tee -file $report.slack.txt -append {report_worst_slack -min -digits 1}
 tee -file $report.slack.txt -append {report_tns -digits 1}
