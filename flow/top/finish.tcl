@@ -2,12 +2,6 @@ source flow/top/setup.tcl
 source flow/top/corners.tcl
 source flow/top/picture.tcl
 
-read_db $build/6_3_eco.odb
-read_corner_libs
-set_flow_rc
-set_dont_use $dont_use_cells
-set report $build/reports/6_final
-
 # setup on the routed wires: threshold-voltage swaps only
 # The ECO's repair round repairs on extracted wires, but the nets that it
 # makes have no parasitics there, and the block is routed again after it.
@@ -18,23 +12,37 @@ set report $build/reports/6_final
 # footprint and pins (the flavours' abstracts differ in their implant
 # layers alone), so the routed wires and their extraction still hold after
 # it, and no routing follows. A trial on T11's ECO database swapped 34
-# cells to +10.4 ps at SS, hold at FF unchanged (+1.9 ps). The global
-# router's incremental mode is opened first: without it the first swap
-# crashed in its callback (instItermsDirty), as in run R4's tile ECO.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_3_eco.final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_3_eco.final.spef
+# cells to +10.4 ps at SS, hold at FF unchanged (+1.9 ps). The swaps are
+# found in a session of their own (flow/top/swap.tcl) and made here on a
+# bare copy of the database, so that the detailed wires stay.
+exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
+  -log $build/logs/6_final_swap.log flow/top/swap.tcl >@ stdout 2>@ stderr
+set bare [odb::dbDatabase_create]
+odb::read_db $bare $build/6_3_eco.odb
+set bare_block [[$bare getChip] getBlock]
+set swaps [open $build/6_3_eco.swaps.txt]
+set count 0
+foreach line [split [read $swaps] "\n"] {
+  if {[string trim $line] eq ""} continue
+  set cut [string last " " [string trim $line]]
+  set name [string range [string trim $line] 0 [expr {$cut - 1}]]
+  set master_name [string range [string trim $line] [expr {$cut + 1}] end]
+  set inst [$bare_block findInst $name]
+  set master [$bare findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+    error "finish: cannot swap $name to $master_name"
+  }
+  incr count
 }
-set ::clock_tree_built 1
-read_sdc constraints/stc_top.func.sdc
-set_propagated_clock [all_clocks]
-tee -file $report.swap.txt {report_worst_slack -max -digits 1}
-tee -file $report.swap.txt -append {report_worst_slack -min -digits 1}
-global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin 10 -max_passes 50
-tee -file $report.swap.txt -append {report_worst_slack -max -digits 1}
-tee -file $report.swap.txt -append {report_worst_slack -min -digits 1}
+close $swaps
+odb::write_db $bare $build/6_3_eco.swapped.odb
+odb::dbDatabase_destroy $bare
+puts "finish: $count threshold-voltage swaps"
+
+read_db $build/6_3_eco.swapped.odb
+read_corner_libs
+set_flow_rc
+set report $build/reports/6_final
 
 # fill and supplies
 set fillers {}
