@@ -202,8 +202,9 @@ Closure findings
 ----------------
 
 Each finding on the routed top of run T4 is listed with the run that covers
-it: the latest sign-off run and own checks (tile R8, top T9). Where that run
-still misses, the item stays open in the sign-off pending list.
+it: the release 1.1 build (tile R9, top T12, one ``make signoff`` in a clean
+checkout), its sign-off runs and its own checks. Where that run still
+misses, the item stays open in the sign-off pending list.
 
 .. list-table::
    :header-rows: 1
@@ -216,32 +217,39 @@ still misses, the item stays open in the sign-off pending list.
        with the ram clock buffers moved first and extra hold margin at the
        tiles' boundary, SDC read after the parasitics (commits 32fcd28,
        ed83268, b1b4208)
-     - T9 sign-off: hold +6.2 ps at FF; flat timing passes at SS and FF;
-       closed
+     - T12 sign-off: hold +1.7 ps at FF; flat timing passes at SS and FF
+       (worst boundary hold +17.9 ps at FF); closed
    * - clock insertion, skew and slew
      - tree target from the tile latency, pads per 25 um bin, M6 clock
        wire model (commit c6d0e88); tree buffers beside their loads and an
        ECO clock round (commits 62d4910, 0b3bb51, 32fcd28)
-     - T9: insertion 574.7 ps and clock slew pass; skew over both levels
-       117.0 ps against 100; open
+     - T12: insertion 567.7 ps and clock slew pass; skew over both levels
+       109.7 ps against 100, and port register skew 50.3 ps against 44.45
+       at sign-off (T11: 41.2 ps); open
    * - static IR drop in the west strip
      - SRAM gaps kept empty (commit c6d0e88), empty top rows beside the
        north SRAMs and ram clock buffers off their side (commit c2412ac)
-     - T9 sign-off: 1.86% on both supplies against 2.0%; closed
-   * - setup on ``wgt_valid``
-     - fill strobes select the decremented count (commit 39d42b8)
-     - T9 sign-off: setup misses by 13.7 ps at SS, the worst path now
-       ``wgt_data`` into the weight bank's write registers; open
+     - T12 sign-off: 1.86% on both supplies against 2.0%; closed
+   * - setup on ``wgt_valid``, then on ``wgt_data``
+     - fill strobes select the decremented count (commit 39d42b8); the
+       global-route stage's hold repair on the dont-use list with the SDC
+       after its parasitics (commit 3c54b1f); threshold-voltage swaps on
+       the routed wires (commits e98b602, db97fb9)
+     - T12 sign-off: setup +15.5 ps at SS; closed
+   * - slew after the ECO
+     - drivers sized up and slow loads buffered on the routed, extracted
+       wires (commits 3c54b1f, ccbaf05)
+     - T12 sign-off: no pin over 320 ps at SS (worst 293.5 ps); closed
    * - tile check firing in random start states
      - checks arm after a reset of the minimum length (commit f16f116)
-     - T9 sign-off gatesim: 22 of 22 items pass; closed
+     - T12 sign-off gatesim: 22 of 22 items pass; closed
    * - lvs wells at the top
      - tile macro names its passing report
-     - T9 sign-off with signoff 1.6d: the item still names the tiles'
+     - T12 sign-off with signoff 1.6d: the item still names the tiles'
        n-wells; open as a 'tool:' row
    * - scan-out false path in func mode
      - flat proof ``make check-scan-out``
-     - R8 and T9 databases; passes (96 through-points, none live)
+     - R9 and T12 databases; passes (96 through-points, none live)
    * - NaN flag outside the accumulator proof
      - SBY property of its own
      - ``make formal``; passes

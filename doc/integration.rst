@@ -16,9 +16,9 @@ The folder is written only when every input is present and not empty, and
 when each parasitics file names its own block and is no older than that
 block's final database. Otherwise the target stops and names every input at
 fault, and an earlier folder is left as it was. The latest build of the
-folder was made from tile run R8 and top run T9 (21 views and the manifest,
-from commit 5feadc2 with documentation edits in the working tree); neither
-level of that pair is signed off at the top.
+folder was made in the release 1.1 build from tile run R9 and top run T12
+(21 views and the manifest, flow of commit d26e6c3); the tile is signed off
+there, and the top is not (``doc/release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -281,10 +281,15 @@ database the derates moved the SS range from 190.6 to 249.5 ps to 181.1 to
 261.9 ps, and the driving cell of the tile's own constraints at the pin
 (``BUFx4_ASAP7_75t_R``) to 204.5 to 290.0 ps.
 
-The top presents 567.1 ps of insertion at SS (a drain register) and
-372.6 ps at FF, from its ``clk`` pin to the latest register of either level,
-read flat on the sign-off parasitics of run T6 by ``make check-clocks``. The
-skew over both levels is 112.2 ps at SS, against 100, and 73.1 ps at FF.
+The top presents 567.7 ps of insertion at SS, from its ``clk`` pin to the
+latest register of either level (a write-data register of the weight
+bank's index buffer), read flat on the sign-off parasitics of run T12, the
+release 1.1 build, by ``make check-clocks``. The skew over both levels is
+109.7 ps at SS against 100 (earliest register 458.0 ps, inside tile
+r1_c0). At FF the flow's own report of T12 (``6_final.clock.txt``, which
+counts the SRAM clock pins too) reads 361.2 ps of insertion and 84.6 ps of
+skew; ``make check-clocks`` was not run at FF. Release 1.0 (run T6) read
+567.1 ps and 112.2 ps at SS.
 
 Resets
 ~~~~~~
@@ -566,24 +571,20 @@ The kit also ships no layout for these macros, so their cells in
 Open items
 ----------
 
-Release 1.0 (tile run R6, top run T6, commit 5628cf5) is not signed off.
-Both sign-off runs end SIGNOFF FAIL, and ``doc/release.rst`` lists each miss
-with its figure and cause; ``signoff/pending`` holds the same items. The
-top's pin, supply and scan figures in this note were read from run T5,
-whose floorplan, pins and chains T6 repeats; the tile's from R3 and R6.
-An integrator should note three items in particular: the top's clock skew
-over both levels (112.2 ps at SS against 100), the tile's ``scan_in[2]``,
-which has no port buffer in R6 and so misses hold by up to 17.3 ps from the
-top's scan inputs, and the static drop of the top (2.31% against 2.0%).
-
-Since the release, the tile run R8 (commit a0a10ca) signs off and buffers
-``scan_in[2]``. The top was rebuilt on it (runs T7, T8 and T9,
-``runs/top_closure.rst``) and is still not signed off. On T9 flat timing
-passes every path at SS and FF (worst top-to-tile or tile-to-top hold
-+4.6 ps at FF), insertion is 574.7 ps at SS, and the skew over both levels
-reads 117.0 ps at SS against 100. The top's sign-off misses setup by
-13.7 ps at SS on ``wgt_data`` into the weight bank and the slew limit on
-five pins; both are in ``signoff/pending`` with their causes.
+Release 1.1 (tile run R9, top run T12, one ``make signoff`` in a clean
+checkout, flow of commit d26e6c3) signs off the tile and not the top.
+``doc/release.rst`` lists each miss with its figure and cause, and
+``signoff/pending`` holds the same items. An integrator should note three
+items: the top's port register skew (50.3 ps at SS against 44.45, on
+eleven write-data registers of the weight bank's index buffer; the same
+flow read 41.2 ps in run T11), the clock skew over both levels (109.7 ps
+at SS against 100), and the lvs wells item, which names n-wells inside the
+tiles that the tile's own runs find tapped. Flat timing passes every
+tile-to-tile, top-to-tile and tile-to-top path at SS and FF (worst boundary
+hold +17.9 ps at FF), and the top's sign-off passes setup (+15.5 ps at SS),
+hold (+1.7 ps at FF), slew and drop (1.86%). The top's pin, supply and
+scan figures in this note were read from run T5, whose floorplan, pins and
+chains later runs repeat; the tile's from R3, R6 and R8.
 
 The top's repair gives the registers that capture from a tile 40 ps more
 hold uncertainty and the scan inputs that reach a tile 45 ps earlier

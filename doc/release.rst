@@ -1,5 +1,131 @@
-Lundy-STC release 1.0
-=====================
+Lundy-STC release notes
+=======================
+
+Release 1.1
+-----------
+
+Release 1.1 is the same design as 1.0 at LANES 5 with the RTL change of
+commit 39d42b8 (the fill strobes select the decremented buffer count), the
+tile's port-buffer ECO (run R8's flow) and the top's closure flow of runs
+T7 to T11. **Release 1.1 is not signed off at the top.** The tile signs
+off, in its record run and in its ``--release`` run. Every check of the
+top's record run passes but lvs, whose wells item is the open 'tool:' row
+below, and a release run admits nothing open.
+
+Build and runs
+~~~~~~~~~~~~~~
+
+Every figure in this section comes from one build, made by ``make signoff
+SIGNOFF_FLAGS=--record`` with 8 threads in a clean checkout whose ``build/``
+was a link to an empty folder: tile run R9 and top run T12. The checkout
+started at commit 3c54b1f and was fast-forwarded while the build ran, each
+time before make reached a file that the pull changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pulled to
+     - files changed
+     - where the build was
+   * - ccbaf05
+     - ``flow/top/eco.tcl``, ``flow/top/slew_fix.tcl``
+     - the tile's placement
+   * - e98b602
+     - ``flow/top/finish.tcl``
+     - the top's global-route stage
+   * - db97fb9
+     - ``flow/top/finish.tcl``, ``flow/top/swap.tcl``, ``flow/top/backend.mk``
+     - the top's first ECO round
+   * - d26e6c3
+     - ``signoff/pending``
+     - the tile's sign-off run
+
+So the flow is that of d26e6c3, except that make had read
+``flow/top/backend.mk`` at 3c54b1f, whose finish stage does not list
+``flow/top/swap.tcl`` among its stamp's inputs (the stage runs it either
+way). The tile came out identical to R8 (the same netlist, DEF and timing
+views). The release runs (``signoff run --release``) were made on the same
+databases after the record runs, each with its own output folder.
+After the pull to db97fb9, ``make handoff`` found the finish stage's stamp
+changed (its list of inputs had gained ``flow/top/swap.tcl``, whose content
+had not changed since the stage ran) and began the stage again; it was
+stopped before it wrote anything, and the stamp's date was set back so that
+make would take the finished stage as it stood.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tile (R9)
+     - top (T12)
+   * - ``make signoff``, record run
+     - SIGNOFF PASS: 27 passed
+     - SIGNOFF FAIL: 27 passed, failed clocks, open lvs
+   * - ``signoff run --release``
+     - SIGNOFF PASS: 28 passed
+     - running at this commit
+
+Closed
+~~~~~~
+
+- Tile: every check of its sign-off run and its release run (setup
+  +10.8 ps at SS, hold +3.3 ps at FF, drop 0.42% on VDD and 0.59% on VSS,
+  mutants 30 of 30 and 19 of 20, coverage 100% of lines and 99.0% of
+  branches).
+- Top sign-off: setup +15.5 ps at SS (``wgt_data[251]`` into the weight
+  bank), hold +1.7 ps at FF (a weight ram's write data), no pin over the
+  slew limit (worst 293.5 ps), drop 1.86% on both supplies, DRC, routing,
+  grid, power (282.0 mW), crossings, constraints, exceptions, bench,
+  coverage, mutants, gate-level simulation and equivalence.
+- Pin offsets: all 2,319 tile-to-tile mating pairs at zero.
+- Flat timing at SS and FF: every tile-to-tile path (worst hold +42.2 ps
+  at FF, worst setup +143.0 ps at SS) and every top-to-tile and
+  tile-to-top path (worst hold +17.9 ps at FF, ``col_wgt[392]`` into
+  ``u_tile_r0_c2``; worst setup +184.0 ps at SS).
+- Clock insertion 567.7 ps at SS against 595; neighbouring tile clock
+  pins within 20.2 ps against 30.
+- SLVT share 5.5% (tile) and 2.0% (top), utilization, scan shift on all
+  4 tile and 12 top chains, four-state simulation, and the scan-out proof
+  (96 through-points, none live).
+
+Open
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - cause
+   * - top port register skew
+     - 50.3 ps at SS and 46.2 ps at TT against 44.45 (43.5 ps at FF passes)
+     - eleven write-data registers of ``u_wgt_bank.g_buffer[0].u_index``
+       on one leaf of the north-west feed read 531.4 ps against a mean of
+       481.1 ps; the ECO's clock round balances towards the tiles' window
+       and not the port registers' mean. Run T11, the same flow in the
+       working build, read 41.2 ps and passed.
+   * - clock skew over both levels (own check)
+     - 109.7 ps at SS against 100
+     - tile registers from 458.0 ps, the latest top registers at
+       567.7 ps; gated groups sit six stages below their region's tap
+   * - top lvs wells
+     - 1,376 n-wells named
+     - tool: they lie inside the tiles, whose own lvs finds them tapped
+
+Not run
+~~~~~~~
+
+- A second build of the same commit, to measure how far the ECO's results
+  vary between builds (T11 and T12 differ from the first ECO round on).
+- Silicon-accurate SRAM timing: the SRAMs have a typical view only, so
+  every path through them, their power and the drop they draw are
+  estimates.
+
+Release 1.0
+-----------
 
 Release 1.0 is the eight-tile array of the two-sided 2:4-sparse FP8 tensor
 core at LANES 5, hardened as ``stc_tile`` and ``stc_top`` on ASAP7 for a
@@ -9,9 +135,9 @@ both verdicts are SIGNOFF FAIL. The misses are listed below with their
 figures and causes.
 
 Build and runs
---------------
+~~~~~~~~~~~~~~
 
-Every figure in this document comes from one build, made by ``make signoff``
+Every figure in this section comes from one build, made by ``make signoff``
 in a clean checkout of commit 5628cf5 with 8 threads: the tile run R6 and the
 top run T6 (``runs/tile_rebuild.rst``, ``runs/top_closure.rst``). The first
 ``make signoff`` built both levels and stopped, because the sign-off command
@@ -24,7 +150,7 @@ release runs (``signoff run --release``) were made last on the same
 databases, each with its own output folder.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +181,7 @@ of RC rules for both corners. The interfaces are in the interface specification 
 the integration notes.
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +203,7 @@ passes from every start state, and the sign-off command fails the row
 because nothing fails under it. The row has been removed since.
 
 Closed
-------
+~~~~~~
 
 - Pin offsets: all 2,319 tile-to-tile mating pairs at zero (``make
   check-pin-offsets``).
@@ -98,7 +224,7 @@ Closed
   (``make check-scan-out``: 96 through-points, none live).
 
 Open
-----
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -159,10 +285,10 @@ other check but the ``scan_in[2]`` port buffer and the record, which it was
 not allowed to write. R7 is not part of 1.0: the top was built on R6.
 
 After 1.0
----------
+~~~~~~~~~
 
 Runs made after the release, in the working build (8 threads), are not part
-of 1.0, and no later release has been made.
+of 1.0; release 1.1 above followed them.
 
 - Tile R8 (commit a0a10ca, R6's routed database through an ECO that puts a
   buffer on every input port whose single load is not a buffer): SIGNOFF
@@ -195,7 +321,7 @@ of 1.0, and no later release has been made.
   clean-checkout ``make signoff`` was made.
 
 Not run
--------
+~~~~~~~
 
 - A top built on R7, and a top ECO with slew repair.
 - The drop map of T6.

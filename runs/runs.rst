@@ -249,6 +249,36 @@ counts are from synthesis. Records of the runs are in this folder.
      - 0 router
      - n/a
      - ``top_closure.rst``
+   * - T11
+     - top
+     - T10's clock tree stage; global-route hold repair on the dont-use list with the SDC after its parasitics, ECO slew step on the routed wires, threshold-voltage swaps before fill; whole sign-off run, every design check passes (failed: record against T9's figures; open: lvs 'tool:' row)
+     - +11.8 (SS, sign-off)
+     - 0
+     - +1.9 ps at FF; 8,278 hold buffers
+     - 0
+     - 0 router, 0 deck
+     - 4,508 um2 of top cells
+     - ``top_closure.rst``
+   * - R9
+     - tile
+     - release 1.1 build, ``make signoff`` in a clean checkout (8 threads); the same netlist, DEF and views as R8; record run and ``--release`` run SIGNOFF PASS
+     - +10.8 (SS, sign-off)
+     - 0
+     - +3.3 ps at FF
+     - 0
+     - 0 router, 0 deck
+     - 5,435 um2, 63.4%
+     - ``top_closure.rst``
+   * - T12
+     - top
+     - release 1.1 build, the flow of T11 from synthesis on R9; record run SIGNOFF FAIL (clocks: port register skew; open: lvs 'tool:' row)
+     - +15.5 (SS, sign-off)
+     - 0
+     - +1.7 ps at FF; 8,199 hold buffers
+     - 0
+     - 0 router, 0 deck
+     - 4,503 um2 of top cells
+     - ``top_closure.rst``
    * - B1
      - top
      - bench, coverage and mutants on the RTL

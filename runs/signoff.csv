@@ -15,16 +15,16 @@ stc_tile,timed_endpoints,30738
 stc_tile,wire_length_um,200921
 stc_top,bench_cycles,4180
 stc_top,bench_sustained_permille,979
-stc_top,cell_area_um2,4506.42
+stc_top,cell_area_um2,4502.8
 stc_top,core_area_um2,158421
 stc_top,die_area_um2,161984
 stc_top,excepted_endpoints,180
 stc_top,exceptions,17
-stc_top,hold_slack_ns,0.006242
+stc_top,hold_slack_ns,0.001742
 stc_top,max_delays_ns,0.889
 stc_top,period_ns,0.889
-stc_top,power_mw,282.054
-stc_top,setup_slack_ns,-0.013729
+stc_top,power_mw,282.037
+stc_top,setup_slack_ns,0.015485
 stc_top,synth_cells,20559
 stc_top,timed_endpoints,35844
-stc_top,wire_length_um,541142
+stc_top,wire_length_um,538501

@@ -722,11 +722,166 @@ behind it), against three for an ungated leaf, and the balance only adds
 delay. X3 takes 8.8 ps off the late end at this stage; the next limit is
 the north-west feed's own leaves. X3 was not taken through routing.
 
+T11: the global-route stage on the dont-use list, slew fixed on the routed wires, threshold-voltage swaps
+-------------------------------------------------------------------------------------------------------
+
+T11 is the top rebuilt on R8 from the clock tree stage with commits
+3c54b1f, ccbaf05, e98b602 and db97fb9 (8 threads, working build; the first
+ECO round ran with 3c54b1f's ``eco.tcl``, whose first round is the same as
+later commits'). Its causes and fixes, from T10 and from T11's own stages:
+
+* ``wgt_data[231]`` (T10 -19.5 ps): the global-route stage's hold repair
+  ran without the dont-use list and read the SDC before any parasitics, so
+  ``at_mean_arrival`` chose its reference register on unloaded clock wires.
+  ``flow/top/route.tcl`` now bars the dont-use cells and reads the SDC after
+  the global-route estimate. The clock tree stage already had an estimate
+  standing when it read the SDC; its order was set the same way and its
+  figures did not change (setup -7.4 ps, hold -0.6 ps, 4,700 hold buffers,
+  as in T10).
+* Slew (T9 five pins, T10 four): the repair round's ``repair_design`` runs
+  on extracted parasitics, and the nets that the repair itself makes have
+  none there (EST-0027, wire load models), so a hold buffer's 55 um net to a
+  ram pin read as bare pins and was 338.2 ps once routed. A long net moved
+  from 305.2 to 347.1 ps when every net was routed again. A BUFx10 with 66
+  loads (``net6604``) was slow along its wire, not at its driver (69.7 ps at
+  the driver, 265.5 ps at ``_18951_/B``). ``flow/top/slew_fix.tcl`` now
+  reads the routed, extracted block at SS: a cell whose own output is over
+  256 ps goes one size up, the slow loads of a fast driver go onto a buffer
+  at their centre, and the block is routed again. A trial on T10's ECO
+  database, sizing alone, left no pin over 320 ps but ``net6604``'s far
+  loads at 318 ps, which is why the buffering was added.
+* Setup after routing: T11's repair round left +20.1 ps at SS and hold
+  +15.0 ps at FF, and the block routed again read -63.2 ps at SS on
+  ``wgt_data[119]`` into the weight bank's index buffer. Its nine BUFx2
+  hold buffers (eight from the clock tree stage, as in T10) sit within
+  10 um of each other beside the port, but their routed wires detoured in
+  the north-west corner (12 to 16 fF each, 40 to 81 ps a stage at SS). The
+  global-route stage, now on the dont-use list, put 899 BUFx2 hold buffers
+  in where T10's had put 77 cells with HB4xp67 among them, 321 of them in
+  the 100 by 50 um bin at (200, 300) against 214 in T10. ``finish.tcl`` now
+  swaps threshold voltages for setup on the extracted wires before fill:
+  the flavours' abstracts differ in their implant layers only, so the
+  routed wires and their extraction hold. The swaps are found in a session
+  of their own (``flow/top/swap.tcl``) and made on a bare copy of the
+  database: made in the finish session with an incremental global route
+  open, they took the detailed wires off 50 nets (seen on the first try,
+  which was stopped and is not a record).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage figure (flow's own timing)
+     - T10
+     - T11
+   * - global-route stage: hold buffers put in
+     - 77 (``RSZ-0032``)
+     - 899
+   * - global-route stage: setup after its hold repair (estimate)
+     - -101.5 ps, TNS -2,317.8 ps
+     - -91.0 ps, TNS -217.7 ps
+   * - ECO round two, extracted wires before the repair: setup / hold
+     - -79.5 / -18.7 ps
+     - -32.9 / -29.9 ps
+   * - ECO round two, after the repair: setup / hold, hold buffers put in
+     - +20.5 / +15.0 ps, 2,626
+     - +20.1 / +15.0 ps, 2,679
+   * - slew step: pins over 256 ps at SS, cells sized up, nets buffered
+     - not in the flow
+     - 337 (most on tie-driven tile inputs, not timed), 9, 14
+   * - final, before the swaps: setup at SS / hold at FF
+     - -19.5 / +6.0 ps
+     - -63.2 / +1.9 ps
+   * - threshold-voltage swaps, then setup at SS / hold at FF
+     - not in the flow
+     - 34 swaps, +10.4 / +1.9 ps
+   * - pins over the 320 ps slew limit at SS
+     - 4
+     - 0
+   * - hold buffers in the final database
+     - 8,009
+     - 8,278
+
+.. image:: img/top_route_t11.png
+   :width: 640
+
+T11 sign-off
+~~~~~~~~~~~~
+
+Sign-off run without ``--record`` (8 threads, 61 minutes, signoff 1.6d) on
+the working build, with ``signoff/pending`` holding only the lvs 'tool:' row
+and the own check's skew row:
+
+.. code-block:: text
+
+   PASS  slack        setup/func/SS: 0.01176 ns, wgt_data[220] to u_wgt_bank.g_buffer[0].u_values_high.wdata[220]_reg/D
+                      hold/func/FF: 0.001911 ns, u_wgt_bank.g_buffer[0].u_values_high.wdata[213]_reg/QN to ...u_ram/wd_in[213]
+   PASS  electrical   slew/func/SS: 0 pins over; worst place6557/A 0.2697 ns (at most 0.32)
+   PASS  clocks       port_skew/func/SS/clk: 0.041214 ns (at most 0.04445); 0 of 712 port registers over
+   PASS  ir           drop/VDD 1.8566 %, drop/VSS 1.8557 % (at most 2)
+   OPEN  lvs          wells: 1376 n-wells reach no tap (the tool: row)
+   PASS  drc          3 of 3 items passed
+   FAIL  record       setup_slack_ns: 0.01176, recorded as -0.013729 (within 0.0178)
+   SIGNOFF FAIL stc_top (not signed off): 28 passed; failed: record; open: lvs
+
+Every check of the design passes; the record check compares with
+``runs/signoff.csv``, which still held T9's figures, and the lvs item is
+the tiles' n-wells again. Hold at FF is +1.9 ps, on a weight ram's write
+data.
+
+T12: the release build
+----------------------
+
+T12 is the top of release 1.1: ``make signoff SIGNOFF_FLAGS=--record`` in a
+clean checkout (8 threads), started at commit 3c54b1f and fast-forwarded to
+d26e6c3 while it ran, each pull before make reached the files it changed
+(``doc/release.rst``). Its tile, R9, came out identical to R8. T12 repeats
+T11's flow from synthesis, and its stages up to the global route read the
+same figures as T11's. Its first ECO round read the tiles' window 0.2 ps
+differently (458.3 to 546.0 ps against 458.1 to 545.9 ps); which difference
+in the routed database caused that was not found. From there it went its
+own way: the repair round started from -42.6 ps of setup (T11: -32.9 ps),
+the slew step sized up 12 cells and buffered 16 nets, and 19 swaps took
+setup from -22.6 to +11.5 ps in the flow's timing.
+
+.. code-block:: text
+
+   PASS  slack        setup/func/SS: 0.015485 ns, wgt_data[251] to u_wgt_bank.g_buffer[0].u_values_high.wdata[251]_reg/D
+                      hold/func/FF: 0.001742 ns, ...u_values_high.wdata[204]_reg/QN to ...u_values_high.u_ram/wd_in[204]
+   PASS  electrical   slew/func/SS: 0 pins over; worst place5120/A 0.2935 ns (at most 0.32)
+   FAIL  clocks       port_skew/func/SS/clk: 0.050293 ns (at most 0.04445), u_wgt_bank.g_buffer[0].u_index.wdata[0]_reg/CLK at 0.5314, mean 0.4811; 11 of 712 port registers over
+                      port_skew/func/TT/clk: 0.046177 ns (at most 0.04445); 11 of 712 port registers over
+   OPEN  lvs          wells: 1376 n-wells reach no tap (the tool: row)
+   PASS  ir           drop/VDD 1.8566 %, drop/VSS 1.8557 % (at most 2)
+   SIGNOFF FAIL stc_top (not signed off): 27 passed; failed: clocks; open: lvs
+
+Setup, hold and slew pass at sign-off in T12 as in T11. The port register
+skew does not: the write-data registers of ``u_wgt_bank.g_buffer[0].u_index``
+on ``clkbuf_leaf_6_clk_north_west_net_regs`` (30 loads) read 531.4 ps at SS
+against the port registers' mean of 481.1 ps, 9.6 ps later than in T11.
+The ECO's clock round balances each group towards the middle of the tiles'
+window and does not look at the port registers' mean, so a small change in
+its input moves that leaf in or out of the 44.45 ps bound; T11 passed with
+41.2 ps. The item is in ``signoff/pending``.
+
+.. image:: img/top_route_t12.png
+   :width: 640
+
+Own checks of the same ``make signoff`` on R9 and T12: flat timing passes
+every path at SS and FF (tile to tile: worst hold +42.2 ps at FF, worst
+setup +143.0 ps at SS; top to tile and tile to top: worst hold +17.9 ps at
+FF on ``col_wgt[392]`` into ``u_tile_r0_c2``, worst setup +184.0 ps at SS).
+Pin offsets (2,319 pairs at zero), SLVT share (5.5% and 2.0%), utilization,
+scan shift on every chain, four-state simulation and the scan-out proof
+(96 through-points, none live) pass. ``check-clocks`` passes insertion
+(567.7 ps at SS) and neighbouring tile clock pins (20.2 ps) and fails the
+skew over both levels, 109.7 ps (T9: 117.0 ps); its earliest register is
+458.0 ps inside ``u_tile_r1_c0`` and its latest the weight bank's index
+write-data registers.
+
 Not run
 -------
 
-A sign-off run on T10; the global-route stage's hold repair with the
-dont-use list, and a top rebuilt from that stage; the cause of the slew
-pins that ``repair_design`` leaves; the clock tree
-trial X3 taken through routing; ``--release`` runs and a clean-checkout
-``make signoff`` on R8 and T9.
+A port register skew bound inside the ECO's clock round; the clock tree
+trial X3 taken through routing; the cause of the 0.2 ps difference between
+T11's and T12's first ECO rounds; a second release build to see how far
+the ECO's results vary from build to build.

@@ -9,7 +9,7 @@ conversion to FP32. The design is hardened as `stc_tile` (a logic-only
 partition of four PEs, placed eight times in a 2 x 4 array) and `stc_top`
 (ten SRAMs, pruner, sequencer, feeders, drain and AHB-Lite registers).
 
-![Top level routed (run T9)](runs/img/top_route_t9.png)
+![Top level routed (run T12, release 1.1)](runs/img/top_route_t12.png)
 
 The specification is in `doc/interface.rst` (ports, formats, registers,
 resets) and `doc/plan.rst` (structure, clocking, floorplan, budgets). The
@@ -19,49 +19,54 @@ the release notes `doc/release.rst`, and the runs are recorded in `runs/`.
 
 ## Status
 
-**Neither release 1.0 nor any later build of the top is signed off.** Release
-1.0 (commit 5628cf5: tile run R6, top run T6, built by `make signoff` in a
-clean checkout) ends SIGNOFF FAIL at both levels; its table is below and
-`doc/release.rst` lists each miss with its cause.
+**The tile signs off; the top does not, and neither does release 1.1.**
+Every check of the top's sign-off run passes except lvs, whose wells item
+names the tiles' own n-wells and stays open as a 'tool:' row (below). The
+sign-off command's release bar admits nothing open, so the top cannot pass
+it while that row stands.
 
-Since 1.0, in the working build with 8 threads:
+Release 1.1 is one `make signoff SIGNOFF_FLAGS=--record` with 8 threads in
+a clean checkout, with `build/` linked to an empty folder (tile run R9, top
+run T12; `doc/release.rst`). It started at commit 3c54b1f and was
+fast-forwarded to d26e6c3 four times while it ran, each time before make
+reached a file that the pull changed, so its flow is that of d26e6c3.
+The tile (R9, identical to R8) ends SIGNOFF PASS in its record run and its
+release run. The top (T12) ends SIGNOFF FAIL with 27 passed: setup
+(+15.5 ps at SS), hold (+1.7 ps at FF), slew, drop (1.86%), DRC and every
+check of function pass; the port register skew misses (50.3 ps at SS
+against 44.45, listed in `signoff/pending` with its cause), and lvs is
+open on the 'tool:' row.
+The own checks of the same build pass flat timing at SS and FF on every
+tile-to-tile, top-to-tile and tile-to-top path, pin offsets, SLVT share,
+utilization, scan shift, four-state simulation, the scan-out proof and
+clock insertion (567.7 ps at SS); the skew over both levels misses
+(109.7 ps against 100).
 
-- The tile signs off. Run R8 (commit a0a10ca) is R6's routed database through
-  an ECO that buffers every input port whose single load is not a buffer: the
-  scan stitch had joined `scan_in[2]` to its first flop after `buffer_ports`.
-  Its record run and its `--release` run both end SIGNOFF PASS (28 passed).
-- The top was built on R8 in runs T7 to T10. T7 (commit c2412ac) ends SIGNOFF
-  FAIL with 25 passed. T8 (commits 62d4910 and 0b3bb51) ends SIGNOFF FAIL
-  with 27 passed, on slack alone. T9 (commit b1b4208, T8's routed database
-  through a new ECO stage) ends SIGNOFF FAIL with 26 passed:
-  - hold at FF now passes (+6.2 ps; T8 -15.5 ps), because the ram clock
-    buffers move before the repair;
-  - flat timing now passes every top-to-tile, tile-to-top and tile-to-tile
-    path at SS and FF, because the ECO's repair gives the tiles' boundary
-    the hold margin that the tile's timing view cannot show;
-  - setup misses by 13.7 ps at SS on 10 `wgt_data` endpoints (open, with
-    its cause in `signoff/pending`), and five pins miss the 320 ps slew
-    limit at SS by up to 24.2 ps (electrical, now also listed as pending);
-  - drop (1.86%), port register skew (41.2 ps), clock slew and DRC pass;
-  - the skew over both levels reads 117.0 ps against 100 (own check).
-  Its figures stand in the table below; `runs/top_closure.rst` records
-  each try of the new ECO and what it showed.
-- T10 (commit 76f7d67) adds a 20 ps setup margin to the ECO's repair and a
-  slew repair after its hold buffers. Timed in the flow only, it reads
-  setup -19.5 ps at SS on 3 endpoints (T9: 10) and leaves four slew pins;
-  its worst path keeps hold buffers from the global-route stage, whose
-  repair runs without the dont-use list. It has no sign-off run, and the
-  working build holds it.
-- No clean-checkout `make signoff` or release was made on R8 and T9. A
-  hand-off build and the model check were run on R8 and T9 (see
-  `doc/integration.rst`).
+Run T11, in the working build, was the same top flow built from T10's
+clock tree stage. Against T9 and T10 it fixes, at their causes
+(`runs/top_closure.rst`):
+
+- setup on `wgt_data` into the weight bank: the global-route stage's hold
+  repair now keeps to the dont-use list and reads the SDC after its
+  parasitics, and the last setup misses on the routed wires are taken by
+  threshold-voltage swaps before fill, which keep every routed wire;
+- slew: a step of the ECO sizes up slow drivers and buffers slow loads on
+  the routed, extracted wires, where the repair had seen the nets it made
+  as bare pins.
+
+T11's sign-off run reads setup +11.8 ps at SS, hold +1.9 ps at FF, no pin
+over the slew limit, drop 1.86% and port register skew 41.2 ps. Its only
+failure was the record check against T9's figures.
 
 The lvs wells item is kept as a 'tool:' row. The top's lvs traces each tile
 to its pins only, yet names 1,376 n-wells that lie inside the tiles (172 a
 tile), also when the tile's macro entry names the tile's report on the same
-GDS (T4, T6, T7, T8, T9; T9 with signoff 1.6d). The tile's own runs
-(R3, R6, R8) found every one of them tapped, and those runs stand in for
-the item.
+GDS (T4, T6, T7, T8, T9 and T11; the last two with signoff 1.6d). The
+tile's own runs (R3, R6, R8 and R9) found every one of them tapped, and
+those runs stand in for the item.
+
+The skew over both levels (own check, at most 100 ps) is still missed;
+`signoff/pending` gives the figure, the cause and the three attempts.
 
 The functional SDC of both levels names the scan-out proof
 (`make check-scan-out`) beside its false path. The RTL is frozen at commit
@@ -69,29 +74,35 @@ The functional SDC of both levels names the scan-out proof
 39d42b8 (T6's setup path from `wgt_valid` through the count's borrow chain)
 have their reasons in their messages.
 
-### Latest runs against the targets
+### Release 1.1 against the targets
 
-Tile figures are from R8 (commit a0a10ca), top figures from T9 (commit
-b1b4208): sign-off figures from the record runs, own-check figures from
-`make` targets run on those databases.
+Every figure below comes from the release 1.1 build (tile R9, top T12,
+flow of commit d26e6c3): sign-off figures from its record runs, own-check
+figures from the own checks of the same `make signoff`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| compute clock, tile | 889 ps | setup +10.8 ps at SS, hold +3.3 ps at FF (sign-off) | R8 |
-| compute clock, top | 889 ps | setup -13.7 ps at SS (10 endpoints, `wgt_data` into the weight bank's write registers), hold +6.2 ps at FF (sign-off) | T9 |
-| tile-to-tile pin offsets | all zero | 2,319 pairs at zero | T9 |
-| flat timing, tile to tile | setup and hold met at SS and FF | met; worst hold +42.2 ps at FF, worst setup +143.0 ps at SS | T9 |
-| flat timing, top to tile and tile to top | setup and hold met at SS and FF | met; worst hold +4.6 ps at FF, worst setup +215.6 ps at SS | T9 |
-| clock insertion at SS | at most 595 ps | 574.7 ps | T9 |
-| clock skew, both levels | at most 100 ps | 117.0 ps at SS | T9 |
-| port register skew, top | at most 44.45 ps | 41.2 ps at SS (sign-off) | T9 |
-| static IR drop, tile | 1.0% | 0.42% on VDD, 0.59% on VSS | R8 |
-| static IR drop, top | 2.0% | 1.86% on VDD, 1.86% on VSS (sign-off) | T9 |
-| SLVT share | at most 35% per level | tile 5.5%, top 2.1% (final netlists) | R8, T9 |
-| mutants, tile | at least 85% of all, 70% of control | 30 of 30, 19 of 20 | R8 |
-| mutants, top | at least 85% of all, 70% of control | 30 of 30, 20 of 20 | T9 |
-| sign-off verdict, tile | SIGNOFF PASS | SIGNOFF PASS, 28 passed; release run the same | R8 |
-| sign-off verdict, top | SIGNOFF PASS | SIGNOFF FAIL, 26 passed; failed electrical (5 slew pins at SS); open slack and lvs (the 'tool:' row) | T9 |
+| compute clock, tile | 889 ps | setup +10.8 ps at SS, hold +3.3 ps at FF (sign-off) | R9 |
+| compute clock, top | 889 ps | setup +15.5 ps at SS, hold +1.7 ps at FF (sign-off) | T12 |
+| tile-to-tile pin offsets | all zero | 2,319 pairs at zero | T12 |
+| flat timing, tile to tile | setup and hold met at SS and FF | met; worst hold +42.2 ps at FF, worst setup +143.0 ps at SS | T12 |
+| flat timing, top to tile and tile to top | setup and hold met at SS and FF | met; worst hold +17.9 ps at FF (`col_wgt[392]` into `u_tile_r0_c2`), worst setup +184.0 ps at SS | T12 |
+| clock insertion at SS | at most 595 ps | 567.7 ps; neighbouring tile clock pins within 20.2 ps | T12 |
+| clock skew, both levels | at most 100 ps | 109.7 ps at SS (T9: 117.0 ps) | T12 |
+| port register skew, top | at most 44.45 ps | 50.3 ps at SS, 46.2 ps at TT, 43.5 ps at FF (sign-off; T11: 41.2 ps) | T12 |
+| slew, top | at most 320 ps | worst 293.5 ps at SS (sign-off) | T12 |
+| static IR drop, tile | 1.0% | 0.42% on VDD, 0.59% on VSS | R9 |
+| static IR drop, top | 2.0% | 1.86% on VDD, 1.86% on VSS (sign-off) | T12 |
+| SLVT share | at most 35% per level | tile 5.5%, top 2.0% (final netlists) | R9, T12 |
+| sustained throughput, random 2:4 | at least 950 per 1,000 cycles | 979 | T12 bench |
+| power, workload at TT | | tile 21.3 mW, top 282.0 mW | R9, T12 |
+| mutants, tile | at least 85% of all, 70% of control | 30 of 30, 19 of 20 | R9 |
+| sign-off verdict, tile | SIGNOFF PASS | SIGNOFF PASS, 27 passed; release run SIGNOFF PASS, 28 passed | R9 |
+| sign-off verdict, top | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; failed clocks (port register skew); open lvs (the 'tool:' row) | T12 |
+
+Run T11 (working build, the same flow) passed every check of its sign-off
+run but the record: setup +11.8 ps, hold +1.9 ps, port register skew
+41.2 ps (`runs/top_closure.rst`).
 
 ### Release 1.0 against the targets
 
