@@ -146,6 +146,15 @@ read, flat minus model: top to tile, hold +1.8 to +3.7 ps at SS and +2.4 to
 worst of them, ``u_tile_r0_c3/res_out[67]`` at FF, reads 51.5 ps with the
 model and 8.1 ps flat.
 
+On R9 in T12, the release 1.1 build (``make check-model`` in the release
+checkout, sign-off parasitics), they read: top to tile, hold +1.9 to
++3.9 ps at SS and +2.7 to +6.9 ps at FF; tile to tile, hold -32.8 to
+-29.3 ps at SS and -19.1 to -17.9 ps at FF; tile to top, hold -48.4 to
+-36.7 ps at SS and -33.7 to -26.8 ps at FF; setup differences lie between
+-88.8 and +45.7 ps. The worst hold difference, ``u_tile_r0_c3/res_out[107]``
+at SS, reads 99.8 ps with the model and 51.4 ps flat; every path meets hold
+flat.
+
 Placement of the tile
 ---------------------
 

@@ -45,7 +45,12 @@ So the flow is that of d26e6c3, except that make had read
 ``flow/top/swap.tcl`` among its stamp's inputs (the stage runs it either
 way). The tile came out identical to R8 (the same netlist, DEF and timing
 views). The release runs (``signoff run --release``) were made on the same
-databases after the record runs, each with its own output folder.
+databases after the record runs, each with its own output folder. The
+build ran 4 hours 22 minutes from the first synthesis to the end of the own
+checks; ``make`` ended with an error, as it does when a sign-off run or an
+own check fails. ``make handoff`` then wrote 21 views and the manifest, and
+``make check-model`` compared the tile's Liberty views with flat timing
+(the integration notes give both).
 After the pull to db97fb9, ``make handoff`` found the finish stage's stamp
 changed (its list of inputs had gained ``flow/top/swap.tcl``, whose content
 had not changed since the stage ran) and began the stage again; it was

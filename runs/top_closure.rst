@@ -834,7 +834,10 @@ T12: the release build
 T12 is the top of release 1.1: ``make signoff SIGNOFF_FLAGS=--record`` in a
 clean checkout (8 threads), started at commit 3c54b1f and fast-forwarded to
 d26e6c3 while it ran, each pull before make reached the files it changed
-(``doc/release.rst``). Its tile, R9, came out identical to R8. T12 repeats
+(``doc/release.rst``); it ran 4 hours 22 minutes, from the tile's
+synthesis to the end of the own checks. Its tile, R9, came out identical to
+R8 (the same netlist, DEF and timing views) and signs off in its record run
+(27 passed) and its ``--release`` run (28 passed). T12 repeats
 T11's flow from synthesis, and its stages up to the global route read the
 same figures as T11's. Its first ECO round read the tiles' window 0.2 ps
 differently (458.3 to 546.0 ps against 458.1 to 545.9 ps); which difference
