@@ -71,7 +71,11 @@ Verdicts
      - SIGNOFF FAIL: 27 passed, failed clocks, open lvs
    * - ``signoff run --release``
      - SIGNOFF PASS: 28 passed
-     - running at this commit
+     - SIGNOFF FAIL: 28 passed, failed lvs and clocks
+
+A release run honours no pending row, so the lvs wells item fails there;
+the top's release run passes every other check but the port register skew,
+and its record check passes against the record run's figures.
 
 Closed
 ~~~~~~

@@ -864,7 +864,10 @@ against the port registers' mean of 481.1 ps, 9.6 ps later than in T11.
 The ECO's clock round balances each group towards the middle of the tiles'
 window and does not look at the port registers' mean, so a small change in
 its input moves that leaf in or out of the 44.45 ps bound; T11 passed with
-41.2 ps. The item is in ``signoff/pending``.
+41.2 ps. The item is in ``signoff/pending``. The release run on the same
+databases (``--release``, 6 threads, 53 minutes) ends SIGNOFF FAIL with 28
+passed: lvs fails there, since a release run honours no pending row, and
+clocks fails on the same port register skew; its record check passes.
 
 .. image:: img/top_route_t12.png
    :width: 640

@@ -20,10 +20,11 @@ the release notes `doc/release.rst`, and the runs are recorded in `runs/`.
 ## Status
 
 **The tile signs off; the top does not, and neither does release 1.1.**
-Every check of the top's sign-off run passes except lvs, whose wells item
-names the tiles' own n-wells and stays open as a 'tool:' row (below). The
-sign-off command's release bar admits nothing open, so the top cannot pass
-it while that row stands.
+In the release build (T12) the top misses the port register skew, and lvs
+is open on a 'tool:' row whose wells item names the tiles' own n-wells
+(below). In run T11, the same flow in the working build, every other check
+of the top's sign-off run passed. The sign-off command's release bar
+admits nothing open, so the top cannot pass it while the lvs row stands.
 
 Release 1.1 is one `make signoff SIGNOFF_FLAGS=--record` with 8 threads in
 a clean checkout, with `build/` linked to an empty folder (tile run R9, top
@@ -61,7 +62,8 @@ failure was the record check against T9's figures.
 The lvs wells item is kept as a 'tool:' row. The top's lvs traces each tile
 to its pins only, yet names 1,376 n-wells that lie inside the tiles (172 a
 tile), also when the tile's macro entry names the tile's report on the same
-GDS (T4, T6, T7, T8, T9 and T11; the last two with signoff 1.6d). The
+GDS (T4, T6, T7, T8, T9, T11 and T12; the last three with signoff
+1.6d). The
 tile's own runs (R3, R6, R8 and R9) found every one of them tapped, and
 those runs stand in for the item.
 
@@ -99,6 +101,7 @@ figures from the own checks of the same `make signoff`.
 | mutants, tile | at least 85% of all, 70% of control | 30 of 30, 19 of 20 | R9 |
 | sign-off verdict, tile | SIGNOFF PASS | SIGNOFF PASS, 27 passed; release run SIGNOFF PASS, 28 passed | R9 |
 | sign-off verdict, top | SIGNOFF PASS | SIGNOFF FAIL, 27 passed; failed clocks (port register skew); open lvs (the 'tool:' row) | T12 |
+| release run, top | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed lvs (the 'tool:' row; a release run honours no pending row) and clocks (port register skew); the record check passes | T12 |
 
 Run T11 (working build, the same flow) passed every check of its sign-off
 run but the record: setup +11.8 ps, hold +1.9 ps, port register skew
