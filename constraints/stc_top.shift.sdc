@@ -22,9 +22,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # the rams have a typical view only, so they carry 10% in place of 5%
+# Their setup and hold values are typical too, so both are raised by 10%
+# (an early check derate scales the hold value, a late one the setup value).
 foreach ram {fakeram7_256x256 fakeram_256x64 fakeram_256x128} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$ram]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$ram]
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells */$ram]
+  set_timing_derate -late 1.10 -cell_check [get_lib_cells */$ram]
 }
 
 # port environment
