@@ -13,7 +13,7 @@ report-tile: $(TILE_REPORTS)/6_final.SS.txt $(TILE_REPORTS)/6_final.FF.txt
 
 # clock tree and repair
 $(TILE_STAMPS)/cts: $(TILE_BUILD)/4_place.odb FORCE
-	$(call stamp,,$< flow/tile/cts.tcl $(TILE_BACKEND_TCL))
+	$(call stamp,,$< flow/tile/cts.tcl flow/tile/clock_gates.tcl $(TILE_BACKEND_TCL))
 
 $(TILE_BUILD)/5_cts.odb: $(TILE_STAMPS)/cts
 	$(OPENROAD_RUN) -log $(TILE_LOGS)/5_cts.log flow/tile/cts.tcl

@@ -23,14 +23,28 @@ unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 # the tree is built against that layer's resistance.
 set_wire_rc -clock -layer M5
 
-# clock tree
-# The sixteen clock gates sit together near the centre and are fed by one
-# buffer, because each level in front of them is repeated under every gate.
-# SLVT buffers take about 40 ps off the insertion delay.
+# clock gates
+# The sixteen gates sat together near the centre in release 1.1, each with
+# its own tree across the tile. Routed, those trees' far leaves came out up
+# to 25 ps later than the tree builder had planned, and the registers spread
+# over 50.3 ps at SS (run R9). Each gate is now copied beside every 40 of its
+# registers, so that the long wires belong to one shared tree, and the ICGx1
+# of the RTL is swapped for ICGx4DC, which took 13 ps off the late end of a
+# trial tree.
 unset_case_analysis [get_ports {scan_en test_mode}]
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  replace_cell $gate ICGx4DC_ASAP7_75t_R
+}
+source flow/tile/clock_gates.tcl
+puts "clock gate copies: [clone_gates 40]"
+detailed_placement
+
+# clock tree
+# The gates are clustered as sinks of the tree in eights within 30 um.
+# SLVT buffers take about 40 ps off the insertion delay.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -buf_list {BUFx12_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 \
-  -macro_clustering_size 16 -macro_clustering_max_diameter 80 -repair_clock_nets
+  -macro_clustering_size 8 -macro_clustering_max_diameter 30 -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

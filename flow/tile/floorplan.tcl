@@ -49,7 +49,10 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M5 -clock M2-M5
 
 # taps
-set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_L
+# The tile takes the top's tap master. The top's lvs recognises taps by the
+# masters that the top places, and with the LVT tap of release 1.1 it found
+# none of the tiles' taps and named all 1,376 of their n-wells (run T12).
+set ::env(TAP_CELL_NAME) TAPCELL_ASAP7_75t_R
 set ::env(MACRO_ROWS_HALO_X) 2
 set ::env(MACRO_ROWS_HALO_Y) 2
 source $platform_dir/openRoad/tapcell.tcl
