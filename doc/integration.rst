@@ -18,7 +18,8 @@ block's final database. Otherwise the target stops and names every input at
 fault, and an earlier folder is left as it was. The latest build of the
 folder was made in the release 1.1 build from tile run R9 and top run T12
 (21 views and the manifest, flow of commit d26e6c3); the tile is signed off
-there, and the top is not (``doc/release.rst``).
+there, and the top is not (``doc/release.rst``). The tile's timing models in
+that folder were written before the arc corrections described below.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +54,27 @@ loaded and from constraints without a driving cell, because a model would
 otherwise count the driver into every arc. The SRAMs have a typical view
 only, so every figure that rests on their timing is an estimate (see
 Typical-only SRAM models).
+
+OpenSTA's ``write_timing_model`` writes its arcs without derates and gives
+each output a single clock-to-output arc, taken from the latest arrival. A
+parent derates that arc like any cell delay and reads it for hold as well as
+for setup, and it applies no derate to the setup and hold arcs.
+``flow/tile/views.tcl`` therefore corrects two sets of arcs in the same
+session before the library is moved into place:
+
+* every clock-to-output arc is lowered to the earliest arrival of its output
+  edge, so that hold out of the tile is never read better than its fastest
+  path,
+* every setup and hold arc is raised to the derated requirement of the
+  input's worst register (late data and early clock for setup, early data
+  and late clock for hold).
+
+The script stops, and writes no library, when any arc finds no path.
+Because the clock-to-output arc serves setup too, setup out of the tile is
+read better than its latest path by the gap between the two arrivals. On the
+R9 database this gap is 18.8 ps at the median and 42.5 ps at most
+(``pos_out[1]``) at SS, and 7.8 to 22.7 ps at FF, before the parent's
+derate.
 
 The netlists are those written with the final databases and include the
 physical cells (fill, taps and decaps), which have no timing view. Both
@@ -105,55 +127,84 @@ the tiles (``rst_n``, ``act`` and ``wgt``), the paths between tiles (``act``,
 ``credit``). The run with the model picks the worst path of each group and
 the tile pin it crosses, and the flat run times the worst path through that
 same pin, so that both slacks belong to one connection. The check lists both
-slacks and their difference at SS and FF, and fails only when it cannot
-time a group. On release 1.0 (R6 in T6, sign-off parasitics) it gave:
+slacks and their difference at SS and FF.
+
+A parent that times the tiles from their views keeps 10 ps of hold margin on
+every path that a tile launches or captures, over and above the clock
+uncertainty. The model may therefore read hold better than flat timing by
+10 ps at most, or that margin no longer covers its error. The check fails
+when a hold path reads better on the model than flat by more than this bound,
+and names each such group with both slacks. It also fails when a group cannot
+be timed. ``MODEL_HOLD_BOUND`` sets the bound in ps. Setup differences are
+listed and not bounded.
+
+The table gives flat minus model slack, in ps, for the R9 database in the
+top of run T12 with the sign-off parasitics. The release views are those of
+the release 1.1 build. The corrected views were written by
+``flow/tile/views.tcl`` from the same database and timed against the same top
+by ``scripts/model_check.tcl`` with the settings of ``make check-model``. A
+negative hold figure means the model reads hold better than flat.
 
 .. list-table::
    :header-rows: 1
 
    * - group
-     - flat minus model, SS
-     - flat minus model, FF
+     - release views, SS
+     - release views, FF
+     - corrected views, SS
+     - corrected views, FF
    * - top to tile, setup
-     - -32.7 to +12.3 ps
-     - -26.2 to +58.3 ps
+     - -88.8 to -25.4
+     - -25.1 to -12.9
+     - -72.0 to -6.2
+     - -14.6 to -1.1
    * - top to tile, hold
-     - +1.4 to +8.6 ps
-     - +3.9 to +6.0 ps
+     - +1.9 to +3.9
+     - +2.7 to +6.9
+     - +16.0 to +18.7
+     - +14.2 to +16.3
    * - tile to tile, setup
-     - -29.2 to -17.4 ps
-     - -18.9 to -10.0 ps
+     - -28.5 to -17.4
+     - -18.4 to -10.0
+     - -25.7 to -18.5
+     - -14.2 to -9.7
    * - tile to tile, hold
-     - -32.8 to -29.2 ps
-     - -19.1 to -17.7 ps
+     - -32.8 to -29.3
+     - -19.1 to -17.9
+     - -0.2 to +2.2
+     - +0.6 to +1.7
    * - tile to top, setup
-     - +23.4 to +56.5 ps
-     - +19.2 to +33.9 ps
+     - +18.8 to +45.7
+     - +16.9 to +28.8
+     - -0.6 to +25.4
+     - +5.7 to +17.0
    * - tile to top, hold
-     - -71.6 to -36.4 ps
-     - -46.7 to -26.8 ps
+     - -48.4 to -36.7
+     - -33.7 to -26.8
+     - -31.0 to -18.7
+     - -23.9 to -16.6
 
-The model is pessimistic for hold into the tiles and optimistic by up to
-71.6 ps for hold out of them, so a parent must time hold on paths that the
-tiles launch flat, or keep that much margin on them. Every tile-to-tile and
-tile-to-top path still meets hold flat.
+With the corrected views, hold between tiles agrees with flat timing within
+2.2 ps. Hold from the tiles into the top still reads up to 31.0 ps better on
+the model (``u_tile_r0_c3/res_out[107]`` at SS, 82.3 ps against 51.4 ps),
+so the check fails on both tile-to-top groups at both corners. With the
+release views it also fails on the three tile-to-tile groups.
 
-On R8 in T9 (``make check-model``, sign-off parasitics) the same groups
-read, flat minus model: top to tile, hold +1.8 to +3.7 ps at SS and +2.4 to
-+6.7 ps at FF; tile to tile, hold -32.8 to -29.3 ps at SS and -19.1 to
--17.9 ps at FF; tile to top, hold -41.2 to -36.7 ps at SS and -43.5 to
--26.8 ps at FF; setup differences lie between -60.1 and +64.9 ps. The
-worst of them, ``u_tile_r0_c3/res_out[67]`` at FF, reads 51.5 ps with the
-model and 8.1 ps flat.
-
-On R9 in T12, the release 1.1 build (``make check-model`` in the release
-checkout, sign-off parasitics), they read: top to tile, hold +1.9 to
-+3.9 ps at SS and +2.7 to +6.9 ps at FF; tile to tile, hold -32.8 to
--29.3 ps at SS and -19.1 to -17.9 ps at FF; tile to top, hold -48.4 to
--36.7 ps at SS and -33.7 to -26.8 ps at FF; setup differences lie between
--88.8 and +45.7 ps. The worst hold difference, ``u_tile_r0_c3/res_out[107]``
-at SS, reads 99.8 ps with the model and 51.4 ps flat; every path meets hold
-flat.
+The remaining difference comes at least in part from the flat run. It reads
+the top's and the tiles' parasitics from separate files, and a net that
+crosses a tile pin keeps only the parasitics of the block whose file names
+its driver. The top's clock net to a tile therefore loses the tile's load
+and its own wire delay, and a tile's output loses the top's wire. On
+``res_out[107]`` at SS (run T12 with R9), the clock reaches the tile pin at
+243.8 ps flat against 260.3 ps on the model, and the tile's output buffer
+drives 0.5 fF flat against 6.8 fF on the model. Both make the flat launch
+earlier, by an estimated 33 ps (16.5 ps at the clock pin, 2.7 ps of wire in
+the top and about 14 ps of buffer delay at the lighter load), which is as
+much as the whole difference. The same loss moves the capture
+clock of the top-to-tile paths earlier in the flat run, which explains
+their hold reading 14 to 19 ps worse on the model. A flat run with the
+parasitics of both levels joined at the tile pins has not been made, so the
+share of each cause is an estimate.
 
 Placement of the tile
 ---------------------
@@ -598,7 +649,12 @@ chains later runs repeat; the tile's from R3, R6 and R8.
 The top's repair gives the registers that capture from a tile 40 ps more
 hold uncertainty and the scan inputs that reach a tile 45 ps earlier
 arrival, for the repair alone (``flow/top/eco.tcl``), because the tile's
-Liberty view reads hold out of the tile up to 46.7 ps better than flat
-timing (model check above). A parent that uses the views should keep such
-a margin, or time the tiles' boundary flat as ``make check-flat-timing``
-does.
+release views read hold out of the tile up to 48.4 ps better than flat
+timing (see Model against layout). With the corrected views, a parent must
+keep at least 10 ps of hold margin on paths between tiles and into a tile,
+and 31 ps on paths from a tile into the parent, until a flat run with
+joined parasitics shows the latter within the 10 ps bound. A parent must
+also keep setup margin on paths that a tile launches, because the corrected
+clock-to-output arcs are the earliest ones (up to 42.5 ps early at SS).
+Otherwise the tiles' boundary must be timed flat as ``make
+check-flat-timing`` does.

@@ -109,5 +109,5 @@ check-model:
 	  done; \
 	  grep -E '^(FAIL|Error)|^model_check' $(CHECKS_BUILD)/model_$${corner}_hier.log; \
 	  sed -n '/^slack in ps/,/^$$/p' $(CHECKS_BUILD)/model_$${corner}_flat.log; \
-	  grep -E '^(FAIL|Error)|^model_check' $(CHECKS_BUILD)/model_$${corner}_flat.log; \
+	  grep -E '^(PASS|FAIL|Error)|^model_check' $(CHECKS_BUILD)/model_$${corner}_flat.log; \
 	done; exit $$status

@@ -27,6 +27,7 @@ set tile_spef [setting MODEL_TILE_SPEF build/signoff/stc_tile/parasitics/$corner
 set top_spef [setting MODEL_TOP_SPEF build/signoff/stc_top/parasitics/$corner.spef]
 set sdc [setting MODEL_SDC constraints/stc_top.func.sdc]
 set table [setting MODEL_TABLE build/checks/model_hier_$corner.txt]
+set hold_bound [setting MODEL_HOLD_BOUND 10]
 
 if {$corner ni {SS FF}} {
   result FAIL corner "$corner is neither SS nor FF"
@@ -34,6 +35,10 @@ if {$corner ni {SS FF}} {
 }
 if {$view ni {hier flat}} {
   result FAIL view "$view is neither hier nor flat"
+  finish
+}
+if {![string is double -strict $hold_bound] || $hold_bound < 0} {
+  result FAIL bound "hold bound '$hold_bound' is not a number of ps"
   finish
 }
 if {$view eq "hier"} {
@@ -254,6 +259,7 @@ if {[llength $rows] != $expected} {
 }
 
 set lines {}
+set outside {}
 foreach row $rows {
   lassign $row name check delay from to crossing hier
   set label "$name $check"
@@ -273,7 +279,12 @@ foreach row $rows {
   }
   set flat [get_property $end slack]
   result INFO $label [format "%8.1f ps  %s  (%s -> %s)" $flat $crossing {*}$ends]
-  lappend lines [format "%-16s %-6s %-32s %9.1f %9.1f %9.1f" $name $check $crossing $hier $flat [expr {$flat - $hier}]]
+  set difference [expr {$flat - $hier}]
+  lappend lines [format "%-16s %-6s %-32s %9.1f %9.1f %9.1f" $name $check $crossing $hier $flat $difference]
+  if {$check eq "hold" && $difference < -$hold_bound} {
+    lappend outside $label [format "model reads hold %.1f ps better than flat at %s (%.1f against %.1f ps), bound %s ps" \
+      [expr {-$difference}] $crossing $hier $flat $hold_bound]
+  }
 }
 
 puts ""
@@ -283,4 +294,13 @@ foreach line $lines {
   puts $line
 }
 puts ""
+
+# Hold read on the model may be better than flat by the bound at most, which
+# is the margin that a parent keeps on the tiles' boundary paths.
+foreach {label detail} $outside {
+  result FAIL $label $detail
+}
+if {![llength $outside] && !$::failures} {
+  result PASS "hold bound" "every hold path within $hold_bound ps of flat"
+}
 finish
