@@ -108,12 +108,18 @@ include scripts/checks.mk
 # proofs
 # SymbiYosys takes the paths in the script from the working folder, so it is
 # started beside the script and writes its work folder into the build.
+# The packer mutant is made from the frozen RTL at every run, and the edit
+# script stops unless each line it replaces occurs exactly once.
+PACK_MUTANT_EDITS ?= formal/pack_mutant.edits
+
 formal:
-	rm -rf build/formal/accumulate build/formal/accumulate_nan
-	mkdir -p build/formal
+	rm -rf build/formal/accumulate build/formal/accumulate_nan build/formal/pack_mutant build/formal/mutants
+	mkdir -p build/formal/mutants
+	python3 formal/mutate.py rtl/stc_pe_pack.sv $(PACK_MUTANT_EDITS) build/formal/mutants/stc_pe_pack_mutant.sv
 	cd formal || exit 1; status=0; \
 	sby -f -d $(CURDIR)/build/formal/accumulate accumulate.sby || status=1; \
 	sby -f -d $(CURDIR)/build/formal/accumulate_nan accumulate_nan.sby || status=1; \
+	sby -f -d $(CURDIR)/build/formal/pack_mutant pack_mutant.sby || status=1; \
 	exit $$status
 
 ci:

@@ -208,6 +208,10 @@ Some rules of the plan are shown by runs other than the bench.
        was accepted since the last reset or close, the closing beat included
      - SBY induction proof on smtbmc with z3 (``make formal``)
      - passes in under 1 s
+   * - with ``group_valid`` held at 1 the PE takes the same steps and its
+       accumulator makes the same results, at LANES 5
+     - SBY induction proof on smtbmc with z3 (``make formal``), run F1
+     - passes in 142 s
    * - the leftover count never exceeds seven, and a holding register is
        never written while full
      - assertions in the PE, active in every bench run
@@ -269,10 +273,11 @@ to a copy of the RTL and run on the ``workload`` run with Verilator.
        and the ``leftover`` job stops with no result beat.
    * - ``stc_pe_pack.sv`` line 81, ``group_valid`` stuck at 1
      - an idle cycle of the packer between two groups
-     - Still alive, and no port test can catch it. Outside reset every lane
-       of an idle group is zero and its end and NaN marks are low, so the
-       group adds zero to the accumulator and changes no result, ready or
-       slot. It stays listed as a gap.
+     - Still alive, and proved equivalent by run F1 for every reset of two
+       cycles or more. Every lane of an idle group is zero and its end and
+       NaN marks are low, so the group adds zero to the accumulator and
+       changes no result, ready or slot. No port test that keeps the reset
+       rule can catch it.
    * - ``stc_step_fifo.sv`` line 53, bit 2 of ``ring_count - 1`` stuck at 0
      - the step FIFO drained from more than four entries
      - Caught by ``workload``. A drain from five to eight entries leaves the
@@ -283,3 +288,65 @@ A sign-off run of the mutants alone (``--only mutants``) on this bench drew
 the same mutants as R3 and caught 30 of 30 of all kinds (100%) and 19 of 20
 of the control logic (95%). One further mutant of all kinds was proved
 equivalent, as in R3, and the ``group_valid`` mutant was the only survivor.
+
+Equivalence of the ``group_valid`` mutant
+-----------------------------------------
+
+Run F1 (``make formal``) proves the surviving mutant equivalent at LANES 5.
+The check holds two copies of the PE from the packer to the accumulator, one
+with ``stc_pe_pack`` and one with a mutant copy that ``formal/mutate.py``
+makes in the build from the frozen RTL at every run. The mutant's register
+is set to 1 in reset and out of it, as the stuck-at net is. Before the first
+clock edge it may still be 0, which the reset in that cycle hides. The edit script
+stops unless each line it replaces occurs exactly once. Both copies get the
+same steps, reset and result handshake, and the proof asserts the following
+from the first clock edge on:
+
+* ``take`` is the same in both copies.
+* Every beat that the original accumulator accepts reaches the mutant's
+  accumulator with the same end mark, NaN flag, sum and carry.
+* Every beat that only the mutant's accumulator accepts has its end mark and
+  NaN flag low and adds zero (``reduced_sum + reduced_carry`` is zero).
+* ``result_valid`` is the same, and the parity, NaN flag and sum of a valid
+  result are the same.
+
+The proof is by k-induction at depth 4, so it holds at every depth. It is
+strengthened by invariants that are proved with it: the packer's state is
+the same in both copies, a leftover end mark is never held with an empty
+leftover buffer, the accumulators agree, and a beat that only the mutant
+sees is zero at every stage. The environment is bound by three rules:
+
+* The first cycle is in reset, and every reset lasts two cycles or more.
+* ``step_valid`` is low in a cycle after a reset edge.
+* A valid step carries a ``step_count`` of eight or less.
+
+The last two are properties of ``stc_pe_intersect`` (its reset clears
+``step_valid``, and ``step_count`` is loaded with ``step_valid`` from a count
+of eight match bits). They were read from the RTL and are not proved by F1.
+The accumulator's own assertion on its holding register is removed from
+both copies, because it needs the PE's step admission, which the check
+leaves free. The proof therefore covers every handshake, legal or not.
+The intersect stage and the slot logic are not part of the check, and
+neither takes ``group_valid``. ``make formal`` proves LANES 5, the tile's
+value, and F1 also passed at LANES 6 by hand.
+
+Each rule is needed. A bounded run at depth 12 without one of them fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule dropped
+     - first failure
+     - cause
+   * - a reset lasts two cycles or more
+     - step 4, a beat seen only by the mutant adds a nonzero sum
+     - the group register still holds pairs from before a one-cycle reset,
+       and the mutant passes them on in the first cycle after it
+   * - ``step_count`` of eight or less
+     - step 8, a beat seen only by the mutant carries an end mark
+     - a count of 13 wraps the leftover count to zero with the leftover end
+       mark set, so the mutant closes an output tile that the original never
+       sends on
+
+The interface asks for a reset of eight ``clk`` cycles and the intersect
+stage cannot count past eight, so neither case arises in the design.

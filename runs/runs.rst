@@ -289,3 +289,13 @@ counts are from synthesis. Records of the runs are in this folder.
      - n/a
      - 979 steps per 1,000 cycles
      - ``function.rst``
+   * - F1
+     - PE
+     - equivalence proof of the ``group_valid`` mutant, LANES 5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - proved in 142 s
+     - ``function.rst``

@@ -153,7 +153,7 @@ itself. Python 3 runs the reference model with its standard library only.
 | `make synth-tile`, `floorplan-tile`, `place-tile`, `tile-views` | the tile's stages, each with its checkpoint in `build/tile/` |
 | `make synth-top`, `floorplan-top`, `pdn-top`, `place-top` | the top's stages in `build/top/` |
 | `make synth-tile-trial LANES=n` | a cell count of the tile at another LANES |
-| `make formal` | the SBY proofs that the accumulator holds 4,096 largest products and that its NaN flag follows the accepted beats |
+| `make formal` | the SBY proofs that the accumulator holds 4,096 largest products, that its NaN flag follows the accepted beats, and that the packer mutant with `group_valid` held at 1 is equivalent |
 | `make signoff` | every level to GDS, the sign-off command at both levels and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
 | `make own-checks` | the project's own checks: flat timing, clocks, SLVT share, pin offsets, utilization, scan shift, four-state simulation |
@@ -171,7 +171,7 @@ regenerates the test cases in `tests/cases/`.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated test cases |
-| `formal/` | the accumulator proof |
+| `formal/` | the accumulator proofs and the packer mutant's equivalence check |
 | `constraints/` | SDC for the func and shift modes of both levels |
 | `flow/` | synthesis and OpenROAD scripts by stage |
 | `scripts/` | the CI script and the project's own checks |
