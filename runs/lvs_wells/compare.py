@@ -1,16 +1,15 @@
-"""Task 1: the tile cell in the top's GDS against the tile's own GDS."""
 import collections, os, re, sys, time
 import klayout.db as db
 
-REL = "/var/cache/lundy-release/build"
+BUILD = sys.argv[1] if len(sys.argv) > 1 else "build"
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 t0 = time.time()
 
 def log(*a):
     print(f"[{time.time()-t0:7.1f}s]", *a, flush=True)
 
-top = db.Layout(); top.read(f"{REL}/top/6_final.gds"); log("top read", top.cells(), "cells, dbu", top.dbu)
-tile = db.Layout(); tile.read(f"{REL}/tile/6_final.gds"); log("tile read", tile.cells(), "cells, dbu", tile.dbu)
+top = db.Layout(); top.read(f"{BUILD}/top/6_final.gds"); log("top read", top.cells(), "cells, dbu", top.dbu)
+tile = db.Layout(); tile.read(f"{BUILD}/tile/6_final.gds"); log("tile read", tile.cells(), "cells, dbu", tile.dbu)
 
 # --- the tile cell in the top, and who references it
 tnames = [c.name for c in top.each_cell()]
@@ -92,7 +91,7 @@ def taps(layout, cellname):
 print("tap cells, tile GDS stc_tile:", dict(taps(tile, "stc_tile")))
 print("tap cells, top GDS stc_tile:", dict(taps(top, "stc_tile")))
 defcnt = collections.Counter()
-with open(f"{REL}/tile/6_final.def") as f:
+with open(f"{BUILD}/tile/6_final.def") as f:
     inside = False
     for line in f:
         if line.startswith("COMPONENTS"): inside = True; continue
