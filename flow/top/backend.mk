@@ -12,7 +12,7 @@ gds-top: $(TOP_BUILD)/6_final.gds
 
 # clock tree and repair at both corners
 $(TOP_STAMPS)/cts: $(TOP_BUILD)/4_place.odb $(TOP_CORNER_VIEWS) FORCE
-	$(call stamp,,$< $(TOP_CORNER_VIEWS) $(TOP_SDC) flow/top/cts.tcl $(TOP_BACKEND_TCL))
+	$(call stamp,,$< $(TOP_CORNER_VIEWS) $(TOP_SDC) flow/top/cts.tcl flow/top/port_registers.tcl $(TOP_BACKEND_TCL))
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_STAMPS)/cts
 	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/5_cts.log flow/top/cts.tcl
@@ -32,13 +32,13 @@ $(TOP_BUILD)/6_route.odb: $(TOP_STAMPS)/route
 # It runs as two sessions (flow/top/eco.tcl): a clock round, then the
 # repair from the clock round's database.
 $(TOP_STAMPS)/eco_1: $(TOP_BUILD)/6_route.odb FORCE
-	$(call stamp,,$< flow/top/eco.tcl flow/top/clock_groups.tcl $(TOP_BACKEND_TCL))
+	$(call stamp,,$< flow/top/eco.tcl flow/top/clock_groups.tcl flow/top/port_registers.tcl $(TOP_BACKEND_TCL))
 
 $(TOP_BUILD)/6_3_eco_1.odb: $(TOP_STAMPS)/eco_1
 	ECO_ROUND=1 $(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_3_eco_1.log flow/top/eco.tcl
 
 $(TOP_STAMPS)/eco: $(TOP_BUILD)/6_3_eco_1.odb FORCE
-	$(call stamp,,$< flow/top/eco.tcl flow/top/clock_groups.tcl flow/top/slew_fix.tcl $(TOP_BACKEND_TCL))
+	$(call stamp,,$< flow/top/eco.tcl flow/top/clock_groups.tcl flow/top/port_registers.tcl flow/top/slew_fix.tcl $(TOP_BACKEND_TCL))
 
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
 	ECO_ROUND=2 $(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_3_eco.log flow/top/eco.tcl

@@ -196,10 +196,39 @@ proc cg_plan {target step} {
       lappend groups [[[ord::get_db_block] findInst $leaf] findITerm A] clk_*_pad* $iterms
     }
   }
+  # port registers
+  set ports [dict create]
+  if {[info exists ::port_names]} {
+    foreach name $::port_names {
+      dict set ports $name 1
+    }
+  }
   set hoists {}
   foreach {pin pattern iterms} $groups {
     set values [lsort -real [lmap iterm $iterms {cg_arrival $iterm}]]
     set count [expr {round(([cg_mean $values] - $target) / $step)}]
+    # A group that holds port registers moves on until they are inside the
+    # port bound of the target, because every group goes towards the target
+    # and the port registers' mean with them. In run T12 one leaf of the
+    # weight bank's index registers stayed 50 ps after that mean.
+    set port_values [lsort -real [lmap iterm $iterms {
+      expr {[dict exists $ports [string map {\\ {}} [[$iterm getInst] getName]]] ? [cg_arrival $iterm] : [continue]}}]]
+    if {[llength $port_values]} {
+      set planned $count
+      set late [expr {[lindex $port_values end] - $count * $step - ($target + $::port_bound)}]
+      if {$late > 0} {
+        incr count [expr {int(ceil($late / $step))}]
+      }
+      set early [expr {$target - $::port_bound - ([lindex $port_values 0] - $count * $step)}]
+      if {$early > 0} {
+        incr count [expr {-int(ceil($early / $step))}]
+      }
+      if {$count != $planned} {
+        puts [format "cg_plan: %s/%s holds %d port registers at %.1f to %.1f ps, %d steps in place of %d" \
+          [[$pin getInst] getName] [[$pin getMTerm] getName] [llength $port_values] \
+          [lindex $port_values 0] [lindex $port_values end] $count $planned]
+      }
+    }
     set moved 0
     set shift 0.0
     if {$count > 0} {

@@ -439,6 +439,12 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/stc_top.func.sdc
 set_propagated_clock [all_clocks]
+
+# port registers on the placement estimate
+source flow/top/port_registers.tcl
+set ports_file [open $report.ports.txt w]
+puts $ports_file [port_register_line "clock tree" [port_register_names]]
+close $ports_file
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # repair at both corners

@@ -65,7 +65,14 @@ tee -file $report.slack.txt -append {report_tns -min -digits 1}
 # that the port budgets refer to, so setup into early top registers read
 # -17.4 ps against +3.7 without.
 source flow/top/clock_groups.tcl
+source flow/top/port_registers.tcl
 set pad_cell BUFx4_ASAP7_75t_L
+set strong_cell BUFx24_ASAP7_75t_L
+# Sign-off holds every register on a port path within 44.45 ps (5% of the
+# period) of their mean at each corner. The clock round plans to 25 ps and
+# the design is held to 35 ps at SS and FF (make check-clocks), to leave room
+# for routing and the typical corner.
+set port_bound 25.0
 
 # ECO round on the routed database
 # The edits are made inside an incremental global route, so that only the
@@ -161,6 +168,8 @@ proc move_ram_clock_buffers {} {
 # on the routed pads.
 proc clock_round {round report} {
   cg_collect
+  set ::port_names [port_register_names]
+  puts [port_register_line "clock round $round, before" $::port_names]
   lassign [cg_tile_window SS] window_low window_high
   set step [cg_pad_step $::pad_cell 28.0]
   set target [expr {($window_low + $window_high) / 2.0}]
@@ -173,6 +182,28 @@ proc clock_round {round report} {
     $round $window_low $window_high $target $step [llength $removals] [llength $additions] [llength $hoists] $span]
   set ::before [net_snapshot]
   global_route -start_incremental
+  # A net that takes a moved group is driven by the largest buffer.
+  # The swaps come before any buffer is taken out, because the router's
+  # incremental update stopped on a swap made after the removals. In run
+  # T12, clkbuf_2_3_0_clk_north_west_net_regs drove eleven loads after the
+  # moves with 169.5 ps of slew at SS, which made its two remaining leaves
+  # (the weight bank's index write-data registers) the latest port registers.
+  set strengthened 0
+  foreach hoist $hoists {
+    set net [[[lindex $hoist 1] findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set parent [$iterm getInst]
+      set master [[$parent getMaster] getName]
+      if {[string match BUF* $master] && $master ne $::strong_cell} {
+        if {![$parent swapMaster [[ord::get_db] findMaster $::strong_cell]]} {
+          error "clock round $round: [$parent getName] could not take $::strong_cell"
+        }
+        incr strengthened
+      }
+    }
+  }
+  puts "clock round $round: $strengthened drivers of moved groups' nets set to $::strong_cell"
   foreach pad $removals {
     cg_remove_buffer $pad
   }
@@ -281,6 +312,10 @@ proc tile_scan_inputs {} {
 # repair round: on the extracted wires of the clock round
 cg_collect
 cg_report $report.groups.txt
+set port_names [port_register_names]
+set ports_file [open $report.ports.txt w]
+puts $ports_file [port_register_line "after the clock round" $port_names]
+close $ports_file
 set ::before [net_snapshot]
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -336,6 +371,9 @@ extract_again $build/$output.routed.spef
 read_sdc constraints/stc_top.func.sdc
 set_propagated_clock [all_clocks]
 file delete $report.slew.txt
+set ports_file [open $report.ports.txt a]
+puts $ports_file [port_register_line "routed" $port_names]
+close $ports_file
 lassign [slew_pins 256 $report.slew.txt] drivers loads
 global_route -start_incremental
 set ::before [net_snapshot]
