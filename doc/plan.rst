@@ -360,6 +360,37 @@ Budgets
    * - reset length
      - 14 ns: three ``fclk`` cycles and eight ``clk`` cycles
 
+Clock skew budget
+~~~~~~~~~~~~~~~~~
+
+The 100 ps of skew over the registers of both levels at SS is split between
+the levels as follows. Every figure is a late arrival at a register clock pin
+on extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - budget at SS
+     - budget at FF
+   * - register spread inside one tile
+     - 30 ps
+     - 25 ps
+   * - spread of the eight tile clock pins (neighbours within 30 ps)
+     - 25 ps
+     - 20 ps
+   * - top registers beyond the tiles' register window, each end
+     - 20 ps
+     - 15 ps
+   * - left for extraction and corner differences
+     - 5 ps
+     - 5 ps
+
+The tiles' registers span the tile spread plus the pin spread (55 ps at SS),
+and the top's registers may reach 20 ps past either end, which gives 95 ps.
+The top's registers on port paths are held within 35 ps of their own mean at
+every corner, 10 ps inside the 5% of the period that sign-off allows.
+
 Top cell count
 --------------
 

@@ -8,9 +8,10 @@ Release 1.1 is the same design as 1.0 at LANES 5 with the RTL change of
 commit 39d42b8 (the fill strobes select the decremented buffer count), the
 tile's port-buffer ECO (run R8's flow) and the top's closure flow of runs
 T7 to T11. **Release 1.1 is not signed off at the top.** The tile signs
-off, in its record run and in its ``--release`` run. Every check of the
-top's record run passes but lvs, whose wells item is the open 'tool:' row
-below, and a release run admits nothing open.
+off, in its record run and in its ``--release`` run. The top's record run
+fails ``clocks`` on the port register skew (50.3 ps at SS and 46.2 ps at TT
+against 44.45) and leaves lvs open on its wells item, the 'tool:' row
+below. Every other check passes. A release run admits nothing open.
 
 Build and runs
 ~~~~~~~~~~~~~~
