@@ -10,6 +10,10 @@ FLAT_TOP_NETLIST ?= build/signoff/stc_top/layout/final.v
 FLAT_PARASITICS ?= build/signoff
 FLAT_DRY_RUN ?= 0
 FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= func shift
+FLAT_SUMMARY = 'tile>tile act' 'tile>tile res' 'tile>tile pos' 'tile>tile wgt' 'tile>tile scan' \
+  'top>tile act' 'top>tile wgt' 'top>tile rst_n' 'top>tile scan' 'tile>top res' 'tile>top credit' 'tile>top scan' \
+  'all paths'
 CLOCK_MODES ?= func shift
 SCAN_OUT_CORNER ?= SS
 SCAN_OUT_SDC ?= constraints/stc_top.func.sdc
@@ -38,15 +42,22 @@ CLOCK_ENV = CLOCK_TILE_NETLIST=$(FLAT_TILE_NETLIST) CLOCK_TOP_NETLIST=$(FLAT_TOP
 
 own-checks: check-slvt check-utilization check-pin-offsets check-four-state check-scan-shift check-flat-timing check-scan-out check-clocks
 
-# Each session loads one corner, and every corner and mode runs even after a
-# failure, so that the log shows all of them.
+# Each session loads one corner in one mode, and every combination runs even
+# after a failure, so that the log shows all of them. A functional log keeps
+# the corner's name alone. A log that lacks its heading, a summary line or
+# the closing verdict fails.
 check-flat-timing:
 	@mkdir -p $(CHECKS_BUILD)
-	@status=0; for corner in $(FLAT_CORNERS); do \
-	  $(FLAT_ENV) FLAT_CORNER=$$corner $(STA_RUN) scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|INFO)|^flat_timing|^Error' $(CHECKS_BUILD)/flat_timing_$$corner.log; \
-	  grep -q '^flat_timing: all passed$$' $(CHECKS_BUILD)/flat_timing_$$corner.log || status=1; \
-	done; exit $$status
+	@status=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  log=$(CHECKS_BUILD)/flat_timing_$$corner$$(test $$mode = func || echo _$$mode).log; \
+	  $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_MODE=$$mode $(STA_RUN) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(FAIL|worst)|^flat|^Error' $$log; \
+	  grep -q "^flat timing at $$corner in $$mode mode" $$log || { echo "$$log: no heading"; status=1; }; \
+	  for kind in $(FLAT_SUMMARY); do \
+	    grep -q "^worst $$kind " $$log || { echo "$$log: no summary for $$kind"; status=1; }; \
+	  done; \
+	  grep -q '^flat_timing: all passed$$' $$log || status=1; \
+	done; done; exit $$status
 
 # The top's setup false path on the tile scan outputs is left out, and one
 # corner is enough because the proof rests on case analysis, not on delays.

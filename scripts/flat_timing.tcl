@@ -19,15 +19,16 @@ proc finish {} {
 }
 
 set corner [setting FLAT_CORNER SS]
+set mode [setting FLAT_MODE func]
 set tile_netlist [setting FLAT_TILE_NETLIST build/signoff/stc_tile/layout/final.v]
 set top_netlist [setting FLAT_TOP_NETLIST build/signoff/stc_top/layout/final.v]
 set tile_spef [setting FLAT_TILE_SPEF build/signoff/stc_tile/parasitics/$corner.spef]
 set top_spef [setting FLAT_TOP_SPEF build/signoff/stc_top/parasitics/$corner.spef]
-set sdc [setting FLAT_SDC constraints/stc_top.func.sdc]
+set sdc [setting FLAT_SDC constraints/stc_top.$mode.sdc]
 set dry_run [setting FLAT_DRY_RUN 0]
 
-if {$corner ni {SS FF}} {
-  result FAIL corner "$corner is neither SS nor FF"
+if {$corner ni {SS FF} || $mode ni {func shift}} {
+  result FAIL setting "corner $corner and mode $mode, expected SS or FF and func or shift"
   finish
 }
 set inputs [list $tile_netlist $top_netlist $sdc]
@@ -94,56 +95,86 @@ if {$dry_run} {
   set ::clock_tree_built 1
 }
 
-# functional constraints
+# constraints of the mode
 read_sdc $sdc
 if {!$dry_run} {
   set_propagated_clock [all_clocks]
 }
 
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
+# so in shift mode every register behind a gate would drop out untimed, the
+# first registers of two chains in each tile among them. test_mode is freed,
+# and the run fails if it reaches any cell but a buffer or a clock gate.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+  set gates 0
+  set others {}
+  foreach cell [get_fanout -from [get_ports test_mode] -only_cells -flat -trace_arcs all] {
+    set master [get_property $cell ref_name]
+    if {$master eq "stc_top"} {
+      continue
+    } elseif {[string match ICG* $master]} {
+      incr gates
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      lappend others "[get_full_name $cell] ($master)"
+    }
+  }
+  if {[llength $others]} {
+    result FAIL test_mode "reaches [llength $others] cells besides clock gates, first [lindex $others 0]"
+  } else {
+    result INFO test_mode "reaches $gates clock gates through buffers alone"
+  }
+}
+
 # path groups
 # One wire edge cannot pass two -through points, so a group names the pins on
 # one side of its hop and the far end is checked from the path found. Every
-# receiving pin named here is driven from exactly one side.
+# receiving pin named here is driven from exactly one side. A group lists the
+# checks that must find a path, and the others report a missing path as INFO.
 set groups {}
-proc group {name pins from to {required 1}} {
-  lappend ::groups $name $pins $from $to $required
+proc group {name pins from to needs} {
+  regsub -all {u_tile_r\d_c\d} $name tile kind
+  lappend ::groups $name $kind $pins $from $to $needs
 }
+
+# The functional SDC takes setup off the scan hops, which shift times.
+set data_needs {setup hold}
+set scan_needs [expr {$mode eq "shift" ? {setup hold} : {hold}}]
 
 for {set row 0} {$row < 2} {incr row} {
   for {set column 0} {$column < 3} {incr column} {
     set west u_tile_r${row}_c${column}
     set east u_tile_r${row}_c[expr {$column + 1}]
-    group "$west>$east act" "$east/act_in* $east/act_ctl_in*" $west $east
-    group "$west>$east res" "$east/res_in*" $west $east
-    group "$west>$east pos" "$east/pos_in*" $west $east
-    group "$west>$east scan" "$east/scan_in*" $west $east 0
+    group "$west>$east act" "$east/act_in* $east/act_ctl_in*" $west $east $data_needs
+    group "$west>$east res" "$east/res_in*" $west $east $data_needs
+    group "$west>$east pos" "$east/pos_in*" $west $east $data_needs
+    group "$west>$east scan" "$east/scan_in*" $west $east $scan_needs
   }
 }
 for {set column 0} {$column < 4} {incr column} {
   set north u_tile_r0_c$column
   set south u_tile_r1_c$column
-  group "$north>$south wgt" "$south/wgt_in* $south/wgt_vld_in" $north $south
+  group "$north>$south wgt" "$south/wgt_in* $south/wgt_vld_in" $north $south $data_needs
 }
 
-# The west column's res_in and pos_in are tied in the top, and the scan pins
-# carry paths only once the chains are stitched.
+# The west column's res_in and pos_in are tied in the top.
 foreach tile $tiles {
-  group "top>$tile rst_n" "$tile/rst_n" top $tile
-  group "$tile>top credit" "$tile/credit" $tile top
+  group "top>$tile rst_n" "$tile/rst_n" top $tile $data_needs
+  group "$tile>top credit" "$tile/credit" $tile top $data_needs
 }
 for {set row 0} {$row < 2} {incr row} {
   set west u_tile_r${row}_c0
   set east u_tile_r${row}_c3
-  group "top>$west act" "$west/act_in* $west/act_ctl_in*" top $west
-  group "top>$west res" "$west/res_in*" top $west 0
-  group "top>$west pos" "$west/pos_in*" top $west 0
-  group "top>$west scan" "$west/scan_in*" top $west 0
-  group "$east>top res" "$east/res_out*" $east top
-  group "$east>top scan" "$east/scan_out*" $east top 0
+  group "top>$west act" "$west/act_in* $west/act_ctl_in*" top $west $data_needs
+  group "top>$west res" "$west/res_in*" top $west {}
+  group "top>$west pos" "$west/pos_in*" top $west {}
+  group "top>$west scan" "$west/scan_in*" top $west {setup hold}
+  group "$east>top res" "$east/res_out*" $east top $data_needs
+  group "$east>top scan" "$east/scan_out*" $east top $scan_needs
 }
 for {set column 0} {$column < 4} {incr column} {
   set north u_tile_r0_c$column
-  group "top>$north wgt" "$north/wgt_in* $north/wgt_vld_in" top $north
+  group "top>$north wgt" "$north/wgt_in* $north/wgt_vld_in" top $north $data_needs
 }
 
 proc side_of {pin} {
@@ -153,9 +184,32 @@ proc side_of {pin} {
   return top
 }
 
+# worst slack of each kind of group
+set kinds {}
+proc keep_worst {kind check slack where} {
+  set key $kind,$check
+  if {[dict exists $::kinds $key] && [lindex [dict get $::kinds $key] 0] <= $slack} {
+    return
+  }
+  dict set ::kinds $key [list $slack $where]
+}
+
+proc worst_line {kind} {
+  set line [format "worst %-22s" $kind]
+  foreach check {setup hold} {
+    if {[dict exists $::kinds $kind,$check]} {
+      lassign [dict get $::kinds $kind,$check] slack where
+      append line [format "  %s %8.1f ps %-28s" $check $slack $where]
+    } else {
+      append line [format "  %s %8s    %-28s" $check none ""]
+    }
+  }
+  puts [string trimright $line]
+}
+
 # worst setup and hold path of each group
-puts "flat timing at $corner, [expr {$dry_run ? "dry run on $tile_netlist and $top_netlist" : "extracted"}]"
-foreach {name pins from to required} $groups {
+puts "flat timing at $corner in $mode mode, [expr {$dry_run ? "dry run on $tile_netlist and $top_netlist" : "extracted"}]"
+foreach {name kind pins from to needs} $groups {
   set found [get_pins -quiet $pins]
   if {$found eq ""} {
     result FAIL $name "no pins match $pins"
@@ -163,6 +217,7 @@ foreach {name pins from to required} $groups {
   }
 
   foreach {check delay} {setup max hold min} {
+    set required [expr {$check in $needs}]
     set ends [find_timing_paths -through $found -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
     if {![llength $ends]} {
       result [expr {$required ? "FAIL" : "INFO"}] "$name $check" "no constrained path"
@@ -176,7 +231,46 @@ foreach {name pins from to required} $groups {
       result FAIL "$name $check" "worst path runs $start -> $stop"
       continue
     }
+    keep_worst $kind $check $slack [lindex $name 0]
     result [expr {$slack >= 0 ? "PASS" : "FAIL"}] "$name $check" [format "%8.1f ps  %s -> %s" $slack $start $stop]
   }
+
+  # Shift must time every chain across its hop, not only the worst of the
+  # group, so each scan pin is asked for a path of its own.
+  if {$mode eq "shift" && [string match "* scan" $name]} {
+    foreach {check delay} {setup max hold min} {
+      set missing {}
+      foreach pin $found {
+        if {![llength [find_timing_paths -through $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1]]} {
+          lappend missing [get_full_name $pin]
+        }
+      }
+      if {[llength $missing]} {
+        result FAIL "$name $check" "no constrained path through $missing"
+      } else {
+        result PASS "$name $check" "[llength $found] pins, each on a constrained path"
+      }
+    }
+  }
+}
+
+# every path of the mode
+foreach {check delay} {setup max hold min} {
+  set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    result FAIL "all paths $check" "no constrained path"
+    continue
+  }
+  set end [lindex $ends 0]
+  set slack [get_property $end slack]
+  set start [get_full_name [get_property $end startpoint]]
+  set stop [get_full_name [get_property $end endpoint]]
+  keep_worst "all paths" $check $slack [side_of $start]>[side_of $stop]
+  result [expr {$slack >= 0 ? "PASS" : "FAIL"}] "all paths $check" [format "%8.1f ps  %s -> %s" $slack $start $stop]
+}
+
+# summary by kind
+foreach kind [lsort -unique [concat [lmap {name kind pins from to needs} $groups {set kind}] [list "all paths"]]] {
+  worst_line $kind
 }
 finish
