@@ -640,9 +640,11 @@ eleven write-data registers of the weight bank's index buffer; the same
 flow read 41.2 ps in run T11), the clock skew over both levels (109.7 ps
 at SS against 100), and the lvs wells item, which names n-wells inside the
 tiles that the tile's own runs find tapped. Flat timing passes every
-tile-to-tile, top-to-tile and tile-to-top path at SS and FF (worst boundary
-hold +17.9 ps at FF), and the top's sign-off passes setup (+15.5 ps at SS),
-hold (+1.7 ps at FF), slew and drop (1.86%). The top's pin, supply and
+tile-to-tile, top-to-tile and tile-to-top path at SS and FF in functional
+and shift mode (run T12, worst boundary hold +17.9 ps at FF, worst scan hop
+setup +699.4 ps at SS in shift), and the top's sign-off passes setup
+(+15.5 ps at SS), hold (+1.7 ps at FF), slew and drop (1.86%). The top's
+pin, supply and
 scan figures in this note were read from run T5, whose floorplan, pins and
 chains later runs repeat; the tile's from R3, R6 and R8.
 
