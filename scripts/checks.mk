@@ -29,13 +29,24 @@ SCAN_TOP_DB ?= $(TOP_BUILD)/4_place.odb
 SCAN_LEVELS ?= tile top
 
 FLAT_ENV = FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_DRY_RUN=$(FLAT_DRY_RUN) \
-  FLAT_TILE_SPEF=$(FLAT_PARASITICS)/stc_tile/parasitics/$$corner.spef FLAT_TOP_SPEF=$(FLAT_PARASITICS)/stc_top/parasitics/$$corner.spef
+  FLAT_SPEF=$(CHECKS_BUILD)/flat_$$corner.spef
 SCAN_OUT_ENV = SCAN_OUT_TILE_NETLIST=$(FLAT_TILE_NETLIST) SCAN_OUT_TOP_NETLIST=$(FLAT_TOP_NETLIST) SCAN_OUT_SDC=$(SCAN_OUT_SDC) \
   SCAN_OUT_TILE_SPEF=$(FLAT_PARASITICS)/stc_tile/parasitics/$(SCAN_OUT_CORNER).spef \
   SCAN_OUT_TOP_SPEF=$(FLAT_PARASITICS)/stc_top/parasitics/$(SCAN_OUT_CORNER).spef \
   SCAN_OUT_CORNER=$(SCAN_OUT_CORNER) SCAN_OUT_SDC_COPY=$(CHECKS_BUILD)/scan_out_func.sdc
 CLOCK_ENV = CLOCK_TILE_NETLIST=$(FLAT_TILE_NETLIST) CLOCK_TOP_NETLIST=$(FLAT_TOP_NETLIST) CLOCK_DRY_RUN=$(FLAT_DRY_RUN) \
-  CLOCK_TILE_SPEF=$(FLAT_PARASITICS)/stc_tile/parasitics/$$corner.spef CLOCK_TOP_SPEF=$(FLAT_PARASITICS)/stc_top/parasitics/$$corner.spef
+  CLOCK_SPEF=$(CHECKS_BUILD)/flat_$$corner.spef
+
+# joined parasitics
+# OpenSTA keeps one file's parasitics for a net that crosses a tile pin, so
+# the flat checks read the top's and the tiles' nets joined at the pins.
+FLAT_SPEFS = $(FLAT_CORNERS:%=$(CHECKS_BUILD)/flat_%.spef)
+FLAT_DRY_SPEFS = $(if $(filter 1,$(FLAT_DRY_RUN)),,$(FLAT_SPEFS))
+
+$(CHECKS_BUILD)/flat_%.spef: $(FLAT_PARASITICS)/stc_top/parasitics/%.spef $(FLAT_PARASITICS)/stc_tile/parasitics/%.spef scripts/join_spef.py
+	@mkdir -p $(@D)
+	timeout $(CHECKS_TIMEOUT) python3 scripts/join_spef.py $(word 1,$^) $(word 2,$^) $@.tmp || { rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
 
 .PHONY: own-checks check-flat-timing check-clocks check-slvt check-pin-offsets check-utilization \
   check-scan-shift check-four-state check-scan-out
@@ -46,7 +57,7 @@ own-checks: check-slvt check-utilization check-pin-offsets check-four-state chec
 # after a failure, so that the log shows all of them. A functional log keeps
 # the corner's name alone. A log that lacks its heading, a summary line or
 # the closing verdict fails.
-check-flat-timing:
+check-flat-timing: $(FLAT_DRY_SPEFS)
 	@mkdir -p $(CHECKS_BUILD)
 	@status=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 	  log=$(CHECKS_BUILD)/flat_timing_$$corner$$(test $$mode = func || echo _$$mode).log; \
@@ -67,7 +78,7 @@ check-scan-out:
 	  status=$$?; grep -E '^(PASS|FAIL|INFO)|^scan-out|^Error' $(CHECKS_BUILD)/scan_out_$(SCAN_OUT_CORNER).log; \
 	  test $$status -eq 0 && grep -q '^PASS scan_out_proof:' $(CHECKS_BUILD)/scan_out_$(SCAN_OUT_CORNER).log
 
-check-clocks:
+check-clocks: $(FLAT_DRY_SPEFS)
 	@mkdir -p $(CHECKS_BUILD)
 	@status=0; for corner in $(FLAT_CORNERS); do for mode in $(CLOCK_MODES); do \
 	  $(CLOCK_ENV) CLOCK_CORNER=$$corner CLOCK_MODE=$$mode $(STA_RUN) scripts/clock_report.tcl > $(CHECKS_BUILD)/clocks_$${corner}_$$mode.log 2>&1 || status=1; \
@@ -107,10 +118,10 @@ check-four-state:
 # of the same corner then times, so the two run in that order.
 MODEL_ENV = MODEL_TILE_NETLIST=$(FLAT_TILE_NETLIST) MODEL_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
   MODEL_TILE_LIB=$(TILE_BUILD)/views/stc_tile_$$corner.lib MODEL_TABLE=$(CHECKS_BUILD)/model_hier_$$corner.txt \
-  MODEL_TILE_SPEF=$(FLAT_PARASITICS)/stc_tile/parasitics/$$corner.spef MODEL_TOP_SPEF=$(FLAT_PARASITICS)/stc_top/parasitics/$$corner.spef
+  MODEL_TOP_SPEF=$(FLAT_PARASITICS)/stc_top/parasitics/$$corner.spef MODEL_FLAT_SPEF=$(CHECKS_BUILD)/flat_$$corner.spef
 
 .PHONY: check-model
-check-model:
+check-model: $(FLAT_SPEFS)
 	@mkdir -p $(CHECKS_BUILD)
 	@status=0; for corner in $(FLAT_CORNERS); do \
 	  rm -f $(CHECKS_BUILD)/model_hier_$$corner.txt; \

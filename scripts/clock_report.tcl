@@ -22,8 +22,7 @@ set corner [setting CLOCK_CORNER SS]
 set mode [setting CLOCK_MODE func]
 set tile_netlist [setting CLOCK_TILE_NETLIST build/signoff/stc_tile/layout/final.v]
 set top_netlist [setting CLOCK_TOP_NETLIST build/signoff/stc_top/layout/final.v]
-set tile_spef [setting CLOCK_TILE_SPEF build/signoff/stc_tile/parasitics/$corner.spef]
-set top_spef [setting CLOCK_TOP_SPEF build/signoff/stc_top/parasitics/$corner.spef]
+set flat_spef [setting CLOCK_SPEF build/checks/flat_$corner.spef]
 set sdc [setting CLOCK_SDC constraints/stc_top.$mode.sdc]
 set dry_run [setting CLOCK_DRY_RUN 0]
 
@@ -37,7 +36,7 @@ if {$corner ni {SS FF} || $mode ni {func shift}} {
 }
 set inputs [list $tile_netlist $top_netlist $sdc]
 if {!$dry_run} {
-  lappend inputs $tile_spef $top_spef
+  lappend inputs $flat_spef
 }
 foreach path $inputs {
   if {![file readable $path]} {
@@ -86,10 +85,7 @@ proc read_parasitics {path args} {
 if {$dry_run} {
   result INFO parasitics "dry run, no parasitics"
 } else {
-  foreach tile $tiles {
-    read_parasitics $tile_spef -path $tile
-  }
-  read_parasitics $top_spef
+  read_parasitics $flat_spef
   set ::clock_tree_built 1
 }
 

@@ -22,8 +22,7 @@ set corner [setting FLAT_CORNER SS]
 set mode [setting FLAT_MODE func]
 set tile_netlist [setting FLAT_TILE_NETLIST build/signoff/stc_tile/layout/final.v]
 set top_netlist [setting FLAT_TOP_NETLIST build/signoff/stc_top/layout/final.v]
-set tile_spef [setting FLAT_TILE_SPEF build/signoff/stc_tile/parasitics/$corner.spef]
-set top_spef [setting FLAT_TOP_SPEF build/signoff/stc_top/parasitics/$corner.spef]
+set flat_spef [setting FLAT_SPEF build/checks/flat_$corner.spef]
 set sdc [setting FLAT_SDC constraints/stc_top.$mode.sdc]
 set dry_run [setting FLAT_DRY_RUN 0]
 
@@ -33,7 +32,7 @@ if {$corner ni {SS FF} || $mode ni {func shift}} {
 }
 set inputs [list $tile_netlist $top_netlist $sdc]
 if {!$dry_run} {
-  lappend inputs $tile_spef $top_spef
+  lappend inputs $flat_spef
 }
 foreach path $inputs {
   if {![file readable $path]} {
@@ -77,8 +76,8 @@ if {$::failures} {
 }
 
 # parasitics
-# The divider named in each SPEF is taken for its names, because the top's
-# netlist and a tile's extraction need not agree on it.
+# The tiles' nets are joined to the top's in one SPEF, because OpenSTA keeps
+# only one file's parasitics for a net that crosses a tile pin.
 proc read_parasitics {path args} {
   set divider [lindex [exec grep -m1 {^\*DIVIDER} $path] 1]
   sta::set_path_divider $divider
@@ -88,10 +87,7 @@ proc read_parasitics {path args} {
 if {$dry_run} {
   result INFO parasitics "dry run, no parasitics and ideal clocks"
 } else {
-  foreach tile $tiles {
-    read_parasitics $tile_spef -path $tile
-  }
-  read_parasitics $top_spef
+  read_parasitics $flat_spef
   set ::clock_tree_built 1
 }
 

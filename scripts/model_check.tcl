@@ -23,8 +23,8 @@ set view [setting MODEL_VIEW hier]
 set tile_library [setting MODEL_TILE_LIB build/tile/views/stc_tile_$corner.lib]
 set tile_netlist [setting MODEL_TILE_NETLIST build/signoff/stc_tile/layout/final.v]
 set top_netlist [setting MODEL_TOP_NETLIST build/signoff/stc_top/layout/final.v]
-set tile_spef [setting MODEL_TILE_SPEF build/signoff/stc_tile/parasitics/$corner.spef]
 set top_spef [setting MODEL_TOP_SPEF build/signoff/stc_top/parasitics/$corner.spef]
+set flat_spef [setting MODEL_FLAT_SPEF build/checks/flat_$corner.spef]
 set sdc [setting MODEL_SDC constraints/stc_top.func.sdc]
 set table [setting MODEL_TABLE build/checks/model_hier_$corner.txt]
 set hold_bound [setting MODEL_HOLD_BOUND 10]
@@ -44,7 +44,7 @@ if {![string is double -strict $hold_bound] || $hold_bound < 0} {
 if {$view eq "hier"} {
   set inputs [list $tile_library $top_netlist $top_spef $sdc]
 } else {
-  set inputs [list $tile_netlist $tile_spef $top_netlist $top_spef $sdc $table]
+  set inputs [list $tile_netlist $top_netlist $flat_spef $sdc $table]
 }
 foreach path $inputs {
   if {![file readable $path]} {
@@ -115,8 +115,7 @@ if {$::failures} {
 }
 
 # parasitics
-# As in the flat timing check, the divider named in each SPEF is taken for its
-# names.
+# The flat view reads the joined SPEF of the flat timing check.
 proc read_parasitics {path args} {
   set divider [lindex [exec grep -m1 {^\*DIVIDER} $path] 1]
   sta::set_path_divider $divider
@@ -124,11 +123,10 @@ proc read_parasitics {path args} {
   sta::set_path_divider /
 }
 if {$view eq "flat"} {
-  foreach tile $tiles {
-    read_parasitics $tile_spef -path $tile
-  }
+  read_parasitics $flat_spef
+} else {
+  read_parasitics $top_spef
 }
-read_parasitics $top_spef
 set ::clock_tree_built 1
 
 read_sdc $sdc
