@@ -190,21 +190,60 @@ the model (``u_tile_r0_c3/res_out[107]`` at SS, 82.3 ps against 51.4 ps),
 so the check fails on both tile-to-top groups at both corners. With the
 release views it also fails on the three tile-to-tile groups.
 
-The remaining difference comes at least in part from the flat run. It reads
-the top's and the tiles' parasitics from separate files, and a net that
-crosses a tile pin keeps only the parasitics of the block whose file names
-its driver. The top's clock net to a tile therefore loses the tile's load
-and its own wire delay, and a tile's output loses the top's wire. On
-``res_out[107]`` at SS (run T12 with R9), the clock reaches the tile pin at
-243.8 ps flat against 260.3 ps on the model, and the tile's output buffer
-drives 0.5 fF flat against 6.8 fF on the model. Both make the flat launch
-earlier, by an estimated 33 ps (16.5 ps at the clock pin, 2.7 ps of wire in
-the top and about 14 ps of buffer delay at the lighter load), which is as
-much as the whole difference. The same loss moves the capture
-clock of the top-to-tile paths earlier in the flat run, which explains
-their hold reading 14 to 19 ps worse on the model. A flat run with the
-parasitics of both levels joined at the tile pins has not been made, so the
-share of each cause is an estimate.
+The flat checks (``make check-model``, ``make check-flat-timing`` and
+``make check-clocks``) read one SPEF per corner in which every top net that
+reaches a tile pin also carries that instance's port net, joined at the pin
+node, and every other tile net is written under its instance path. OpenSTA
+keeps the parasitics of only one file for a net that crosses a tile pin, so
+reading the top's and the tiles' files separately loses the tile's clock net
+and load on the top's clock net and the top's wire on a tile's output.
+``scripts/join_spef.py`` writes the joined file into the checks folder, and
+it stops on any line that it does not parse and on a tile pin that the top
+connects but the tile's SPEF does not name as a port net.
+
+The remaining difference of the tables above came from the separate files.
+With the joined parasitics, flat timing of the same R9 database in T12 reads
+as below against the corrected views, in ps of flat minus model slack. The
+check passes at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - separate, SS
+     - joined, SS
+     - separate, FF
+     - joined, FF
+   * - ``u_tile_r0_c3/res_out[107]``, hold
+     - -31.0
+     - +6.1
+     - -23.9
+     - +2.8
+   * - ``u_tile_r0_c0/credit``, hold
+     - -18.7
+     - +5.8
+     - -16.6
+     - +2.6
+   * - top to tile, hold
+     - +16.0 to +18.7
+     - -5.9 to -2.3
+     - +14.2 to +16.3
+     - -3.1 to -1.1
+   * - top to tile, setup
+     - -72.0 to -6.2
+     - -79.9 to +3.0
+     - -14.6 to -1.1
+     - -16.2 to +0.9
+   * - tile to top, setup
+     - -0.6 to +25.4
+     - -29.1 to -27.9
+     - +5.7 to +17.0
+     - -16.3 to -15.4
+
+Hold now reads at most 5.9 ps better on the model, within the 10 ps bound.
+Setup reads up to 79.9 ps better on the model (``u_tile_r0_c3/wgt_in[150]``
+at SS), because the clock-to-output arcs are the earliest ones and the
+joined clock reaches the tiles later.
 
 Placement of the tile
 ---------------------
@@ -344,12 +383,44 @@ database the derates moved the SS range from 190.6 to 249.5 ps to 181.1 to
 The top presents 567.7 ps of insertion at SS, from its ``clk`` pin to the
 latest register of either level (a write-data register of the weight
 bank's index buffer), read flat on the sign-off parasitics of run T12, the
-release 1.1 build, by ``make check-clocks``. The skew over both levels is
-109.7 ps at SS against 100 (earliest register 458.0 ps, inside tile
-r1_c0). At FF the flow's own report of T12 (``6_final.clock.txt``, which
-counts the SRAM clock pins too) reads 361.2 ps of insertion and 84.6 ps of
-skew; ``make check-clocks`` was not run at FF. Release 1.0 (run T6) read
-567.1 ps and 112.2 ps at SS.
+release 1.1 build, by ``make check-clocks`` with the joined parasitics.
+Read from the separate SPEF files, the clock at the tile pins lost the
+tiles' clock nets and arrived 17 to 20 ps early there.
+Release 1.0 (run T6) read 567.1 ps and 112.2 ps at SS on separate files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - separate, SS
+     - joined, SS
+     - separate, FF
+     - joined, FF
+   * - insertion, latest register
+     - 567.7 ps
+     - 567.7 ps
+     - 391.0 ps
+     - 396.9 ps
+   * - skew over both levels
+     - 109.7 ps
+     - 91.6 ps
+     - 89.4 ps
+     - 82.4 ps
+   * - earliest register
+     - 458.0 ps, in ``u_tile_r1_c0``
+     - 476.1 ps, ``u_wgt_feeder``
+     - 301.7 ps, in ``u_tile_r1_c0``
+     - 314.5 ps, ``u_wgt_feeder``
+   * - ``u_tile_r0_c0/clk``
+     - 259.1 ps
+     - 279.2 ps
+     - 178.1 ps
+     - 196.2 ps
+   * - ``u_tile_r0_c3/clk``
+     - 278.9 ps
+     - 299.2 ps
+     - 195.5 ps
+     - 212.6 ps
 
 Resets
 ~~~~~~
@@ -638,13 +709,15 @@ checkout, flow of commit d26e6c3) signs off the tile and not the top.
 items: the top's port register skew (50.3 ps at SS against 44.45, on
 eleven write-data registers of the weight bank's index buffer; the same
 flow read 41.2 ps in run T11), the clock skew over both levels (109.7 ps
-at SS against 100), and the lvs wells item, which names n-wells inside the
-tiles that the tile's own runs find tapped. Flat timing passes every
-tile-to-tile, top-to-tile and tile-to-top path at SS and FF in functional
-and shift mode (run T12, worst boundary hold +17.9 ps at FF, worst scan hop
-setup +699.4 ps at SS in shift), and the top's sign-off passes setup
-(+15.5 ps at SS), hold (+1.7 ps at FF), slew and drop (1.86%). The top's
-pin, supply and
+at SS against 100 on separate parasitics files, 91.6 ps on the joined
+file), and the lvs wells item, which names n-wells inside the
+tiles that the tile's own runs find tapped. Flat timing on the joined
+parasitics passes every tile-to-tile, top-to-tile and tile-to-top path at
+SS and FF in functional and shift mode (worst scan hop setup +699.4 ps at
+SS in shift). Its worst boundary hold is +1.0 ps at FF (``col_wgt[420]`` into
+``u_tile_r0_c2``, +17.9 ps on separate files), because the tile clock now
+arrives later, and the top's sign-off passes setup (+15.5 ps at SS),
+hold (+1.7 ps at FF), slew and drop (1.86%). The top's pin, supply and
 scan figures in this note were read from run T5, whose floorplan, pins and
 chains later runs repeat; the tile's from R3, R6 and R8.
 
@@ -652,10 +725,10 @@ The top's repair gives the registers that capture from a tile 40 ps more
 hold uncertainty and the scan inputs that reach a tile 45 ps earlier
 arrival, for the repair alone (``flow/top/eco.tcl``), because the tile's
 release views read hold out of the tile up to 48.4 ps better than flat
-timing (see Model against layout). With the corrected views, a parent must
-keep at least 10 ps of hold margin on paths between tiles and into a tile,
-and 31 ps on paths from a tile into the parent, until a flat run with
-joined parasitics shows the latter within the 10 ps bound. A parent must
+timing (see Model against layout). With the corrected views and the joined
+parasitics, the model reads hold within 6.1 ps of flat timing on every
+group, so a parent must keep at least 10 ps of hold margin on every path
+that a tile launches or captures. A parent must
 also keep setup margin on paths that a tile launches, because the corrected
 clock-to-output arcs are the earliest ones (up to 42.5 ps early at SS).
 Otherwise the tiles' boundary must be timed flat as ``make

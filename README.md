@@ -37,14 +37,15 @@ release run. The top (T12) ends SIGNOFF FAIL with 27 passed: setup
 check of function pass; the port register skew misses (50.3 ps at SS
 against 44.45, listed in `signoff/pending` with its cause), and lvs is
 open on the 'tool:' row.
-The own checks of the same build pass flat timing at SS and FF in
-functional mode on every tile-to-tile, top-to-tile and tile-to-top path,
-pin offsets, SLVT share, utilization, scan shift, four-state simulation,
-the scan-out proof and clock insertion (567.7 ps at SS); the skew over both
-levels misses (109.7 ps against 100). The flat timing check now also runs
-in shift mode, where the scan hops from tile to tile and to the top's
-`scan_out` ports get setup as well as hold. Run again on T12's sign-off
-netlists and parasitics, it passes every path at SS and FF in both modes.
+The own checks of the same build pass flat timing at SS and FF on every
+tile-to-tile, top-to-tile and tile-to-top path, pin offsets, SLVT share,
+utilization, scan shift, four-state simulation, the scan-out proof and
+clock insertion (567.7 ps at SS). The skew over both levels missed
+(109.7 ps against 100) while the flat checks read the top's and the tiles'
+SPEF files separately, and reads 91.6 ps at SS on the joined parasitics.
+The flat timing check also runs in shift mode, where the scan hops from
+tile to tile and to the top's `scan_out` ports get setup as well as hold;
+on T12's sign-off files it passes every path at SS and FF in both modes.
 
 Run T11, in the working build, was the same top flow built from T10's
 clock tree stage. Against T9 and T10 it fixes, at their causes
@@ -92,11 +93,11 @@ build's files.
 | compute clock, tile | 889 ps | setup +10.8 ps at SS, hold +3.3 ps at FF (sign-off) | R9 |
 | compute clock, top | 889 ps | setup +15.5 ps at SS, hold +1.7 ps at FF (sign-off) | T12 |
 | tile-to-tile pin offsets | all zero | 2,319 pairs at zero | T12 |
-| flat timing, tile to tile | setup and hold met at SS and FF | met; worst hold +42.2 ps at FF, worst setup +143.0 ps at SS | T12 |
-| flat timing, top to tile and tile to top | setup and hold met at SS and FF | met; worst hold +17.9 ps at FF (`col_wgt[392]` into `u_tile_r0_c2`), worst setup +184.0 ps at SS | T12 |
+| flat timing, tile to tile | setup and hold met at SS and FF | met on joined parasitics; worst hold +41.3 ps at FF, worst setup +133.8 ps at SS | T12 |
+| flat timing, top to tile and tile to top | setup and hold met at SS and FF | met on joined parasitics; worst hold +1.0 ps at FF (`col_wgt[420]` into `u_tile_r0_c2`), worst setup +156.7 ps at SS | T12 |
 | flat timing, shift mode | setup and hold met at SS and FF | met; worst scan hop setup +699.4 ps at SS (`u_tile_r0_c3` to `scan_out[0]`), +4,590.9 ps tile to tile; worst hold +1.7 ps at FF | T12 |
 | clock insertion at SS | at most 595 ps | 567.7 ps; neighbouring tile clock pins within 20.2 ps | T12 |
-| clock skew, both levels | at most 100 ps | 109.7 ps at SS (T9: 117.0 ps) | T12 |
+| clock skew, both levels | at most 100 ps | 91.6 ps at SS on joined parasitics (109.7 ps on separate files; T9: 117.0 ps) | T12 |
 | port register skew, top | at most 44.45 ps | 50.3 ps at SS, 46.2 ps at TT, 43.5 ps at FF (sign-off; T11: 41.2 ps) | T12 |
 | slew, top | at most 320 ps | worst 293.5 ps at SS (sign-off) | T12 |
 | static IR drop, tile | 1.0% | 0.42% on VDD, 0.59% on VSS | R9 |
