@@ -884,10 +884,24 @@ skew over both levels, 109.7 ps (T9: 117.0 ps); its earliest register is
 458.0 ps inside ``u_tile_r1_c0`` and its latest the weight bank's index
 write-data registers.
 
+Repeated builds
+---------------
+
+A second clean build of commit d6d2dd7 with ``make signoff`` at 8 threads
+repeated T12 to the last digit, the first ECO round's window (458.3 to
+546.0 ps) and its 19 threshold-voltage swaps included, so a clean build
+repeats. T11 was not a clean build. It was resumed in the working folder
+from R8's views and the working folder's placed database, which is
+byte-identical to T12's. Its clock tree stage was built again (its reports
+of that stage read the same as T12's), but its clock tree and global-route
+databases differ from T12's byte for byte, although every report of those
+stages reads the same. The 0.2 ps difference in the first ECO round's
+window therefore comes from the stage databases T11 was resumed from, and
+the step that made them differ was not traced. From release 1.2 on, a
+figure is quoted either from a clean build of one commit or with the stage
+database its run started from.
+
 Not run
 -------
 
-A port register skew bound inside the ECO's clock round; the clock tree
-trial X3 taken through routing; the cause of the 0.2 ps difference between
-T11's and T12's first ECO rounds; a second release build to see how far
-the ECO's results vary from build to build.
+The clock tree trial X3 taken through routing.
