@@ -694,7 +694,11 @@ the top the following are estimates:
   model, and with it the top's power and static IR drop.
 
 To allow for the missing corners, the top's constraints give the SRAM cells
-derates of 10% in place of 5%.
+derates of 10% in place of 5% on their delays, and from release 1.2 the
+SRAMs' setup and hold values are raised by 10% as well (an early check
+derate of 1.10 scales the hold value, a late one the setup value). Every
+figure in these notes and in the README that ends at an SRAM pin rests on
+the typical model and is marked as such.
 
 The kit also ships no layout for these macros, so their cells in
 ``stc_top.gds`` are empty.
