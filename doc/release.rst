@@ -1,6 +1,47 @@
 Lundy-STC release notes
 =======================
 
+Release 1.2 (not yet built to the end)
+--------------------------------------
+
+Release 1.2 keeps the RTL of release 1.1 and changes the constraints, the
+flow, the checks and the documents. Its build is ``make signoff
+SIGNOFF_FLAGS=--record`` with 8 threads in a clean checkout of commit
+354c48d, with ``build/`` linked to an empty folder and nothing pulled while
+it runs. The first such build started at 19:31 UTC on 25 December and
+reached the top's ECO stage before its session ended, so release 1.2 has
+no record run yet. Its tile, R10, was signed off by a separate run on the
+build's final tile database (``runs/tile_rebuild.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - measured on
+   * - clock gates copied beside every 40 registers, ICGx4DC
+     - R10: register spread 43.4 ps at SS and 36.1 ps at FF (R9: 50.3 and 48.9)
+   * - tile taps with the top's master
+     - T12's GDS with the tiles' taps swapped: top lvs 7 of 7
+   * - strongest driver on nets that take moved clock groups
+     - trial X4 on T12: port registers within 40.3 ps of their mean after the clock round
+   * - SRAM setup and hold values derated by 10%
+     - T12 at FF: ram write-data hold from +1.7 to -3.3 ps, for the ECO to repair
+   * - tile views with the earliest clock-to-output and derated checks
+     - R9 in T12: tile-to-tile hold within 2.2 ps of flat
+   * - flat checks on parasitics joined at the tile pins, in both modes
+     - T12: skew over both levels 91.6 ps at SS, model within 10 ps for hold
+   * - ``group_valid`` mutant proved equivalent
+     - run F1
+
+Known before the build is repeated:
+
+* R10 fails sign-off DRC on two V1 spacing markers where copies of
+  different FIFO entries' gates stand side by side. The copies are not yet
+  spread apart.
+* R10 fails slew at FF on one net of 85 loads. The tile's ECO now splits
+  nets above 32 loads (run R10a).
+* The tile's register spread misses its budget (43.4 ps at SS against 30).
+
 Release 1.1
 -----------
 

@@ -118,3 +118,100 @@ removed the whole run reads:
 
 The picture is R8's final layout (``build/tile/reports/6_final.png``,
 scaled down).
+
+R10: clock gates beside their loads
+-----------------------------------
+
+R10 is the tile of the release 1.2 build: ``make signoff
+SIGNOFF_FLAGS=--record`` at 8 threads in a clean checkout of commit
+354c48d, started at 19:31 UTC. The build ran past the end of its session
+before the top was finished, so R10's sign-off figures come from a
+separate ``signoff run signoff/stc_tile.toml`` (4 threads) on the build's
+final tile database, started as soon as the tile was complete. That run is
+not the build's own record run.
+
+Release 1.1's tile tree gave each of the sixteen clock gates its own tree
+across the tile, and the far leaves of those trees came out up to 25 ps
+later routed than the tree builder had planned. The clock tree stage now
+swaps the gates to ``ICGx4DC_ASAP7_75t_R`` and copies each gate beside
+every 40 of its registers (96 copies, 112 gates), so the long wires belong
+to the one shared tree. The trials that chose this were read on a global
+route of R9's placed tile at SS (``flow/tile/clock_gates.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - register clock arrivals, SS, global route
+   * - release 1.1 tree
+     - 254.9 to 306.1 ps (51.2 ps)
+   * - ICGx4DC gates
+     - 252.6 to 315.1 ps (62.5 ps)
+   * - ICGx4DC, clocks routed on M4 and M5, buffers every 25 um
+     - 254.2 to 298.0 ps (43.8 ps)
+   * - ICGx4DC, copies of 40, gates clustered by eight within 30 um
+     - 224.8 to 264.3 ps (39.5 ps)
+   * - the same with early leaves padded on placement estimates
+     - 229.3 to 266.3 ps (36.9 ps), not taken
+   * - the same with one pad on the ungated tree's root
+     - the ungated registers 20 ps later, not taken
+
+Routed and extracted, the register spread falls but misses its budget of
+30 ps at SS and 25 ps at FF (late arrivals read by a script of this run,
+``clkload`` dummies left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed tile
+     - R9
+     - R10
+   * - register arrivals, SS
+     - 239.4 to 289.8 ps (50.3 ps)
+     - 208.8 to 252.2 ps (43.4 ps)
+   * - register arrivals, FF
+     - 147.7 to 196.5 ps (48.9 ps)
+     - 137.6 to 173.7 ps (36.1 ps)
+   * - sign-off ``clock_skew_ns`` and ``clock_latency_ns``
+     - 53.2 ps, 243.9 ps
+     - 36.0 ps, 210.2 ps
+
+The sign-off run ends SIGNOFF FAIL with 24 passed:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed (taps now TAPCELL_ASAP7_75t_R)
+   PASS  equiv        5 of 5 items passed (112 gates, every register's clock proved equal)
+   PASS  slack        setup/func/SS 0.009137 ns, hold 0.005423 ns
+   PASS  clocks       port_skew/func/FF/clk 0.015455 ns; slew/func/TT 45.668 ps
+   FAIL  electrical   slew/func/FF: 24 pins over; worst _29586_/A2 0.3281 ns (at most 0.32)
+   FAIL  drc          rule/V1.S.2: 2 at (76.68, 24.67) and (78.25, 58.15) in stc_tile
+   FAIL  record       cell_area_um2 5634.3, power_mw 22.677, wire_length_um 2.0531e+05 against R9's record
+
+The record check compares with R9, so it fails on any new tile and is
+rewritten by the build's own record run. The two other failures are new:
+
+* The slew is on ``net1346``, a BUFx10 driving 85 loads after the ECO's
+  routing. ``flow/tile/eco.tcl`` now splits nets above 32 loads and
+  repairs slew with a 20% margin; that ECO was run again on R10's routed
+  database (run R10a below).
+* Both DRC markers sit where three gate copies of different FIFO entries
+  stand side by side: ``u_fifo.g_entry[4]``, ``[9]`` and ``[0]``'s
+  ``clone4``, and ``[8]``, ``[7]`` and ``[2]``'s ``clone6``. The entries'
+  registers are interleaved, so the same part of every entry has nearly the
+  same centroid and up to twelve gate copies are legalized next to each
+  other. Routing took 65 minutes against R9's 36, and the route stage needed
+  ten iterations. The copies must be spread apart before the next build.
+  A first try placed each copy at the nearest of its part's registers that
+  stood at least 4 um from every copy placed before it. On R10's placed
+  tile that left no two gates within 4 um before the tree (two after
+  legalization), but the tree builder moved the gates back: after
+  ``clock_tree_synthesis`` 443 pairs of gates stood within 4 um, as without
+  the try. The spreading must therefore come after the tree, with the
+  copies' first buffers, and was not kept.
+
+.. image:: img/tile_route_r10.png
+   :width: 480
+
+The picture is R10's final layout (``build/tile/reports/6_final.png``,
+scaled down).

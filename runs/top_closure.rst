@@ -884,6 +884,78 @@ skew over both levels, 109.7 ps (T9: 117.0 ps); its earliest register is
 458.0 ps inside ``u_tile_r1_c0`` and its latest the weight bank's index
 write-data registers.
 
+Trial X4: the clock round with stronger drivers on moved groups' nets
+---------------------------------------------------------------------
+
+X4 ran the first ECO round of commit 9cec8aa on T12's routed database
+(4 threads, release 1.1's tile views) and was measured on its own
+extraction at SS. In T12 the latest port registers, the weight bank's
+index write-data registers, hung on two leaves below
+``clkbuf_2_3_0_clk_north_west_net_regs``. After T12's clock round that net
+drove eleven loads, several of them moved groups, with 169.5 ps of slew at
+SS at the leaves' inputs, and the two leaves could neither lose a pad nor
+move up. The clock round now swaps the driver of every net that takes a
+moved group to ``BUFx24_ASAP7_75t_L`` (seven drivers in X4) before any
+buffer is taken out. A swap made after the removals stopped the router's
+incremental update in a trial, so the order matters. The round also moves
+a group holding port registers on until they sit within 25 ps of its
+target; in X4 no group needed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the first ECO round, SS
+     - T12
+     - X4
+   * - port registers (714 for ``clk``)
+     - 488.3 to 567.7 ps at the end of T12, mean 518.5, farthest 49.3 ps
+     - 486.5 to 554.2 ps, mean 513.9, farthest 40.3 ps
+   * - ``clkbuf_leaf_6_clk_north_west_net_regs``
+     - 542.5 ps
+     - 538.1 ps
+   * - latest top register
+     - 566.8 ps
+     - 554.2 ps
+
+The figures are the flow's own measure (``flow/top/port_registers.tcl``),
+which read 49.3 ps on T12's final database where sign-off read 50.3 ps.
+X4 was not taken past the first round. The latest port register in X4 is
+``u_wgt_bank.g_buffer[0].u_index.wdata[0]_reg`` on
+``clkbuf_leaf_10_clk_north_west_net_regs`` (11 loads, one pad left), which
+the round planned to move and which landed 52 ps after the target: a moved
+pin keeps most of its wire, so the plan's landing is optimistic.
+
+Flat checks on joined parasitics
+--------------------------------
+
+OpenSTA keeps one file's parasitics for a net that crosses a tile pin, so
+the flat checks dropped the tiles' clock input wire and load (20 fF a
+tile) and read the tile registers' clock about 20 ps early. The checks now
+read one SPEF per corner in which the top's and the tiles' nets are joined
+at the tile pins (``scripts/join_spef.py``). On T12's sign-off files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - separate files
+     - joined
+   * - skew over both levels, SS
+     - 109.7 ps
+     - 91.6 ps
+   * - skew over both levels, FF
+     - 89.4 ps
+     - 82.4 ps
+   * - earliest register, SS
+     - 458.0 ps in ``u_tile_r1_c0``
+     - 476.1 ps in ``u_wgt_feeder``
+   * - worst top-to-tile hold, FF
+     - +17.9 ps
+     - +1.0 ps (``col_wgt[420]`` into ``u_tile_r0_c2``)
+   * - model against flat, ``res_out[107]`` hold, SS
+     - -31.0 ps
+     - +6.1 ps
+
 Repeated builds
 ---------------
 

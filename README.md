@@ -19,12 +19,42 @@ the release notes `doc/release.rst`, and the runs are recorded in `runs/`.
 
 ## Status
 
-**The tile signs off; the top does not, and neither does release 1.1.**
-In the release build (T12) the top misses the port register skew, and lvs
-is open on a 'tool:' row whose wells item names the tiles' own n-wells
-(below). In run T11, the same flow in the working build, every other check
-of the top's sign-off run passed. The sign-off command's release bar
-admits nothing open, so the top cannot pass it while the lvs row stands.
+**Release 1.1 signs off the tile and not the top. Release 1.2 is not yet
+built to the end.** Its flow is in place at commit 354c48d and after, and
+its one clean build ran past the end of its session with the top at its
+ECO stage; the tile of that build (run R10) was signed off separately and
+fails two checks that the flow since addresses in part. Release 1.2
+changes, each with the run that measured it:
+
+- Tile clock tree: the clock gates are copied beside every 40 of their
+  registers and swapped to ICGx4DC. The routed register spread falls from
+  50.3 to 43.4 ps at SS and from 48.9 to 36.1 ps at FF (R9 against R10),
+  against budgets of 30 and 25 ps, and the tile's insertion falls by
+  38 ps. R10 fails sign-off DRC on two V1 spacing markers where copies of
+  different FIFO entries' gates stand side by side, and slew at FF on one
+  net of 85 loads (`runs/tile_rebuild.rst`, R10).
+- Tile taps: the tile uses the top's tap master, `TAPCELL_ASAP7_75t_R`.
+  The top's lvs recognises taps by the top's own masters, and with the
+  tile's taps swapped in T12's GDS its wells item passes (0 of 1,376
+  wells; `runs/lvs_wells.rst`). The 'tool:' row is gone.
+- Top clock: the ECO's clock round puts the largest buffer on every net
+  that takes a moved group, and bounds groups that hold port registers.
+  On T12's routed database (trial X4) the port registers end the clock
+  round 40.3 ps from their mean at SS by the flow's measure, against 49.3
+  ps at the end of T12 (`runs/top_closure.rst`).
+- SRAM setup and hold values carry a 10% derate. Every figure that ends at
+  an SRAM pin rests on the kit's typical-only model; in the tables below
+  that is the top's hold (+1.7 ps at FF, at a ram's `wd_in[204]`).
+- Tile timing views carry the earliest clock-to-output and the derated
+  setup and hold requirement, and `make check-model` fails when the model
+  reads hold more than 10 ps better than flat timing.
+- The flat checks read the top's and the tiles' parasitics joined at the
+  tile pins, and flat timing runs in shift mode too. On T12's files the
+  skew over both levels reads 91.6 ps at SS (109.7 ps on separate files).
+- The `group_valid` mutant of the packer is proved equivalent at the
+  accumulator (`make formal`, run F1).
+
+### Release 1.1
 
 Release 1.1 is one `make signoff SIGNOFF_FLAGS=--record` with 8 threads in
 a clean checkout, with `build/` linked to an empty folder (tile run R9, top
@@ -35,8 +65,8 @@ The tile (R9, identical to R8) ends SIGNOFF PASS in its record run and its
 release run. The top (T12) ends SIGNOFF FAIL with 27 passed: setup
 (+15.5 ps at SS), hold (+1.7 ps at FF), slew, drop (1.86%), DRC and every
 check of function pass; the port register skew misses (50.3 ps at SS
-against 44.45, listed in `signoff/pending` with its cause), and lvs is
-open on the 'tool:' row.
+against 44.45, then listed in `signoff/pending` with its cause), and lvs
+was open on the 'tool:' row.
 The own checks of the same build pass flat timing at SS and FF on every
 tile-to-tile, top-to-tile and tile-to-top path, pin offsets, SLVT share,
 utilization, scan shift, four-state simulation, the scan-out proof and
@@ -47,7 +77,7 @@ The flat timing check also runs in shift mode, where the scan hops from
 tile to tile and to the top's `scan_out` ports get setup as well as hold;
 on T12's sign-off files it passes every path at SS and FF in both modes.
 
-Run T11, in the working build, was the same top flow built from T10's
+Run T11, in the working build, was the same top flow resumed at the
 clock tree stage. Against T9 and T10 it fixes, at their causes
 (`runs/top_closure.rst`):
 
@@ -63,16 +93,10 @@ T11's sign-off run reads setup +11.8 ps at SS, hold +1.9 ps at FF, no pin
 over the slew limit, drop 1.86% and port register skew 41.2 ps. Its only
 failure was the record check against T9's figures.
 
-The lvs wells item is kept as a 'tool:' row. The top's lvs traces each tile
-to its pins only, yet names 1,376 n-wells that lie inside the tiles (172 a
-tile), also when the tile's macro entry names the tile's report on the same
-GDS (T4, T6, T7, T8, T9, T11 and T12; the last three with signoff
-1.6d). The
-tile's own runs (R3, R6, R8 and R9) found every one of them tapped, and
-those runs stand in for the item.
-
-The skew over both levels (own check, at most 100 ps) is still missed;
-`signoff/pending` gives the figure, the cause and the three attempts.
+In release 1.1 the lvs wells item was a 'tool:' row: the top's lvs named
+the 1,376 n-wells inside the tiles, which the tile's own runs found tapped.
+Its cause, the levels' different tap masters, is described in
+`runs/lvs_wells.rst`.
 
 The functional SDC of both levels names the scan-out proof
 (`make check-scan-out`) beside its false path. The RTL is frozen at commit
