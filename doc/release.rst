@@ -41,6 +41,10 @@ Known before the build is repeated:
 * R10 fails slew at FF on one net of 85 loads. The tile's ECO now splits
   nets above 32 loads (run R10a).
 * The tile's register spread misses its budget (43.4 ps at SS against 30).
+* With R10's earlier register window, the top's first ECO round left the
+  drain's clock groups at up to 616.1 ps (T13), past the 595 ps insertion
+  limit. The tiles' clock pins must come later at the top's clock tree
+  stage instead.
 
 Release 1.1
 -----------

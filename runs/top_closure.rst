@@ -956,6 +956,55 @@ at the tile pins (``scripts/join_spef.py``). On T12's sign-off files:
      - -31.0 ps
      - +6.1 ps
 
+T13: the top of the release 1.2 build, stopped at the ECO
+---------------------------------------------------------
+
+T13 is the top of the release 1.2 build (commit 354c48d, 8 threads, on
+R10). The build was stopped in the ECO's repair round when its session
+ended, so T13 has no sign-off run. R10's gate copies took 38 ps off the
+tile's insertion, which moved the tiles' register window earlier, and the
+top's clock could not follow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SS, flow's own figures
+     - T12
+     - T13
+   * - clock tree stage target (tile pins plus the tile's own latency)
+     - 520.6 ps
+     - 491.2 ps
+   * - top registers at the clock tree stage, placement estimate
+     - 369.7 to 581.2 ps
+     - 366.6 to 586.7 ps
+   * - tiles' register window at the first ECO round
+     - 458.3 to 546.0 ps
+     - 433.5 to 510.7 ps
+   * - groups moved up, pads out and in, in the clock round
+     - 48, 77, 43
+     - 114, 64, 74
+   * - top registers after the clock round
+     - 475.6 to 566.8 ps
+     - 452.7 to 616.1 ps
+   * - port registers after the clock round
+     - (not measured)
+     - 480.1 to 569.6 ps, farthest 47.1 ps from the mean of 527.2
+
+The latest registers after the clock round are the drain's word-gate
+groups (``u_drain.g_slot[0].g_row[1].g_column[5].u_word_gate``, 613.4 to
+616.1 ps), each moved up the tree and padded back. With the target 30 ps
+earlier, the round moved more than twice as many groups up, onto nets
+that then drove more loads, and the late end grew by 49 ps past the
+insertion limit of 595 ps; the BUFx24 drivers on twelve of those nets did
+not prevent it. T13 would fail the insertion, the skew over both levels
+and the port register skew.
+
+The next attempt follows from this: the top's late groups cannot be moved
+30 ps earlier, so the tiles' clock pins must come later instead, by
+padding the tile rows' corner buffers at the clock tree stage until the
+tiles' window is centred on the top's registers. R10's lower insertion
+leaves room for that within 595 ps.
+
 Repeated builds
 ---------------
 

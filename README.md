@@ -20,11 +20,14 @@ the release notes `doc/release.rst`, and the runs are recorded in `runs/`.
 ## Status
 
 **Release 1.1 signs off the tile and not the top. Release 1.2 is not yet
-built to the end.** Its flow is in place at commit 354c48d and after, and
-its one clean build ran past the end of its session with the top at its
-ECO stage; the tile of that build (run R10) was signed off separately and
-fails two checks that the flow since addresses in part. Release 1.2
-changes, each with the run that measured it:
+built to the end, and its first build would not sign off.** Its clean
+build of commit 354c48d was stopped in the top's ECO when its session
+ended. Its tile (R10), signed off by a separate run, fails DRC and slew.
+Its top (T13) had registers up to 616.1 ps after the ECO's clock round,
+past the 595 ps insertion limit, because the tiles' register window came
+25 ps earlier while the drain's late clock groups could not follow
+(`runs/top_closure.rst`, T13). Release 1.2 changes, each with the run that
+measured it:
 
 - Tile clock tree: the clock gates are copied beside every 40 of their
   registers and swapped to ICGx4DC. The routed register spread falls from
