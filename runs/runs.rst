@@ -279,6 +279,46 @@ counts are from synthesis. Records of the runs are in this folder.
      - 0 router, 0 deck
      - 4,503 um2 of top cells
      - ``top_closure.rst``
+   * - X4
+     - top
+     - trial: the first ECO round of commit 9cec8aa on T12's routed database
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not checked
+     - port registers within 40.3 ps of their mean at SS after the clock round
+     - ``top_closure.rst``
+   * - R10
+     - tile
+     - release 1.2 build (commit 354c48d), gate copies; a separate sign-off run, SIGNOFF FAIL (drc, electrical, record)
+     - +9.1 (SS, sign-off)
+     - 0
+     - +5.4 ps at FF
+     - 0
+     - 2 deck (V1.S.2)
+     - 5,634 um2 of cells
+     - ``tile_rebuild.rst``
+   * - T13
+     - top
+     - release 1.2 build on R10, stopped in the ECO's repair round
+     - -48.5 (SS, after the clock round)
+     - n/a
+     - -31.0 ps
+     - 0
+     - not checked
+     - top registers to 616.1 ps after the clock round
+     - ``top_closure.rst``
+   * - X5
+     - top
+     - trial: clock tree stage target 60 ps before the latest top register, through the first ECO round
+     - -76.2 (SS, global route)
+     - n/a
+     - n/a
+     - 0
+     - not checked
+     - top registers to 626.7 ps after the clock round
+     - ``top_closure.rst``
    * - B1
      - top
      - bench, coverage and mutants on the RTL

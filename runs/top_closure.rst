@@ -1005,6 +1005,22 @@ padding the tile rows' corner buffers at the clock tree stage until the
 tiles' window is centred on the top's registers. R10's lower insertion
 leaves room for that within 595 ps.
 
+Trial X5: the tile rows padded towards the top's latest registers
+-----------------------------------------------------------------
+
+X5 started from T13's placed database on R10's views and set the clock tree
+stage's target to 60 ps before the top's latest register (526.7 ps, T12's
+distance) where the tiles' own middle gave 491.2 ps, so that the tile rows
+were padded towards the top's registers. One trunk pad moved the tile pins
+by 17.1 ps, and the rounding of the row step left them there. The port
+registers at the clock tree stage then lay within 34.8 ps of their mean
+(T13: 57.0 ps). The first ECO round, however, still aims at the middle of
+the tiles' window on the routed wires (452.2 to 530.1 ps, target 491.2),
+so it moved 135 groups up and left the top registers at 475.8 to 626.7 ps,
+later still than T13. The change was not kept. The ECO's clock round and
+the clock tree stage must aim at the same point, and the round must not
+move more groups up than its nets can carry; neither was tried.
+
 Repeated builds
 ---------------
 
