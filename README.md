@@ -26,8 +26,10 @@ ended. Its tile (R10), signed off by a separate run, fails DRC and slew.
 Its top (T13) had registers up to 616.1 ps after the ECO's clock round,
 past the 595 ps insertion limit, because the tiles' register window came
 25 ps earlier while the drain's late clock groups could not follow
-(`runs/top_closure.rst`, T13). Release 1.2 changes, each with the run that
-measured it:
+(`runs/top_closure.rst`, T13; trial X5, which padded the tile rows
+towards the top's registers, ended later still). `signoff/pending` lists
+the four open items with their evidence. Release 1.2 changes, each with
+the run that measured it:
 
 - Tile clock tree: the clock gates are copied beside every 40 of their
   registers and swapped to ICGx4DC. The routed register spread falls from
