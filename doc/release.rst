@@ -38,8 +38,9 @@ Known before the build is repeated:
 * R10 fails sign-off DRC on two V1 spacing markers where copies of
   different FIFO entries' gates stand side by side. The copies are not yet
   spread apart.
-* R10 fails slew at FF on one net of 85 loads. The tile's ECO now splits
-  nets above 32 loads (run R10a).
+* R10 fails slew at FF on one net of 85 loads. Splitting nets above 32
+  loads in the ECO fixed the slew but cost 137 ps of setup (run R10a), so
+  it was not kept.
 * The tile's register spread misses its budget (43.4 ps at SS against 30).
 * With R10's earlier register window, the top's first ECO round left the
   drain's clock groups at up to 616.1 ps (T13), past the 595 ps insertion

@@ -193,8 +193,8 @@ rewritten by the build's own record run. The two other failures are new:
 
 * The slew is on ``net1346``, a BUFx10 driving 85 loads after the ECO's
   routing. ``flow/tile/eco.tcl`` now splits nets above 32 loads and
-  repairs slew with a 20% margin; that ECO was run again on R10's routed
-  database (run R10a below).
+  repairs slew with a 20% margin was tried by running the ECO again on
+  R10's routed database (run R10a below), and not kept.
 * Both DRC markers sit where three gate copies of different FIFO entries
   stand side by side: ``u_fifo.g_entry[4]``, ``[9]`` and ``[0]``'s
   ``clone4``, and ``[8]``, ``[7]`` and ``[2]``'s ``clone6``. The entries'
@@ -215,3 +215,22 @@ rewritten by the build's own record run. The two other failures are new:
 
 The picture is R10's final layout (``build/tile/reports/6_final.png``,
 scaled down).
+
+R10a: the ECO with nets split above 32 loads
+--------------------------------------------
+
+R10a ran ``flow/tile/eco.tcl`` with ``set_max_fanout 32`` and a 20% slew
+margin on R10's routed database (6 threads), then the finish stage, and a
+sign-off run of drc, electrical and slack on the result. The repair split
+308 nets with 481 buffers. Slew passed, but setup failed, so the change was
+taken out again:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        setup/func/SS: -0.13713 ns, u_fifo.read_select[4]_reg/QN to
+                      g_row[0].g_column[0].u_pe.u_intersect.candidate[37]_reg/D; 75 of 15026 endpoints miss
+   FAIL  drc          rule/V1.S.2: 1 at (78.25, 58.15), among the same gate copies as in R10
+
+The FIFO's read select is among the split nets, and the buffers on it cost
+more than the ECO's setup repair (10% buffer cap) could win back.

@@ -72,12 +72,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "eco: $port_buffers port buffers added"
 
-# fanout
-# Run R10 left one BUFx10 driving 85 loads after the ECO's routing, with 24
-# pins at 328 ps of slew at FF against 320, so nets are split above 32 loads
-# and slew is repaired with a 20% margin.
-set_max_fanout 32 [current_design]
-repair_design -slew_margin 20 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -max_passes 30 -max_buffer_percent 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
