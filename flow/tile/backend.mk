@@ -29,7 +29,7 @@ $(TILE_BUILD)/6_route.odb: $(TILE_STAMPS)/route
 
 # hold repair on extracted parasitics
 $(TILE_STAMPS)/eco: $(TILE_BUILD)/6_route.odb FORCE
-	$(call stamp,,$< flow/tile/eco.tcl $(COMMON_TCL) $(TILE_SDC))
+	$(call stamp,,$< flow/tile/eco.tcl flow/tile/clock_gates.tcl $(COMMON_TCL) $(TILE_SDC))
 
 $(TILE_BUILD)/6_3_eco.odb: $(TILE_STAMPS)/eco
 	$(OPENROAD_RUN) -log $(TILE_LOGS)/6_3_eco.log flow/tile/eco.tcl

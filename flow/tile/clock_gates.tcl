@@ -70,3 +70,169 @@ proc clone_gates {size} {
   }
   return $count
 }
+
+# Moves clock gates apart, so that no two stand side by side in one row or
+# in neighbouring rows with overlapping x ranges. The copies of different
+# FIFO entries share centroids, because the entries' registers interleave,
+# and the tree builder and the legalizer stacked them. Run R10's sign-off
+# found two V1.S.2 markers (via1 spacing) between the pins of such stacked
+# ICGx4DC copies, which the detailed router had reported clean. A gate in
+# conflict moves along its row in steps of its own width plus a gap of
+# gap_sites sites, alternately right and left, to the nearest place that is
+# clear of the other gates and of fixed cells (the taps); it keeps its row
+# and its orientation. The moved gates are left FIRM, so that the legalizer moves
+# the cells under them and not the gates; release_gates sets them PLACED
+# again. Returns the number of gates moved.
+proc separate_gates {{gap_sites 2}} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set rows [$block getRows]
+  set site [[lindex $rows 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set gap [expr {$gap_sites * $site_width}]
+  # fixed cells, by row
+  set fixed [dict create]
+  set gates {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates [list [$box yMin] [$box xMin] $inst]
+    } elseif {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+      dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set placed [dict create]
+  set moved 0
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $gates]] {
+    lassign $entry y x0 gate
+    set width [[$gate getMaster] getWidth]
+    set step [expr {$width + $gap}]
+    set chosen ""
+    for {set try 0} {$try < 60} {incr try} {
+      set offset [expr {($try + 1) / 2 * $step * ($try % 2 ? 1 : -1)}]
+      set x [expr {$x0 + $offset}]
+      set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+      if {$x < [$core xMin] || $x + $width > [$core xMax]} continue
+      set clear 1
+      foreach row [list [expr {$y - $row_height}] $y [expr {$y + $row_height}]] {
+        if {[dict exists $placed $row]} {
+          foreach span [dict get $placed $row] {
+            lassign $span a b
+            if {$a < $x + $width + $gap && $x < $b + $gap} {
+              set clear 0
+              break
+            }
+          }
+        }
+        if {!$clear} break
+      }
+      if {$clear && [dict exists $fixed $y]} {
+        foreach span [dict get $fixed $y] {
+          lassign $span a b
+          if {$a < $x + $width && $x < $b} {
+            set clear 0
+            break
+          }
+        }
+      }
+      if {$clear} {
+        set chosen $x
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      error "separate_gates: no clear place for [$gate getName] within 30 steps"
+    }
+    if {$chosen != $x0} {
+      $gate setLocation $chosen $y
+      incr moved
+    }
+    $gate setPlacementStatus FIRM
+    dict lappend placed $y [list $chosen [expr {$chosen + $width}]]
+  }
+  return $moved
+}
+
+proc release_gates {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# The pairs of clock gates that still stand side by side or in neighbouring
+# rows with overlapping x ranges.
+proc stacked_gates {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+  }
+  set count 0
+  for {set i 0} {$i < [llength $boxes]} {incr i} {
+    lassign [lindex $boxes $i] a0 a1 b0 b1
+    for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
+      lassign [lindex $boxes $j] c0 c1 d0 d1
+      if {$a0 < $c1 && $c0 < $a1 && $b0 <= $d1 && $d0 <= $b1} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# High-fanout buffers doubled
+# Run R10's sign-off read 328.1 ps of slew at FF, against 320, on net1346:
+# one BUFx10 of the placement's repair (place1346) driving 86 loads, whose
+# routed wire the ECO's repair had not seen. Splitting every net above 32
+# loads in the ECO (run R10a) fixed the slew but put a buffer stage into
+# u_fifo.read_select and left setup at -137.1 ps. Here a buffer that drives
+# more than max_loads loads is doubled instead: a copy of the same cell on
+# the same input net takes half of the loads, split across the longer side,
+# and each copy stands at the centroid of its half. No stage is added on any
+# path. Returns the number of copies made.
+proc clone_buffers {max_loads} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    set out [$inst findITerm Y]
+    set net [$out getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $max_loads || [llength [$net getBTerms]] > 0} continue
+    set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? "x" : "y"}]
+    lassign [split_loads $loads 2 $axis] first second
+    set name "[$inst getName]_copy"
+    set copy [odb::dbInst_create $block $master $name]
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $second {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    foreach {cell part} [list $inst $first $copy $second] {
+      set xs [lmap iterm $part {lindex [[$iterm getInst] getLocation] 0}]
+      set ys [lmap iterm $part {lindex [[$iterm getInst] getLocation] 1}]
+      $cell setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      $cell setPlacementStatus PLACED
+    }
+    puts "clone_buffers: [$inst getName] ([$master getName]) drove [llength $loads] loads on [$net getName]; $name takes [llength $second]"
+    incr count
+  }
+  return $count
+}

@@ -68,6 +68,12 @@ repair_design
 # The buffer cap is raised so that hold repair can finish.
 repair_timing -setup -hold -hold_margin 10 -setup_margin 5 -max_buffer_percent 60
 detailed_placement
+# clock gates apart (flow/tile/clock_gates.tcl), once the repair has placed
+# its buffers
+puts "cts: [stacked_gates] clock gate pairs stacked, [separate_gates 1] gates moved apart"
+detailed_placement
+release_gates
+puts "cts: [stacked_gates] clock gate pairs stacked after legalization"
 optimize_mirroring
 check_placement -verbose
 

@@ -72,11 +72,20 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "eco: $port_buffers port buffers added"
 
+# high-fanout buffers (flow/tile/clock_gates.tcl)
+source flow/tile/clock_gates.tcl
+puts "eco: [clone_buffers 80] high-fanout buffers doubled"
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -max_passes 30 -max_buffer_percent 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
+# The gates were moved apart at the clock tree stage. Moving them here, on
+# the routed database, was tried on R10's routed database: the incremental
+# global route then ran for over 40 minutes on one thread, taking the
+# non-default rules off the gated clock nets, and was stopped.
+puts "eco: [stacked_gates] clock gate pairs stacked"
 check_placement -verbose
 
 # wires

@@ -180,6 +180,13 @@ proc cg_pin_location {iterm} {
 # new pads. The groups are the registers behind each clock gate and the
 # registers of each ungated leaf. Gives the pads to remove, the pins to pad
 # with their counts, and the latest register expected afterwards.
+# No group is moved up the tree any more (cg_max_joins 0). In trial X6 on
+# T13's routed database, a limit of two moved groups a net still took the
+# north-east trunk net clk_north_east_net from 2 to 4 loads and from 54.7
+# to 97.8 ps of slew at SS, and the drain's word-gate groups below it, which
+# no move had touched, went from 567.8 to 604.0 ps.
+set cg_max_joins 0
+set cg_max_loads 12
 proc cg_plan {target step} {
   set removals {}
   set additions {}
@@ -204,6 +211,10 @@ proc cg_plan {target step} {
     }
   }
   set hoists {}
+  set joins [dict create]
+  set refused 0
+  set port_latest 0.0
+  set port_earliest 1e9
   foreach {pin pattern iterms} $groups {
     set values [lsort -real [lmap iterm $iterms {cg_arrival $iterm}]]
     set count [expr {round(([cg_mean $values] - $target) / $step)}]
@@ -247,6 +258,18 @@ proc cg_plan {target step} {
           set hoist [cg_hoist_gain $pin $levels]
           if {$hoist eq ""} break
           lassign $hoist driver gain
+          # A net takes at most two moved groups and keeps at most twelve
+          # loads. In run T13 the round moved 114 groups, and the north-east
+          # trunk net clk_north_east_net ended with 14 loads and 209.4 ps of
+          # slew at SS: the drain's groups below it landed at 616.1 ps where
+          # 528.7 was planned.
+          set landing_net [[$driver findITerm A] getNet]
+          set joined [expr {[dict exists $joins $landing_net] ? [dict get $joins $landing_net] : 0}]
+          set loads [llength [lmap iterm [$landing_net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : 1}}]]
+          if {$joined >= $::cg_max_joins || $loads + $joined + 1 > $::cg_max_loads} {
+            incr refused
+            continue
+          }
           set landing [expr {[cg_mean $values] + $shift - $gain}]
           set back [expr {max(0, round(($target - $landing) / $step))}]
           set chosen [list $driver $gain $back]
@@ -255,6 +278,7 @@ proc cg_plan {target step} {
         if {$chosen ne ""} {
           lassign $chosen driver gain back
           lappend hoists [list $pin $driver]
+          dict incr joins [[$driver findITerm A] getNet]
           set shift [expr {$shift - $gain + $back * $step}]
           if {$back > 0} {
             lappend additions [list $pin $back]
@@ -273,8 +297,13 @@ proc cg_plan {target step} {
     }
     set latest [expr {max($latest, [lindex $values end] + $shift)}]
     set earliest [expr {min($earliest, [lindex $values 0] + $shift)}]
+    if {[llength $port_values]} {
+      set port_latest [expr {max($port_latest, [lindex $port_values end] + $shift)}]
+      set port_earliest [expr {min($port_earliest, [lindex $port_values 0] + $shift)}]
+    }
   }
-  return [dict create removals $removals additions $additions hoists $hoists latest $latest earliest $earliest]
+  return [dict create removals $removals additions $additions hoists $hoists latest $latest earliest $earliest \
+    refused $refused port_latest $port_latest port_earliest $port_earliest]
 }
 
 # The clock buffer a number of levels above a group's input pin, and the

@@ -173,13 +173,29 @@ proc clock_round {round report} {
   lassign [cg_tile_window SS] window_low window_high
   set step [cg_pad_step $::pad_cell 28.0]
   set target [expr {($window_low + $window_high) / 2.0}]
+  # The target is the middle of the tiles' window, unless a group that
+  # holds port registers cannot be moved inside the port bound of it: the
+  # target then moves later, to the port bound below that group's latest
+  # register, so that the port registers stay within the bound of their
+  # mean. In run T13, R10's window (433.5 to 510.7 ps) came 25 ps earlier
+  # than R9's, and drain word-gate groups with port registers at 554.5 to
+  # 562.9 ps had neither a pad to take out nor a net to move up to within
+  # the limits of cg_plan (flow/top/clock_groups.tcl).
+  set first [cg_plan $target $step]
+  set stuck [dict get $first port_latest]
+  if {$stuck - $::port_bound > $target} {
+    puts [format "clock round %d: port registers stay up to %.1f ps, target moved from %.1f to %.1f" \
+      $round $stuck $target [expr {$stuck - $::port_bound}]]
+    set target [expr {$stuck - $::port_bound}]
+  }
   set plan [cg_plan $target $step]
   set removals [dict get $plan removals]
   set additions [dict get $plan additions]
   set hoists [dict get $plan hoists]
   set span [expr {max([dict get $plan latest], $window_high) - min([dict get $plan earliest], $window_low)}]
-  puts [format "clock round %d: window %.1f to %.1f ps, target %.1f, step %.1f, %d pads out, %d pins padded, %d groups moved up, expected span %.1f" \
-    $round $window_low $window_high $target $step [llength $removals] [llength $additions] [llength $hoists] $span]
+  puts [format "clock round %d: window %.1f to %.1f ps, target %.1f, step %.1f, %d pads out, %d pins padded, %d groups moved up (%d moves refused), expected span %.1f, port registers %.1f to %.1f" \
+    $round $window_low $window_high $target $step [llength $removals] [llength $additions] [llength $hoists] \
+    [dict get $plan refused] $span [dict get $plan port_earliest] [dict get $plan port_latest]]
   set ::before [net_snapshot]
   global_route -start_incremental
   # A net that takes a moved group is driven by the largest buffer.
