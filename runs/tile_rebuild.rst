@@ -234,3 +234,29 @@ taken out again:
 
 The FIFO's read select is among the split nets, and the buffers on it cost
 more than the ECO's setup repair (10% buffer cap) could win back.
+
+R10b: clock gates moved apart on the routed database (stopped)
+--------------------------------------------------------------
+
+R10b ran ``flow/tile/eco.tcl`` of the working tree (8 threads) on R10's
+routed database, with two additions: buffers driving more than 80 loads get
+a second copy on the same input (``clone_buffers`` in
+``flow/tile/clock_gates.tcl``), and the clock gates are moved apart before
+the ECO's legalization (``separate_gates``). The copies and the moves
+worked as planned:
+
+.. code-block:: text
+
+   clone_buffers: place1346 (BUFx10_ASAP7_75t_L) drove 85 loads on net1346; place1346_copy takes 43
+   eco: 6 high-fanout buffers doubled
+   eco: 80 clock gate pairs stacked, 54 gates moved apart
+   eco: 0 clock gate pairs stacked after legalization
+
+The incremental global route that follows then ran for over 40 minutes on
+one thread, taking the non-default rules off the gated clock nets of the
+FIFO one after another (GRT-0273), where R10's own ECO had passed that step
+at once, and the trial was stopped. The gates are therefore moved apart at
+the clock tree stage, after the repair and before the routing: on R10's
+placed database that stage moved 53 gates and left no stacked pair, and
+its slack read as R10's (setup 0.0 ps TNS, hold +8.0 ps against +8.2).
+The buffer copies stay in the ECO.
