@@ -319,6 +319,46 @@ counts are from synthesis. Records of the runs are in this folder.
      - not checked
      - top registers to 626.7 ps after the clock round
      - ``top_closure.rst``
+   * - R10b
+     - tile
+     - trial: ECO on R10's route with clock gates moved apart and buffers of over 80 loads doubled
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not checked
+     - stopped in the incremental global route after 40 minutes
+     - ``tile_rebuild.rst``
+   * - X6
+     - top
+     - trial: clock round on T13's route, at most two moved groups a net, target after the port registers
+     - -53.4 (SS, after the clock round)
+     - n/a
+     - -27.2 ps
+     - 0
+     - not checked
+     - port registers 57.4 ps from their mean after the clock round
+     - ``top_closure.rst``
+   * - X7
+     - top
+     - trial: clock round on T13's route, no group moved up, target after the port registers, and the repair round
+     - -61.9 (SS, after the clock round)
+     - n/a
+     - -27.2 ps
+     - 0
+     - not checked
+     - port registers 28.3 ps from their mean, routed
+     - ``top_closure.rst``
+   * - X8
+     - top
+     - trial: X7 with two pads on each tile clock pin, and the repair round
+     - -67.4 (SS, extracted, after the repair round)
+     - -220.1
+     - -8.2 ps at FF
+     - 0
+     - not checked
+     - skew over both levels 83.8 ps (flow's measure)
+     - ``top_closure.rst``
    * - B1
      - top
      - bench, coverage and mutants on the RTL

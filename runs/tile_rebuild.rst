@@ -260,3 +260,54 @@ the clock tree stage, after the repair and before the routing: on R10's
 placed database that stage moved 53 gates and left no stacked pair, and
 its slack read as R10's (setup 0.0 ps TNS, hold +8.0 ps against +8.2).
 The buffer copies stay in the ECO.
+
+R11: the tile of release 1.2
+----------------------------
+
+R11 is the tile of the release 1.2 build: ``make signoff
+SIGNOFF_FLAGS=--record`` at 12 threads in a clean checkout of commit
+9b07323 with ``build/`` linked to an empty folder, started at 00:49 UTC on
+26 December. Its flow is R10's with the two changes above: the clock gates
+are moved apart at the clock tree stage (80 stacked pairs before, 53 gates
+moved, none stacked after legalization), and the ECO doubles the six
+buffers that drove more than 80 loads (``place1346`` among them). The
+tile reached its final database at 02:46; detailed routing took 52
+minutes and the ECO's routing 50, both beside other runs.
+
+The record run of the build:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row stc_tile:electrical: remove the row
+   PASS  slack        30 of 30 items passed
+   FAIL  drc          3 of 4 items passed
+           fail pending/*: nothing fails under the pending row stc_tile:drc: remove the row
+           note: the deck ran on 36 of the die's 100 windows; --seed draws others
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL stc_tile (not signed off): 24 passed; failed: drc, electrical
+
+Both failures are the two pending rows that the commit carried from R10:
+every design item of drc (0 markers) and of electrical passed, so the
+rows were stale. They were removed in commit a492ead, which changes
+nothing else that the build reads. Figures of the record run: setup
++4.6 ps at SS, hold +6.5 ps at FF, ``clock_skew_ns`` 38.8 ps and
+``clock_latency_ns`` 210.2 ps (R10: 36.0 and 210.2 ps), clock slew
+43.5 ps, drop 0.51%, 31,209 placed cells at 65.7%.
+
+.. image:: img/tile_route_r11.png
+   :width: 480
+
+The picture is R11's final layout (``build/tile/reports/6_final.png`` of
+the build, written by ``flow/tile/picture.tcl``).
+
+The release run, ``signoff run signoff/stc_tile.toml --release`` (4
+threads) on the same databases from a checkout of commit a492ead with the
+build's ``runs/signoff.csv``, compared the lock and the record as well:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS stc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
