@@ -16,10 +16,10 @@ The folder is written only when every input is present and not empty, and
 when each parasitics file names its own block and is no older than that
 block's final database. Otherwise the target stops and names every input at
 fault, and an earlier folder is left as it was. The latest build of the
-folder was made in the release 1.1 build from tile run R9 and top run T12
-(21 views and the manifest, flow of commit d26e6c3); the tile is signed off
-there, and the top is not (``doc/release.rst``). The tile's timing models in
-that folder were written before the arc corrections described below.
+folder was made after the release 1.2 build from tile run R11 and top run
+T14 (21 views and the manifest, from a checkout of commit 495532a on the
+build's databases; the flow is that of commit 9b07323); the tile is signed
+off there, and the top is not (``doc/release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -706,23 +706,22 @@ The kit also ships no layout for these macros, so their cells in
 Open items
 ----------
 
-Release 1.1 (tile run R9, top run T12, one ``make signoff`` in a clean
-checkout, flow of commit d26e6c3) signs off the tile and not the top.
+Release 1.2 (tile run R11, top run T14, one ``make signoff`` in a clean
+checkout of commit 9b07323) signs off the tile and not the top.
 ``doc/release.rst`` lists each miss with its figure and cause, and
 ``signoff/pending`` holds the same items. An integrator should note three
-items: the top's port register skew (50.3 ps at SS against 44.45, on
-eleven write-data registers of the weight bank's index buffer; the same
-flow read 41.2 ps in run T11), the clock skew over both levels (109.7 ps
-at SS against 100 on separate parasitics files, 91.6 ps on the joined
-file), and the lvs wells item, which names n-wells inside the
-tiles that the tile's own runs find tapped. Flat timing on the joined
+items: the top's clock slew (17 clock pins up to 80.3 ps at TT against
+60, on two leaves near the west SRAMs and the pruner), the clock skew over
+both levels (123.3 ps at SS on the joined parasitics against 100; the
+top's registers lie after the tiles' window), and one hold miss of flat
+timing at SS on the top's own input path from ``res_ready`` (-28.6 ps),
+which the top's sign-off reads as +18.8 ps. Flat timing on the joined
 parasitics passes every tile-to-tile, top-to-tile and tile-to-top path at
-SS and FF in functional and shift mode (worst scan hop setup +699.4 ps at
-SS in shift). Its worst boundary hold is +1.0 ps at FF (``col_wgt[420]`` into
-``u_tile_r0_c2``, +17.9 ps on separate files), because the tile clock now
-arrives later, and the top's sign-off passes setup (+15.5 ps at SS),
-hold (+1.7 ps at FF), slew and drop (1.86%). The top's pin, supply and
-scan figures in this note were read from run T5, whose floorplan, pins and
+SS and FF in functional and shift mode; its worst boundary hold is +12.6
+ps at FF (``wgt`` into ``u_tile_r0_c2``). The top's sign-off passes setup
+(+8.1 ps at SS), hold (+6.0 ps at FF), the port register skew (29.2 ps),
+lvs with its wells item, and drop (1.98%). The top's pin, supply and scan
+figures in this note were read from run T5, whose floorplan, pins and
 chains later runs repeat; the tile's from R3, R6 and R8.
 
 The top's repair gives the registers that capture from a tile 40 ps more

@@ -1,17 +1,76 @@
 Lundy-STC release notes
 =======================
 
-Release 1.2 (not yet built to the end)
---------------------------------------
+Release 1.2
+-----------
 
 Release 1.2 keeps the RTL of release 1.1 and changes the constraints, the
-flow, the checks and the documents. Its build is ``make signoff
-SIGNOFF_FLAGS=--record`` with 8 threads in a clean checkout of commit
-354c48d, with ``build/`` linked to an empty folder and nothing pulled while
-it runs. The first such build started at 19:31 UTC on 25 December and
-reached the top's ECO stage before its session ended, so release 1.2 has
-no record run yet. Its tile, R10, was signed off by a separate run on the
-build's final tile database (``runs/tile_rebuild.rst``).
+flow, the checks and the documents. **The tile signs off; the top does not
+yet: its clocks check stays open on clock slew at 17 pins, and the skew
+over both levels misses.**
+
+Build and runs
+~~~~~~~~~~~~~~
+
+The build is ``make signoff SIGNOFF_FLAGS=--record`` with 12 threads in a
+clean checkout of commit 9b07323, with ``build/`` linked to an empty
+folder, started at 00:49 UTC on 26 December; nothing was pulled into the
+checkout while it ran. It made tile run R11 (final database at 02:46) and
+top run T14 (final database at 03:50), and ended with exit status 2 at
+04:39, when ``check-scan-shift`` failed (below) and make stopped the own
+checks.
+
+Two things in commit 9b07323 did not fit its build, and were corrected
+in later commits that change nothing the flow reads:
+
+* ``signoff/pending`` still carried R10's rows ``stc_tile:drc`` and
+  ``stc_tile:electrical``. R11 passes both checks, so its record run
+  failed them as stale rows (SIGNOFF FAIL, 24 passed), and the top's
+  ``levels`` check failed in turn, because it reads the tile's verdict.
+  Commit a492ead removes the rows.
+* The scan shift check had a model of the ICGx1 clock gate only, so it
+  stopped on the tile's ICGx4DC gates (104 cell models where 105 were
+  asserted). Commit 495532a adds the model.
+
+The runs after the build were made on the build's databases from a
+checkout of the later commit named, with ``build/`` linked to the same
+folder and the build's ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - verdict
+   * - tile record run (in the build)
+     - 9b07323
+     - SIGNOFF FAIL, 24 passed; drc and electrical fail only on the stale rows
+   * - tile release run
+     - a492ead
+     - SIGNOFF PASS, 28 passed (lock and record compared)
+   * - top record run (in the build)
+     - 9b07323
+     - SIGNOFF FAIL, 26 passed; failed levels (the tile's verdict); open clocks
+   * - tile record run, repeated
+     - 495532a
+     - SIGNOFF PASS, 27 passed
+   * - top release run
+     - 495532a
+     - running when this table was written
+   * - own checks (``make own-checks -k``)
+     - 495532a
+     - pass: SLVT, utilization, pin offsets, four-state, scan shift, scan-out proof,
+       flat timing at FF; fail: flat timing at SS (one top input path), skew over
+       both levels at SS (123.3 ps)
+   * - ``make handoff``
+     - 495532a
+     - 21 views and MANIFEST.txt
+   * - ``make check-model``
+     - 495532a
+     - running when this table was written
+
+What changed, with the run that measured it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -19,33 +78,49 @@ build's final tile database (``runs/tile_rebuild.rst``).
    * - change
      - measured on
    * - clock gates copied beside every 40 registers, ICGx4DC
-     - R10: register spread 43.4 ps at SS and 36.1 ps at FF (R9: 50.3 and 48.9)
+     - R10: register spread 43.4 ps at SS and 36.1 ps at FF (R9: 50.3 and
+       48.9); R11: sign-off ``clock_skew_ns`` 38.8 ps (R9: 53.2)
+   * - clock gates moved apart at the clock tree stage
+     - R11: no V1 spacing marker (R10: 2)
+   * - buffers of over 80 loads doubled in the tile's ECO
+     - R11: electrical passes at FF (R10: 328.1 ps on ``net1346``)
    * - tile taps with the top's master
-     - T12's GDS with the tiles' taps swapped: top lvs 7 of 7
-   * - strongest driver on nets that take moved clock groups
-     - trial X4 on T12: port registers within 40.3 ps of their mean after the clock round
+     - T14: top lvs 7 of 7, wells included
+   * - ECO clock round: no group moved up the tree, target kept within the
+       port bound of the groups that cannot move
+     - T14: port registers 38.6 ps from their mean by the flow's measure
+       (T13: 47.1 ps); insertion 579.9 ps (T13: 616.1 ps)
    * - SRAM setup and hold values derated by 10%
-     - T12 at FF: ram write-data hold from +1.7 to -3.3 ps, for the ECO to repair
+     - T14: hold met at FF (sign-off)
    * - tile views with the earliest clock-to-output and derated checks
      - R9 in T12: tile-to-tile hold within 2.2 ps of flat
    * - flat checks on parasitics joined at the tile pins, in both modes
-     - T12: skew over both levels 91.6 ps at SS, model within 10 ps for hold
+     - T12: skew over both levels 91.6 ps at SS
    * - ``group_valid`` mutant proved equivalent
      - run F1
 
-Known before the build is repeated:
+Open
+~~~~
 
-* R10 fails sign-off DRC on two V1 spacing markers where copies of
-  different FIFO entries' gates stand side by side. The copies are not yet
-  spread apart.
-* R10 fails slew at FF on one net of 85 loads. Splitting nets above 32
-  loads in the ECO fixed the slew but cost 137 ps of setup (run R10a), so
-  it was not kept.
-* The tile's register spread misses its budget (43.4 ps at SS against 30).
-* With R10's earlier register window, the top's first ECO round left the
-  drain's clock groups at up to 616.1 ps (T13), past the 595 ps insertion
-  limit. The tiles' clock pins must come later at the top's clock tree
-  stage instead.
+* Top clock slew: 17 clock pins read up to 80.3 ps at TT against 60, on
+  two leaves that routing left slow (``clknet_4_13__leaf_u_pruner.high_clk``,
+  a BUFx12 with 14 loads, and ``clknet_leaf_1_clk_west_tap_net``, a BUFx8
+  with 30). The ECO's slew step sizes signal drivers only; it needs a
+  clock threshold of its own.
+* Skew over both levels: 123.3 ps at SS and 66.2 ps at FF on the joined
+  parasitics (``make check-clocks`` on T14; 147.0 ps at SS by the flow's
+  figures from the tile models).
+  The clock round keeps the port registers within their bound of the
+  drain's word-gate groups that no pad brings earlier, so every top
+  register lies after the tiles' window. Trial X8 adds two pads on each
+  tile clock pin and read 83.8 ps on T13 by the same measure
+  (``runs/top_closure.rst``); it is not in this release.
+* Flat timing misses hold at SS on the top's own input path from
+  ``res_ready`` (-28.6 ps); the top's sign-off reads +18.8 ps there, and
+  the difference was not traced. Every path into, out of and between the
+  tiles passes at SS and FF in both modes.
+* The tile's register spread (38.8 ps at SS by sign-off) misses its
+  budget of 30 ps.
 
 Release 1.1
 -----------

@@ -359,6 +359,36 @@ counts are from synthesis. Records of the runs are in this folder.
      - not checked
      - skew over both levels 83.8 ps (flow's measure)
      - ``top_closure.rst``
+   * - R11
+     - tile
+     - release 1.2 build (9b07323, clean checkout, 12 threads): gates apart, buffers doubled
+     - +4.6 (sign-off)
+     - 0
+     - +6.5 ps at FF
+     - 0
+     - 0
+     - 5,635 um2 of cells
+     - ``tile_rebuild.rst``
+   * - T14
+     - top
+     - release 1.2 build on R11, to GDS and sign-off
+     - +8.1 (sign-off)
+     - 0
+     - +6.0 ps at FF
+     - 0
+     - 0
+     - clock slew 80.3 ps at TT (17 pins); skew over both levels 123.3 ps
+     - ``top_closure.rst``
+   * - T15
+     - top
+     - trial: X8's clock round on T14's routed database
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not checked
+     - skew over both levels 87.8 ps (flow's measure, after the clock round)
+     - ``top_closure.rst``
    * - B1
      - top
      - bench, coverage and mutants on the RTL

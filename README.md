@@ -9,7 +9,7 @@ conversion to FP32. The design is hardened as `stc_tile` (a logic-only
 partition of four PEs, placed eight times in a 2 x 4 array) and `stc_top`
 (ten SRAMs, pruner, sequencer, feeders, drain and AHB-Lite registers).
 
-![Top level routed (run T12, release 1.1)](runs/img/top_route_t12.png)
+![Top level routed (run T14, release 1.2)](runs/img/top_route_t14.png)
 
 The specification is in `doc/interface.rst` (ports, formats, registers,
 resets) and `doc/plan.rst` (structure, clocking, floorplan, budgets). The
@@ -19,45 +19,80 @@ the release notes `doc/release.rst`, and the runs are recorded in `runs/`.
 
 ## Status
 
-**Release 1.1 signs off the tile and not the top. Release 1.2 is not yet
-built to the end, and its first build would not sign off.** Its clean
-build of commit 354c48d was stopped in the top's ECO when its session
-ended. Its tile (R10), signed off by a separate run, fails DRC and slew.
-Its top (T13) had registers up to 616.1 ps after the ECO's clock round,
-past the 595 ps insertion limit, because the tiles' register window came
-25 ps earlier while the drain's late clock groups could not follow
-(`runs/top_closure.rst`, T13; trial X5, which padded the tile rows
-towards the top's registers, ended later still). `signoff/pending` lists
-the four open items with their evidence. Release 1.2 changes, each with
-the run that measured it:
+**Release 1.2 signs off the tile and not yet the top.** Its build is one
+`make signoff SIGNOFF_FLAGS=--record` with 12 threads in a clean checkout
+of commit 9b07323 (tile run R11, top run T14; `doc/release.rst`). The
+tile's release run ends SIGNOFF PASS with 28 passed. The top's
+sign-off passes setup, hold, slew, drop, DRC, lvs (7 of 7, wells
+included) and every check of function; its clocks check stays open on
+clock slew: 17 clock pins read up to 80.3 ps at TT against 60, on two
+leaves that routing left slow. The skew over both levels misses
+(123.3 ps at SS on the joined parasitics; 66.2 ps at FF). `signoff/pending` lists
+both with their evidence. Two files of commit 9b07323 did not fit its
+build and were corrected afterwards without touching anything the flow
+reads: two stale pending rows of the tile (commit a492ead) and the scan
+shift check's model of the tile's new clock gate (commit 495532a); the
+runs that followed on the build's databases name their commit.
+
+Release 1.2 changes, each with the run that measured it:
 
 - Tile clock tree: the clock gates are copied beside every 40 of their
-  registers and swapped to ICGx4DC. The routed register spread falls from
-  50.3 to 43.4 ps at SS and from 48.9 to 36.1 ps at FF (R9 against R10),
-  against budgets of 30 and 25 ps, and the tile's insertion falls by
-  38 ps. R10 fails sign-off DRC on two V1 spacing markers where copies of
-  different FIFO entries' gates stand side by side, and slew at FF on one
-  net of 85 loads (`runs/tile_rebuild.rst`, R10).
-- Tile taps: the tile uses the top's tap master, `TAPCELL_ASAP7_75t_R`.
-  The top's lvs recognises taps by the top's own masters, and with the
-  tile's taps swapped in T12's GDS its wells item passes (0 of 1,376
-  wells; `runs/lvs_wells.rst`). The 'tool:' row is gone.
-- Top clock: the ECO's clock round puts the largest buffer on every net
-  that takes a moved group, and bounds groups that hold port registers.
-  On T12's routed database (trial X4) the port registers end the clock
-  round 40.3 ps from their mean at SS by the flow's measure, against 49.3
-  ps at the end of T12 (`runs/top_closure.rst`).
+  registers, swapped to ICGx4DC, and moved apart at the clock tree stage
+  so that no two stand side by side or stacked. Sign-off clock skew inside
+  the tile falls from 53.2 ps (R9) to 38.8 ps (R11), against a budget of
+  30 ps, and the insertion by 34 ps. R10's two V1 spacing markers are gone
+  in R11 (`runs/tile_rebuild.rst`).
+- Tile ECO: a buffer that drives more than 80 loads gets a second copy on
+  the same input, so no stage is added; R10's slew miss at FF (328.1 ps on
+  one net of 85 loads) is gone in R11.
+- Tile taps: the tile uses the top's tap master, `TAPCELL_ASAP7_75t_R`,
+  and the top's lvs now passes its wells item (T14). The 'tool:' row is
+  gone.
+- Top clock: the ECO's clock round no longer moves groups up the tree,
+  which loaded the trunk nets and made the drain's groups later (trials
+  X6 and T13). Its target stays within the port bound of the groups that
+  cannot move. T14's port register skew reads 29.2 ps at sign-off
+  (T12: 50.3 ps) and its insertion 579.9 ps by the flow's figures.
 - SRAM setup and hold values carry a 10% derate. Every figure that ends at
-  an SRAM pin rests on the kit's typical-only model; in the tables below
-  that is the top's hold (+1.7 ps at FF, at a ram's `wd_in[204]`).
+  an SRAM pin rests on the kit's typical-only model.
 - Tile timing views carry the earliest clock-to-output and the derated
   setup and hold requirement, and `make check-model` fails when the model
   reads hold more than 10 ps better than flat timing.
 - The flat checks read the top's and the tiles' parasitics joined at the
-  tile pins, and flat timing runs in shift mode too. On T12's files the
-  skew over both levels reads 91.6 ps at SS (109.7 ps on separate files).
+  tile pins, and flat timing runs in shift mode too.
 - The `group_valid` mutant of the packer is proved equivalent at the
   accumulator (`make formal`, run F1).
+
+### Release 1.2 against the targets
+
+Every figure below comes from the release 1.2 build (tile R11, top T14,
+flow of commit 9b07323): sign-off figures from its record runs, own-check
+figures from `make own-checks` run on the build's databases from a
+checkout of commit 495532a (the build's own checks stopped at the scan
+shift check, which lacked a model of ICGx4DC).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| compute clock, tile | 889 ps | setup +4.6 ps at SS, hold +6.5 ps at FF (sign-off) | R11 |
+| compute clock, top | 889 ps | setup +8.1 ps at SS, hold +6.0 ps at FF (sign-off) | T14 |
+| tile-to-tile pin offsets | all zero | 2,319 pairs at zero | T14 |
+| flat timing, tile to tile | setup and hold met at SS and FF | met on joined parasitics; worst hold +38.6 ps at FF, worst setup +118.1 ps at SS | T14 |
+| flat timing, top to tile and tile to top | setup and hold met at SS and FF | met; worst hold +12.6 ps at FF (`wgt` into `u_tile_r0_c2`), worst setup +236.2 ps at SS | T14 |
+| flat timing, top's own paths | setup and hold met at SS and FF | hold misses at SS on one input port path, `res_ready` to `res_valid_reg/D` (-28.6 ps in func mode, -28.9 ps in shift mode); the top's sign-off reads hold +18.8 ps at SS; the cause of the difference was not traced | T14 |
+| clock insertion at SS | at most 595 ps | 579.9 ps at SS, 383.3 ps at FF, on the joined parasitics (own check); neighbouring tile clock pins within 20.5 ps | T14 |
+| clock skew, both levels | at most 100 ps | 123.3 ps at SS (fails), 66.2 ps at FF, on the joined parasitics (own check); the flow's figure from the tile models reads 147.0 ps at SS | T14 |
+| port register skew, top | at most 44.45 ps | 29.2 ps (sign-off) | T14 |
+| clock slew, top | at most 60 ps at TT | 80.3 ps at `act_wr_values[239]_reg/CLK`, 17 of 6,186 clock pins over (sign-off) | T14 |
+| clock skew inside the tile | 30 ps at SS (design plan's budget) | 38.8 ps (sign-off `clock_skew_ns`) | R11 |
+| static IR drop, tile | 1.0% | 0.51% (sign-off) | R11 |
+| static IR drop, top | 2.0% | 1.98% (sign-off) | T14 |
+| SLVT share | at most 35% per level | tile 6.8%, top 2.2% (final netlists) | R11, T14 |
+| sustained throughput, random 2:4 | at least 950 per 1,000 cycles | 979 | T14 bench |
+| power, workload at TT | | tile 22.7 mW, top 293.6 mW | R11, T14 |
+| sign-off verdict, tile | SIGNOFF PASS | release run SIGNOFF PASS, 28 passed; the build's record run failed drc and electrical on two stale pending rows only, and its repeat from commit 495532a reads SIGNOFF PASS, 27 passed | R11 |
+| sign-off verdict, top | SIGNOFF PASS | record run SIGNOFF FAIL, 26 passed; failed levels (the tile's record verdict); open clocks (clock slew) | T14 |
+| release run, top | SIGNOFF PASS | running on the build's databases when this table was written | T14 |
+
 
 ### Release 1.1
 
