@@ -223,9 +223,11 @@ misses, the item stays open in the sign-off pending list.
      - tree target from the tile latency, pads per 25 um bin, M6 clock
        wire model (commit c6d0e88); tree buffers beside their loads and an
        ECO clock round (commits 62d4910, 0b3bb51, 32fcd28)
-     - T12: insertion 567.7 ps and clock slew pass; skew over both levels
-       109.7 ps against 100, and port register skew 50.3 ps against 44.45
-       at sign-off (T11: 41.2 ps); open
+     - T14 (release 1.2; ECO clock round without moves up the tree,
+       commit 9b07323): insertion 579.9 ps and port register skew 29.2 ps
+       pass at sign-off; clock slew 80.3 ps at TT against 60 on 17 pins and
+       skew over both levels 123.3 ps at SS on joined parasitics fail
+       (T12: 109.7 ps and 50.3 ps); open
    * - static IR drop in the west strip
      - SRAM gaps kept empty (commit c6d0e88), empty top rows beside the
        north SRAMs and ram clock buffers off their side (commit c2412ac)

@@ -729,8 +729,8 @@ hold uncertainty and the scan inputs that reach a tile 45 ps earlier
 arrival, for the repair alone (``flow/top/eco.tcl``), because the tile's
 release views read hold out of the tile up to 48.4 ps better than flat
 timing (see Model against layout). With the corrected views and the joined
-parasitics, the model reads hold within 6.1 ps of flat timing on every
-group, so a parent must keep at least 10 ps of hold margin on every path
+parasitics, the model reads hold within 5.9 ps of flat timing on every
+group (R11 in T14, at SS and FF), so a parent must keep at least 10 ps of hold margin on every path
 that a tile launches or captures. A parent must
 also keep setup margin on paths that a tile launches, because the corrected
 clock-to-output arcs are the earliest ones (up to 42.5 ps early at SS).

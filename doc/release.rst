@@ -56,7 +56,8 @@ folder and the build's ``runs/signoff.csv``:
      - SIGNOFF PASS, 27 passed
    * - top release run
      - 495532a
-     - running when this table was written
+     - SIGNOFF FAIL, 29 passed; failed clocks (clock slew at TT); lock, levels
+       and record pass
    * - own checks (``make own-checks -k``)
      - 495532a
      - pass: SLVT, utilization, pin offsets, four-state, scan shift, scan-out proof,
@@ -67,7 +68,9 @@ folder and the build's ``runs/signoff.csv``:
      - 21 views and MANIFEST.txt
    * - ``make check-model``
      - 495532a
-     - running when this table was written
+     - passes at SS and FF: every hold path within 5.9 ps of flat timing
+       (bound 10 ps); setup reads up to 62.5 ps better on the model at SS
+       (``wgt_in[150]`` of ``u_tile_r0_c3``)
 
 What changed, with the run that measured it
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -22,7 +22,8 @@ the release notes `doc/release.rst`, and the runs are recorded in `runs/`.
 **Release 1.2 signs off the tile and not yet the top.** Its build is one
 `make signoff SIGNOFF_FLAGS=--record` with 12 threads in a clean checkout
 of commit 9b07323 (tile run R11, top run T14; `doc/release.rst`). The
-tile's release run ends SIGNOFF PASS with 28 passed. The top's
+tile's release run ends SIGNOFF PASS with 28 passed. The top's release
+run ends SIGNOFF FAIL with 29 passed and one failure, clocks. Its
 sign-off passes setup, hold, slew, drop, DRC, lvs (7 of 7, wells
 included) and every check of function; its clocks check stays open on
 clock slew: 17 clock pins read up to 80.3 ps at TT against 60, on two
@@ -57,7 +58,10 @@ Release 1.2 changes, each with the run that measured it:
   an SRAM pin rests on the kit's typical-only model.
 - Tile timing views carry the earliest clock-to-output and the derated
   setup and hold requirement, and `make check-model` fails when the model
-  reads hold more than 10 ps better than flat timing.
+  reads hold more than 10 ps better than flat timing. On R11 in T14
+  every hold path is within 5.9 ps of flat timing at SS and FF; setup
+  reads up to 62.5 ps better on the model at SS, so a parent keeps setup
+  margin on paths into the tiles.
 - The flat checks read the top's and the tiles' parasitics joined at the
   tile pins, and flat timing runs in shift mode too.
 - The `group_valid` mutant of the packer is proved equivalent at the
@@ -91,7 +95,7 @@ shift check, which lacked a model of ICGx4DC).
 | power, workload at TT | | tile 22.7 mW, top 293.6 mW | R11, T14 |
 | sign-off verdict, tile | SIGNOFF PASS | release run SIGNOFF PASS, 28 passed; the build's record run failed drc and electrical on two stale pending rows only, and its repeat from commit 495532a reads SIGNOFF PASS, 27 passed | R11 |
 | sign-off verdict, top | SIGNOFF PASS | record run SIGNOFF FAIL, 26 passed; failed levels (the tile's record verdict); open clocks (clock slew) | T14 |
-| release run, top | SIGNOFF PASS | running on the build's databases when this table was written | T14 |
+| release run, top | SIGNOFF PASS | SIGNOFF FAIL, 29 passed; failed clocks only (clock slew); lock, levels and record pass | T14 |
 
 
 ### Release 1.1
