@@ -40,7 +40,16 @@ if {![info exists ::views_without_driver] || !$::views_without_driver} {
 set_load 10 [all_outputs]
 
 # activation fill port
-set clk_outside [at_mean_arrival clk]
+# The port budgets count from the mean clock arrival at the top's own
+# registers, as sign-off reads the top with the tiles as macros. The flat
+# check of both levels (scripts/flat_timing.tcl), where the tiles' registers
+# would join that mean, names the register that the top's own analysis
+# chose in flat_port_reference; no other session sets it.
+if {[info exists ::flat_port_reference(clk)]} {
+  set clk_outside [list -clock clk -reference_pin [get_pins $::flat_port_reference(clk)]]
+} else {
+  set clk_outside [at_mean_arrival clk]
+}
 set act_in [get_ports {act_valid act_data*}]
 set_input_delay {*}$clk_outside -max 400 $act_in
 set_input_delay {*}$clk_outside -min 0 $act_in
@@ -80,7 +89,12 @@ set_output_delay {*}$clk_outside -min 0 $clk_scan_out
 set_false_path -setup -through [get_pins {u_tile_r*_c*/scan_out[*]}]
 
 # AHB-Lite
-set fclk_outside [at_mean_arrival fclk]
+# the same reference as for clk above
+if {[info exists ::flat_port_reference(fclk)]} {
+  set fclk_outside [list -clock fclk -reference_pin [get_pins $::flat_port_reference(fclk)]]
+} else {
+  set fclk_outside [at_mean_arrival fclk]
+}
 set ahb_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set ahb_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_input_delay {*}$fclk_outside -max 1000 $ahb_in

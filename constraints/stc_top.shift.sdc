@@ -36,7 +36,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # ports on clk
-set clk_outside [at_mean_arrival clk]
+# The port budgets count from the mean clock arrival at the top's own
+# registers, as sign-off reads the top with the tiles as macros. The flat
+# check of both levels (scripts/flat_timing.tcl), where the tiles' registers
+# would join that mean, names the register that the top's own analysis
+# chose in flat_port_reference; no other session sets it.
+if {[info exists ::flat_port_reference(clk)]} {
+  set clk_outside [list -clock clk -reference_pin [get_pins $::flat_port_reference(clk)]]
+} else {
+  set clk_outside [at_mean_arrival clk]
+}
 set clk_in [get_ports {act_valid act_data* wgt_valid wgt_data* res_ready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
 set clk_out [get_ports {act_ready wgt_ready res_valid res_data* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_input_delay {*}$clk_outside -max 4000 $clk_in
@@ -45,7 +54,12 @@ set_output_delay {*}$clk_outside -max 4000 $clk_out
 set_output_delay {*}$clk_outside -min 0 $clk_out
 
 # ports on fclk
-set fclk_outside [at_mean_arrival fclk]
+# the same reference as for clk above
+if {[info exists ::flat_port_reference(fclk)]} {
+  set fclk_outside [list -clock fclk -reference_pin [get_pins $::flat_port_reference(fclk)]]
+} else {
+  set fclk_outside [at_mean_arrival fclk]
+}
 set fclk_in [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_in[11]}]
 set fclk_out [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* scan_out[11]}]
 set_input_delay {*}$fclk_outside -max 4000 $fclk_in

@@ -29,7 +29,8 @@ SCAN_TOP_DB ?= $(TOP_BUILD)/4_place.odb
 SCAN_LEVELS ?= tile top
 
 FLAT_ENV = FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_DRY_RUN=$(FLAT_DRY_RUN) \
-  FLAT_SPEF=$(CHECKS_BUILD)/flat_$$corner.spef
+  FLAT_SPEF=$(CHECKS_BUILD)/flat_$$corner.spef FLAT_TILE_LIB=$(TILE_BUILD)/views/stc_tile_$$corner.lib \
+  FLAT_TOP_SPEF=$(FLAT_PARASITICS)/stc_top/parasitics/$$corner.spef
 SCAN_OUT_ENV = SCAN_OUT_TILE_NETLIST=$(FLAT_TILE_NETLIST) SCAN_OUT_TOP_NETLIST=$(FLAT_TOP_NETLIST) SCAN_OUT_SDC=$(SCAN_OUT_SDC) \
   SCAN_OUT_TILE_SPEF=$(FLAT_PARASITICS)/stc_tile/parasitics/$(SCAN_OUT_CORNER).spef \
   SCAN_OUT_TOP_SPEF=$(FLAT_PARASITICS)/stc_top/parasitics/$(SCAN_OUT_CORNER).spef \
@@ -61,7 +62,13 @@ check-flat-timing: $(FLAT_DRY_SPEFS)
 	@mkdir -p $(CHECKS_BUILD)
 	@status=0; for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
 	  log=$(CHECKS_BUILD)/flat_timing_$$corner$$(test $$mode = func || echo _$$mode).log; \
-	  $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_MODE=$$mode $(STA_RUN) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	  reference=$(CHECKS_BUILD)/flat_reference_$${corner}_$$mode.txt; rm -f $$reference; \
+	  if [ "$(FLAT_DRY_RUN)" != 1 ]; then \
+	    $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_PASS=reference FLAT_REFERENCE=$$reference \
+	      $(STA_RUN) scripts/flat_timing.tcl > $${log%.log}_reference.log 2>&1 || status=1; \
+	    grep -E '^(INFO|FAIL)|^Error' $${log%.log}_reference.log; \
+	  fi; \
+	  $(FLAT_ENV) FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_REFERENCE=$$reference $(STA_RUN) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
 	  grep -E '^(FAIL|worst)|^flat|^Error' $$log; \
 	  grep -q "^flat timing at $$corner in $$mode mode" $$log || { echo "$$log: no heading"; status=1; }; \
 	  for kind in $(FLAT_SUMMARY); do \

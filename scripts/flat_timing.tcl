@@ -25,14 +25,30 @@ set top_netlist [setting FLAT_TOP_NETLIST build/signoff/stc_top/layout/final.v]
 set flat_spef [setting FLAT_SPEF build/checks/flat_$corner.spef]
 set sdc [setting FLAT_SDC constraints/stc_top.$mode.sdc]
 set dry_run [setting FLAT_DRY_RUN 0]
+# The reference pass times the top alone, on the tile's view and the top's
+# own parasitics, as sign-off does, and writes the register that each port
+# clock's budgets count from; the flat pass reads them (see the port budgets
+# in the top's SDC).
+set pass [setting FLAT_PASS flat]
+set reference [setting FLAT_REFERENCE build/checks/flat_reference_${corner}_$mode.txt]
+set tile_library [setting FLAT_TILE_LIB build/tile/views/stc_tile_$corner.lib]
+set top_spef [setting FLAT_TOP_SPEF build/signoff/stc_top/parasitics/$corner.spef]
 
 if {$corner ni {SS FF} || $mode ni {func shift}} {
   result FAIL setting "corner $corner and mode $mode, expected SS or FF and func or shift"
   finish
 }
-set inputs [list $tile_netlist $top_netlist $sdc]
-if {!$dry_run} {
-  lappend inputs $flat_spef
+if {$pass ni {reference flat} || ($pass eq "reference" && $dry_run)} {
+  result FAIL setting "pass $pass with dry run $dry_run, expected a reference or a flat pass, and no dry run for a reference"
+  finish
+}
+if {$pass eq "reference"} {
+  set inputs [list $tile_library $top_netlist $sdc $top_spef]
+} else {
+  set inputs [list $tile_netlist $top_netlist $sdc]
+  if {!$dry_run} {
+    lappend inputs $flat_spef $reference
+  }
 }
 foreach path $inputs {
   if {![file readable $path]} {
@@ -51,6 +67,40 @@ foreach library [liberty_files $corner] {
 }
 foreach ram {fakeram7_256x256 fakeram_256x64 fakeram_256x128} {
   read_liberty $platform_dir/lib/NLDM/$ram.lib
+}
+
+# the reference pass: the top alone, with the tiles as macros
+if {$pass eq "reference"} {
+  read_liberty $tile_library
+  read_verilog $top_netlist
+  if {![link_design stc_top]} {
+    result FAIL link "stc_top did not link"
+    finish
+  }
+  set divider [lindex [exec grep -m1 {^\*DIVIDER} $top_spef] 1]
+  sta::set_path_divider $divider
+  read_spef $top_spef
+  sta::set_path_divider /
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  set out [open $reference w]
+  foreach clock {clk fclk} {
+    set found [at_mean_arrival $clock]
+    set at [lsearch $found -reference_pin]
+    if {$at < 0} {
+      result FAIL reference "no reference register for $clock"
+      continue
+    }
+    set pin [get_full_name [lindex $found $at+1]]
+    puts $out "$clock $pin"
+    result INFO reference "$clock budgets count from $pin"
+  }
+  close $out
+  if {$::failures} {
+    file delete $reference
+  }
+  finish
 }
 
 # both levels, linked flat
@@ -89,6 +139,22 @@ if {$dry_run} {
 } else {
   read_parasitics $flat_spef
   set ::clock_tree_built 1
+  # the registers that the port budgets count from, from the reference pass
+  set lines [split [string trim [read [open $reference]]] "\n"]
+  foreach line $lines {
+    if {![regexp {^(clk|fclk) (\S+)$} $line -> clock pin] || [llength [get_pins -quiet $pin]] != 1} {
+      result FAIL reference "cannot use '$line' from $reference"
+      continue
+    }
+    set ::flat_port_reference($clock) $pin
+    result INFO reference "$clock budgets count from $pin"
+  }
+  if {[array size ::flat_port_reference] != 2} {
+    result FAIL reference "$reference names [array size ::flat_port_reference] of the clocks clk and fclk"
+  }
+  if {$::failures} {
+    finish
+  }
 }
 
 # constraints of the mode

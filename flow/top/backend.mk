@@ -45,7 +45,7 @@ $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
 
 # fill, final database and the routed reports
 $(TOP_STAMPS)/finish: $(TOP_BUILD)/6_3_eco.odb FORCE
-	$(call stamp,,$< flow/top/finish.tcl flow/top/swap.tcl $(TOP_BACKEND_TCL))
+	$(call stamp,,$< flow/top/finish.tcl flow/top/swap.tcl flow/top/slew_fix.tcl $(TOP_BACKEND_TCL))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/finish
 	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_final.log flow/top/finish.tcl

@@ -381,7 +381,8 @@ route_again $report
 
 # slew on the routed wires (flow/top/slew_fix.tcl): on the extracted wires,
 # slow drivers of pins above 256 ps at SS go one size up, slow loads of a
-# fast driver go onto a buffer, and the block is routed again.
+# fast driver go onto a buffer, clock nets with a clock pin above 50 ps at
+# SS are split or sized up, and the block is routed again.
 source flow/top/slew_fix.tcl
 extract_again $build/$output.routed.spef
 read_sdc constraints/stc_top.func.sdc
@@ -391,10 +392,12 @@ set ports_file [open $report.ports.txt a]
 puts $ports_file [port_register_line "routed" $port_names]
 close $ports_file
 lassign [slew_pins 256 $report.slew.txt] drivers loads
+set clock_slow [clock_pin_slews 50 $report.slew.txt]
 global_route -start_incremental
 set ::before [net_snapshot]
 set edits [buffer_slow_loads $loads $report.slew.txt]
 incr edits [upsize_drivers $drivers $report.slew.txt]
+incr edits [fix_clock_slew $clock_slow $report.slew.txt]
 if {$edits > 0} {
   route_again $report.slew
 }

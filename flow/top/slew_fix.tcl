@@ -209,3 +209,146 @@ proc upsize_drivers {drivers report} {
   close $out
   return $count
 }
+
+# Clock-pin slew on the routed wires
+#
+# Sign-off holds every clock pin (registers, clock gates, rams and tiles) to
+# 60 ps of slew at the typical corner. Run T14 had 17 of 6,186 over, up to
+# 80.3 ps, behind two leaf buffers that the tree builder had placed and
+# sized on placement estimates. Both are slow along the wire, not at their
+# output: clkbuf_4_13__f_u_pruner.high_clk (BUFx12) stands 50 um from its
+# 14 registers, which read 83.3 ps at SS on the routed wires against 26.5 ps
+# at its output, and clkbuf_leaf_1_clk_west_tap_net (BUFx8) drives 30
+# registers spread over 107 um, 64.7 ps at its output and 81.8 ps at the
+# far one. The step above sees neither: its threshold is the signal limit,
+# and it sizes only drivers whose own output is slow.
+#
+# Each clock net with a clock pin above the threshold at SS is split: a copy
+# of its buffer on the same input takes the half of the loads that lies
+# further along the longer side of their box, and each buffer stands at the
+# centre of its half. Every register keeps the same number of stages, and
+# its buffer comes nearer. A net of fewer than four loads, where a split
+# gains little wire, gets the next drive strength instead. Slew at SS reads
+# about 3 ps above typical on these wires (act_wr_values[239]_reg/CLK: 83.3
+# ps at SS, 80.3 ps at typical in T14's sign-off), so a threshold of 50 ps at
+# SS leaves about 7 ps under the limit for the route that follows.
+
+# The clock pins (loads that are no buffer or inverter) of each clock net
+# above $threshold ps at SS: a dict of net name to {worst count}, and the
+# number of clock pins read, appended to the report.
+proc clock_pin_slews {threshold report {label ""}} {
+  set block [ord::get_db_block]
+  set slow [dict create]
+  set pins 0
+  set over 0
+  set worst_all 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} continue
+      set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {[llength $pin] != 1} {
+        error "clock_pin_slews: no timing pin for $name"
+      }
+      set slew [get_property $pin slew_max]
+      incr pins
+      set worst_all [expr {max($worst_all, $slew)}]
+      if {$slew > $threshold} {
+        incr count
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$count > 0} {
+      incr over $count
+      dict set slow [$net getName] [list $worst $count]
+    }
+  }
+  if {$pins == 0} {
+    error "clock_pin_slews: no clock pins found"
+  }
+  set out [open $report a]
+  puts $out [format "clock pins%s: %d read, worst %.1f ps at SS, %d above %s ps on %d nets" \
+    $label $pins $worst_all $over $threshold [dict size $slow]]
+  close $out
+  return $slow
+}
+
+# Splits or sizes up the driver of each net in the dict from
+# clock_pin_slews; returns the number of edits.
+proc fix_clock_slew {slow report} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set out [open $report a]
+  set count 0
+  foreach net_name [lsort [dict keys $slow]] {
+    lassign [dict get $slow $net_name] worst over
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set what [expr {$driver eq "NULL" ? "no driving cell" : [[[$driver getInst] getMaster] getName]}]
+      puts $out [format "  left: %s, %d clock pins up to %.1f ps (%s)" $net_name $over $worst $what]
+      continue
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] < 4} {
+      set to [next_drive [$master getName]]
+      if {$to eq ""} {
+        puts $out [format "  left: %s, %d clock pins up to %.1f ps (no larger %s)" $net_name $over $worst [$master getName]]
+        continue
+      }
+      if {![$inst swapMaster [$db findMaster $to]]} {
+        error "fix_clock_slew: [$inst getName] cannot take $to"
+      }
+      puts $out [format "  %s: %s -> %s (%d clock pins up to %.1f ps)" [$inst getName] [$master getName] $to $over $worst]
+      incr count
+      continue
+    }
+    set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed [lmap iterm $loads {list [lindex [[$iterm getInst] getLocation] $index] $iterm}]
+    set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+    set half [expr {[llength $sorted] / 2}]
+    set first [lrange $sorted 0 [expr {$half - 1}]]
+    set second [lrange $sorted $half end]
+    set name "[$inst getName]_split"
+    set copy [odb::dbInst_create $block $master $name]
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $second {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set places {}
+    foreach {cell part} [list $inst $first $copy $second] {
+      set px [lmap iterm $part {lindex [[$iterm getInst] getLocation] 0}]
+      set py [lmap iterm $part {lindex [[$iterm getInst] getLocation] 1}]
+      set x [expr {round([tcl::mathop::+ {*}$px] / double([llength $px]))}]
+      set y [expr {round([tcl::mathop::+ {*}$py] / double([llength $py]))}]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      lappend places [format "(%.1f, %.1f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    puts $out [format "  %s: %d clock pins up to %.1f ps; %s (%s) split, %d loads at %s and %d on %s at %s" \
+      $net_name $over $worst [$inst getName] [$master getName] [llength $first] [lindex $places 0] \
+      [llength $second] $name [lindex $places 1]]
+    incr count
+  }
+  puts $out "clock nets edited: $count"
+  close $out
+  return $count
+}

@@ -27,6 +27,9 @@ read_sdc constraints/stc_top.func.sdc
 set_propagated_clock [all_clocks]
 tee -file $report.swap.txt {report_worst_slack -max -digits 1}
 tee -file $report.swap.txt -append {report_worst_slack -min -digits 1}
+# the clock pins' slew on the final wires, for the record (flow/top/slew_fix.tcl)
+source flow/top/slew_fix.tcl
+clock_pin_slews 50 $report.swap.txt " on the final wires"
 
 set before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
