@@ -389,6 +389,16 @@ counts are from synthesis. Records of the runs are in this folder.
      - not checked
      - skew over both levels 87.8 ps (flow's measure, after the clock round)
      - ``top_closure.rst``
+   * - C1
+     - top
+     - trial: T14's repair round again with the clock-pin slew step (28b6c4c)
+     - -46.8 (SS, extracted, before the swaps)
+     - -108.6
+     - +7.5 ps
+     - 0
+     - 0 (router)
+     - worst clock pin 59.1 ps at SS (T14: 83.3)
+     - ``top_closure.rst``
    * - B1
      - top
      - bench, coverage and mutants on the RTL
