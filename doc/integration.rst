@@ -201,6 +201,21 @@ and load on the top's clock net and the top's wire on a tile's output.
 it stops on any line that it does not parse and on a tile pin that the top
 connects but the tile's SPEF does not name as a port net.
 
+The top's port budgets count from the register whose clock arrival is
+nearest the mean of all registers (``at_mean_arrival`` in the top's SDC).
+Sign-off times the top with the tiles as macros, so that mean is the top's
+own registers'. In a flat session the tiles' registers, which lie earlier,
+join the mean, and the budgets would count from an earlier register. So
+``make check-flat-timing`` first runs a reference pass of each corner and
+mode, which times the top alone on the tile's view and the top's own
+parasitics and writes the register that each clock's budgets count from,
+and the flat pass of the same corner and mode sets ``flat_port_reference``
+to it, which the top's SDCs use in place of ``at_mean_arrival`` when it is
+set. On T14's files the reference moved the hold of ``res_ready`` into
+``res_valid_reg`` at SS from -28.6 to +17.2 ps flat (sign-off: +18.8 ps).
+``make check-model`` and ``make check-clocks`` do not time ports, and do
+not take the reference.
+
 The remaining difference of the tables above came from the separate files.
 With the joined parasitics, flat timing of the same R9 database in T12 reads
 as below against the corrected views, in ps of flat minus model slack. The
