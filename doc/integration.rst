@@ -721,8 +721,11 @@ The kit also ships no layout for these macros, so their cells in
 Open items
 ----------
 
-Release 1.2 (tile run R11, top run T14, one ``make signoff`` in a clean
-checkout of commit 9b07323) signs off the tile and not the top.
+Release 1.2 signs off the tile and not the top. Its first build (tile run
+R11, top run T14, one ``make signoff`` in a clean checkout of commit
+9b07323) is the one that this section quotes. Its second build (commit
+28b6c4c) signed off its tile, R12, and stopped in its top's ECO, so no top
+of that build was signed off or handed off.
 ``doc/release.rst`` lists each miss with its figure and cause, and
 ``signoff/pending`` holds the same items. An integrator should note three
 items: the top's clock slew (17 clock pins up to 80.3 ps at TT against
@@ -730,7 +733,9 @@ items: the top's clock slew (17 clock pins up to 80.3 ps at TT against
 both levels (123.3 ps at SS on the joined parasitics against 100; the
 top's registers lie after the tiles' window), and one hold miss of flat
 timing at SS on the top's own input path from ``res_ready`` (-28.6 ps),
-which the top's sign-off reads as +18.8 ps. Flat timing on the joined
+which the top's sign-off reads as +18.8 ps; that miss came from the flat
+session's port reference, and with the reference pass of commit 28b6c4c
+the path reads +17.2 ps flat. Flat timing on the joined
 parasitics passes every tile-to-tile, top-to-tile and tile-to-top path at
 SS and FF in functional and shift mode; its worst boundary hold is +12.6
 ps at FF (``wgt`` into ``u_tile_r0_c2``). The top's sign-off passes setup

@@ -6,11 +6,61 @@ Release 1.2
 
 Release 1.2 keeps the RTL of release 1.1 and changes the constraints, the
 flow, the checks and the documents. **The tile signs off; the top does not
-yet: its clocks check stays open on clock slew at 17 pins, and the skew
-over both levels misses.**
+yet.** The first build (commit 9b07323: tile R11, top T14) left the top's
+clocks check open on clock slew at 17 pins, and the skew over both levels
+misses. The second build (commit 28b6c4c) signed off its tile (R12) and
+did not finish its top (T16).
 
-Build and runs
-~~~~~~~~~~~~~~
+Second build
+~~~~~~~~~~~~
+
+The second build is ``make signoff SIGNOFF_FLAGS=--record`` with 12
+threads in a clean checkout of commit 28b6c4c, with ``build/`` linked to
+an empty folder, started at 06:57 UTC on 26 December; nothing was pulled
+into the checkout while it ran. Commit 28b6c4c adds two things to the
+first build's flow and checks:
+
+* The top's ECO splits every clock net with a clock pin above 50 ps at SS
+  (a copy of its buffer on the same input takes half the loads, each
+  buffer at its half's centre) and sizes up the driver of a net with fewer
+  than four loads. On T14's ECO database (trial C1) the worst clock pin
+  fell from 83.3 to 59.1 ps at SS, hold at FF read +7.5 ps (T14: +6.0),
+  and the route had 0 violations (``runs/top_closure.rst``).
+* ``make check-flat-timing`` counts the top's port budgets from the
+  register that the top's own analysis chooses, as sign-off does, through
+  a reference pass of each corner and mode. On T14's files the
+  ``res_ready`` hold path reads +17.2 ps flat at SS (first build: -28.6
+  ps; sign-off: +18.8 ps).
+
+Its tile, R12, reached its final database at 08:45 and differs from R11
+after detailed routing (``runs/tile_rebuild.rst``). Its top, T16, was
+stopped at 10:44 in the ECO's repair round, when the incremental global
+route had been maze routing for 82 minutes (T14's whole repair round took
+24 minutes); after its clock round the flow read the port registers up to
+71.7 ps from their mean, against 37.1 ps in T14 (``runs/top_closure.rst``).
+So the build's sign-off runs and own checks did not run. The tile was
+signed off in runs of its own on the build's databases, from a checkout of
+commit 28b6c4c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - tile record run (8 threads)
+     - SIGNOFF PASS, 27 passed; setup +5.7 ps at SS, hold +5.0 ps at FF,
+       ``clock_skew_ns`` 34.0 ps, drop 0.52%
+   * - tile release run against that record (8 threads)
+     - SIGNOFF PASS, 28 passed (lock and record compared)
+   * - ``make check-flat-timing`` on the first build's files (T14), from a
+       checkout of commit 28b6c4c
+     - pass at SS and FF in both modes: worst hold of the top's own paths +17.2 ps (SS, func), +14.9 ps (SS, shift), +6.0 ps (FF, both modes)
+
+No ``make handoff``, ``make check-model`` or top run was made on the
+second build.
+
+First build
+~~~~~~~~~~~
 
 The build is ``make signoff SIGNOFF_FLAGS=--record`` with 12 threads in a
 clean checkout of commit 9b07323, with ``build/`` linked to an empty
@@ -105,11 +155,18 @@ What changed, with the run that measured it
 Open
 ~~~~
 
-* Top clock slew: 17 clock pins read up to 80.3 ps at TT against 60, on
-  two leaves that routing left slow (``clknet_4_13__leaf_u_pruner.high_clk``,
-  a BUFx12 with 14 loads, and ``clknet_leaf_1_clk_west_tap_net``, a BUFx8
-  with 30). The ECO's slew step sizes signal drivers only; it needs a
-  clock threshold of its own.
+* Top clock slew: 17 clock pins read up to 80.3 ps at TT against 60 in
+  T14, on two leaves that routing left slow
+  (``clknet_4_13__leaf_u_pruner.high_clk``, a BUFx12 with 14 loads, and
+  ``clknet_leaf_1_clk_west_tap_net``, a BUFx8 with 30). The ECO's
+  clock-pin step of commit 28b6c4c takes the worst to 59.1 ps at SS on
+  T14's ECO database (trial C1); no sign-off run has read it, because the
+  second build's top (T16) did not finish.
+* The second build's top (T16): its repair round's incremental global
+  route did not end in 82 minutes, and after its clock round the port
+  registers read up to 71.7 ps from their mean by the flow's measure
+  (``u_sequencer.wgt_left[5]_reg``, behind three of the round's pads and
+  a 30-load leaf). Neither cause was traced.
 * Skew over both levels: 123.3 ps at SS and 66.2 ps at FF on the joined
   parasitics (``make check-clocks`` on T14; 147.0 ps at SS by the flow's
   figures from the tile models).
@@ -118,10 +175,12 @@ Open
   register lies after the tiles' window. Trial X8 adds two pads on each
   tile clock pin and read 83.8 ps on T13 by the same measure
   (``runs/top_closure.rst``); it is not in this release.
-* Flat timing misses hold at SS on the top's own input path from
-  ``res_ready`` (-28.6 ps); the top's sign-off reads +18.8 ps there, and
-  the difference was not traced. Every path into, out of and between the
-  tiles passes at SS and FF in both modes.
+* Flat timing missed hold at SS on the top's own input path from
+  ``res_ready`` (-28.6 ps) in the first build, where the top's sign-off
+  reads +18.8 ps. The cause was the port budgets' register: flat, the
+  tiles' earlier registers joined the mean that it is chosen from. With
+  the reference pass of commit 28b6c4c the check passes on T14's files
+  (worst hold of the top's own paths +17.2 ps at SS and +6.0 ps at FF, both modes).
 * The tile's register spread (38.8 ps at SS by sign-off) misses its
   budget of 30 ps.
 

@@ -399,6 +399,26 @@ counts are from synthesis. Records of the runs are in this folder.
      - 0 (router)
      - worst clock pin 59.1 ps at SS (T14: 83.3)
      - ``top_closure.rst``
+   * - R12
+     - tile
+     - second release 1.2 build (28b6c4c, clean checkout, 12 threads); R11's flow
+     - +5.7 (sign-off)
+     - 0
+     - +5.0 ps at FF
+     - 0
+     - 0
+     - 5,636 um2 of cells; record and release runs SIGNOFF PASS
+     - ``tile_rebuild.rst``
+   * - T16
+     - top
+     - second release 1.2 build on R12; stopped in the repair round's incremental global route (82 min)
+     - -42.5 (SS, extracted, before the repair)
+     - -541.6 (endpoints)
+     - n/a
+     - n/a
+     - not reached
+     - port registers 71.7 ps from their mean after the clock round
+     - ``top_closure.rst``
    * - B1
      - top
      - bench, coverage and mutants on the RTL

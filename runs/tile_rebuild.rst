@@ -311,3 +311,55 @@ build's ``runs/signoff.csv``, compared the lock and the record as well:
    PASS  clocks       10 of 10 items passed
    PASS  record       16 of 16 items passed
    SIGNOFF PASS stc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+R12: the tile of the second release 1.2 build
+---------------------------------------------
+
+R12 is the tile of the second release 1.2 build: ``make signoff
+SIGNOFF_FLAGS=--record`` at 12 threads in a clean checkout of commit
+28b6c4c with ``build/`` linked to an empty folder, started at 06:57 UTC on
+26 December. The tile's flow is R11's, unchanged since commit 9b07323.
+The tile reached its final database at 08:45 (detailed routing 52
+minutes, the ECO 53).
+
+R12 does not repeat R11. Every report up to the clock tree stage is the
+same byte for byte, and the routed tile differs: after detailed routing
+setup reads -8.2 ps at SS (R11: -11.2 ps), total -34.8 ps (R11: -42.9),
+and after the ECO +5.8 ps and hold +2.7 ps by the flow's figures (R11:
++5.3 and +3.0). The step that differs was not traced; the detailed router
+ran beside other jobs in both builds.
+
+The top of the build had not reached its final database when the session
+ended, so the build's own sign-off runs did not start. The tile was
+signed off in runs of its own on the build's databases, from a checkout of
+commit 28b6c4c with ``build/`` linked to the build's folder: a record run
+(8 threads), then a release run against that record (8 threads).
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS stc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+and the release run:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS stc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Figures of the record run: setup +5.7 ps at SS, hold +5.0 ps at FF,
+``clock_skew_ns`` 34.0 ps and ``clock_latency_ns`` 209.9 ps (R11: 38.8
+and 210.2 ps), clock slew 36.6 ps, drop 0.52%, 31,217 placed cells at
+65.7%, 22.72 mW. ``runs/signoff.csv`` holds R12's figures for the tile.
+
+.. image:: img/tile_route_r12.png
+   :width: 480
+
+The picture is R12's final layout (``build/tile/reports/6_final.png`` of
+the build).

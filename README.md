@@ -19,21 +19,39 @@ the release notes `doc/release.rst`, and the runs are recorded in `runs/`.
 
 ## Status
 
-**Release 1.2 signs off the tile and not yet the top.** Its build is one
-`make signoff SIGNOFF_FLAGS=--record` with 12 threads in a clean checkout
-of commit 9b07323 (tile run R11, top run T14; `doc/release.rst`). The
-tile's release run ends SIGNOFF PASS with 28 passed. The top's release
-run ends SIGNOFF FAIL with 29 passed and one failure, clocks. Its
-sign-off passes setup, hold, slew, drop, DRC, lvs (7 of 7, wells
-included) and every check of function; its clocks check stays open on
-clock slew: 17 clock pins read up to 80.3 ps at TT against 60, on two
-leaves that routing left slow. The skew over both levels misses
-(123.3 ps at SS on the joined parasitics; 66.2 ps at FF). `signoff/pending` lists
-both with their evidence. Two files of commit 9b07323 did not fit its
-build and were corrected afterwards without touching anything the flow
-reads: two stale pending rows of the tile (commit a492ead) and the scan
-shift check's model of the tile's new clock gate (commit 495532a); the
-runs that followed on the build's databases name their commit.
+**Release 1.2 signs off the tile and not yet the top.** It has two
+builds, each one `make signoff SIGNOFF_FLAGS=--record` with 12 threads in
+a clean checkout (`doc/release.rst`).
+
+- The first build, of commit 9b07323 (tile run R11, top run T14), is the
+  one that the table below quotes. The tile's release run ends SIGNOFF
+  PASS with 28 passed. The top's release run ends SIGNOFF FAIL with 29
+  passed and one failure, clocks: 17 clock pins read up to 80.3 ps at TT
+  against 60, on two leaves that routing left slow. Its sign-off passes
+  setup, hold, slew, drop, DRC, lvs (7 of 7, wells included) and every
+  check of function. The skew over both levels misses (123.3 ps at SS on
+  the joined parasitics; 66.2 ps at FF). Two files of commit 9b07323 did
+  not fit its build and were corrected afterwards without touching
+  anything the flow reads: two stale pending rows of the tile (commit
+  a492ead) and the scan shift check's model of the tile's new clock gate
+  (commit 495532a).
+- The second build, of commit 28b6c4c, adds a clock-pin slew step to the
+  top's ECO and a reference pass to the flat timing check. Its tile (R12)
+  signs off: record run SIGNOFF PASS with 27 passed, release run SIGNOFF
+  PASS with 28 passed, both in runs of their own on the build's
+  databases. Its top (T16) was stopped in the ECO's repair round, whose
+  incremental global route had not ended after 82 minutes, so the top
+  has no sign-off run from this build. After its clock round the flow
+  read the port registers up to 71.7 ps from their mean (T14: 37.1 ps).
+- The clock-pin step was read on T14's ECO database (trial C1): the worst
+  clock pin fell from 83.3 to 59.1 ps at SS. With the reference pass,
+  flat timing passes on T14's files at SS and FF in both modes
+  (worst hold of the top's own paths +17.2 ps at SS and +6.0 ps at FF); the first build's miss on `res_ready` (-28.6 ps) came
+  because the flat session chose the port budgets' register from a mean
+that took in the tiles' registers.
+
+`signoff/pending` lists the top's clock slew and the skew over both levels
+with their evidence.
 
 Release 1.2 changes, each with the run that measured it:
 
@@ -82,11 +100,11 @@ shift check, which lacked a model of ICGx4DC).
 | tile-to-tile pin offsets | all zero | 2,319 pairs at zero | T14 |
 | flat timing, tile to tile | setup and hold met at SS and FF | met on joined parasitics; worst hold +38.6 ps at FF, worst setup +118.1 ps at SS | T14 |
 | flat timing, top to tile and tile to top | setup and hold met at SS and FF | met; worst hold +12.6 ps at FF (`wgt` into `u_tile_r0_c2`), worst setup +236.2 ps at SS | T14 |
-| flat timing, top's own paths | setup and hold met at SS and FF | hold misses at SS on one input port path, `res_ready` to `res_valid_reg/D` (-28.6 ps in func mode, -28.9 ps in shift mode); the top's sign-off reads hold +18.8 ps at SS; the cause of the difference was not traced | T14 |
+| flat timing, top's own paths | setup and hold met at SS and FF | in the build's own checks, hold missed at SS on `res_ready` to `res_valid_reg/D` (-28.6 ps in func mode, -28.9 ps in shift mode) where the top's sign-off reads +18.8 ps; with the reference pass of commit 28b6c4c on the same files: met, worst hold +17.2 ps at SS and +6.0 ps at FF, both modes | T14 |
 | clock insertion at SS | at most 595 ps | 579.9 ps at SS, 383.3 ps at FF, on the joined parasitics (own check); neighbouring tile clock pins within 20.5 ps | T14 |
 | clock skew, both levels | at most 100 ps | 123.3 ps at SS (fails), 66.2 ps at FF, on the joined parasitics (own check); the flow's figure from the tile models reads 147.0 ps at SS | T14 |
 | port register skew, top | at most 44.45 ps | 29.2 ps (sign-off) | T14 |
-| clock slew, top | at most 60 ps at TT | 80.3 ps at `act_wr_values[239]_reg/CLK`, 17 of 6,186 clock pins over (sign-off) | T14 |
+| clock slew, top | at most 60 ps at TT | 80.3 ps at `act_wr_values[239]_reg/CLK`, 17 of 6,186 clock pins over (sign-off); the ECO's clock-pin step of commit 28b6c4c reads 59.1 ps at SS on T14's ECO database, not signed off | T14, C1 |
 | clock skew inside the tile | 30 ps at SS (design plan's budget) | 38.8 ps (sign-off `clock_skew_ns`) | R11 |
 | static IR drop, tile | 1.0% | 0.51% (sign-off) | R11 |
 | static IR drop, top | 2.0% | 1.98% (sign-off) | T14 |
