@@ -187,6 +187,21 @@ proc cg_pin_location {iterm} {
 # no move had touched, went from 567.8 to 604.0 ps.
 set cg_max_joins 0
 set cg_max_loads 12
+
+# Whether a clock buffer drives anything besides registers: a buffer,
+# inverter or gate of the tree, a tile or a ram.
+proc cg_drives_tree {inst} {
+  foreach iterm [[cg_output_net $inst] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master] || [string match ICG* $master]
+        || $master eq "stc_tile" || $master in $::rams} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc cg_plan {target step} {
   set removals {}
   set additions {}
@@ -198,9 +213,23 @@ proc cg_plan {target step} {
   dict for {gate iterms} $::cg_gates {
     lappend groups [$::cg_gate_inst($gate) findITerm CLK] clk_*_pad* $iterms
   }
+  # A leaf whose buffer also drives other buffers, gates, tiles or rams is
+  # planned register by register, with each pad in front of one register's
+  # clock pin: a pad in front of the buffer moves its whole subtree. In run
+  # T16, clkbuf_2_1_0_clk_north_west_net_regs drove one register and eight
+  # leaf buffers; the register's group took three pads at the buffer's
+  # input, and the 102 registers of the leaves below, the sequencer's
+  # port registers among them, went from about 520 to 600 to 613 ps at SS.
   dict for {leaf iterms} $::cg_leaves {
     if {$::cg_leaf_gate($leaf) eq ""} {
-      lappend groups [[[ord::get_db_block] findInst $leaf] findITerm A] clk_*_pad* $iterms
+      set inst [[ord::get_db_block] findInst $leaf]
+      if {[cg_drives_tree $inst]} {
+        foreach iterm $iterms {
+          lappend groups $iterm clk_*_pad* [list $iterm]
+        }
+      } else {
+        lappend groups [$inst findITerm A] clk_*_pad* $iterms
+      }
     }
   }
   # port registers
