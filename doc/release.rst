@@ -165,8 +165,16 @@ Open
 * The second build's top (T16): its repair round's incremental global
   route did not end in 82 minutes, and after its clock round the port
   registers read up to 71.7 ps from their mean by the flow's measure
-  (``u_sequencer.wgt_left[5]_reg``, behind three of the round's pads and
-  a 30-load leaf). Neither cause was traced.
+  (``u_sequencer.wgt_left[5]_reg``). The round had planned one register
+  on ``clkbuf_2_1_0_clk_north_west_net_regs`` as a group and put its
+  three pads at that buffer's input, which also drives four leaves and
+  two rams' clock buffers. Commit fcbe478 plans such a leaf register by
+  register. Trial C2 (both ECO rounds of that commit on T16's route) reads
+  the port registers 37.0 ps from their mean after routing; its
+  incremental global route ended and its detailed routes had 0
+  violations, with hold +0.6 ps at FF before the finish stage. Why T16's
+  global route did not end was not traced. A third build, of commit
+  fcbe478 or later, is needed to sign the top off.
 * Skew over both levels: 123.3 ps at SS and 66.2 ps at FF on the joined
   parasitics (``make check-clocks`` on T14; 147.0 ps at SS by the flow's
   figures from the tile models).

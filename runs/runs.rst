@@ -419,6 +419,16 @@ counts are from synthesis. Records of the runs are in this folder.
      - not reached
      - port registers 71.7 ps from their mean after the clock round
      - ``top_closure.rst``
+   * - C2
+     - top
+     - trial: both ECO rounds of 33407ad (leaves planned register by register) on T16's route
+     - -41.9 (SS, extracted, before the swaps)
+     - -574.7
+     - +0.6 ps
+     - 0
+     - 0 (router)
+     - port registers 37.0 ps from their mean (T16: 71.7); worst clock pin 57.7 ps at SS
+     - ``top_closure.rst``
    * - B1
      - top
      - bench, coverage and mutants on the RTL

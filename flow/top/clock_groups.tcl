@@ -216,10 +216,12 @@ proc cg_plan {target step} {
   # A leaf whose buffer also drives other buffers, gates, tiles or rams is
   # planned register by register, with each pad in front of one register's
   # clock pin: a pad in front of the buffer moves its whole subtree. In run
-  # T16, clkbuf_2_1_0_clk_north_west_net_regs drove one register and eight
-  # leaf buffers; the register's group took three pads at the buffer's
-  # input, and the 102 registers of the leaves below, the sequencer's
-  # port registers among them, went from about 520 to 600 to 613 ps at SS.
+  # T16, clkbuf_2_1_0_clk_north_west_net_regs drove one register, four leaf
+  # buffers, two ram clock buffers and two pads; the register's group took
+  # three pads at the buffer's input, and the 102 registers of the four
+  # leaves below it, the sequencer's port registers among them, went to
+  # 597 to 613 ps at SS; planned this way (trial C2) they read 495 to 512
+  # ps.
   dict for {leaf iterms} $::cg_leaves {
     if {$::cg_leaf_gate($leaf) eq ""} {
       set inst [[ord::get_db_block] findInst $leaf]

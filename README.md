@@ -42,7 +42,12 @@ a clean checkout (`doc/release.rst`).
   databases. Its top (T16) was stopped in the ECO's repair round, whose
   incremental global route had not ended after 82 minutes, so the top
   has no sign-off run from this build. After its clock round the flow
-  read the port registers up to 71.7 ps from their mean (T14: 37.1 ps).
+  read the port registers up to 71.7 ps from their mean (T14: 37.1 ps):
+  the round had put three pads in front of a buffer that drives one
+  register, four leaves and two rams' clock buffers. Commit fcbe478
+  plans such a leaf register by register; trial C2 of both ECO rounds on
+  T16's route reads the port registers 37.0 ps from their mean, and its
+  routes end with 0 violations (`runs/top_closure.rst`).
 - The clock-pin step was read on T14's ECO database (trial C1): the worst
   clock pin fell from 83.3 to 59.1 ps at SS. With the reference pass,
   flat timing passes on T14's files at SS and FF in both modes
