@@ -56,8 +56,8 @@ commit 28b6c4c:
        checkout of commit 28b6c4c
      - pass at SS and FF in both modes: worst hold of the top's own paths +17.2 ps (SS, func), +14.9 ps (SS, shift), +6.0 ps (FF, both modes)
 
-No ``make handoff``, ``make check-model`` or top run was made on the
-second build.
+No top sign-off run, ``make handoff`` or ``make check-model`` was made on
+the second build; the hand-off views are those of the first build.
 
 First build
 ~~~~~~~~~~~

@@ -329,8 +329,8 @@ and after the ECO +5.8 ps and hold +2.7 ps by the flow's figures (R11:
 +5.3 and +3.0). The step that differs was not traced; the detailed router
 ran beside other jobs in both builds.
 
-The top of the build had not reached its final database when the session
-ended, so the build's own sign-off runs did not start. The tile was
+The top of the build had not reached its final database when the build
+was stopped, so the build's own sign-off runs did not start. The tile was
 signed off in runs of its own on the build's databases, from a checkout of
 commit 28b6c4c with ``build/`` linked to the build's folder: a record run
 (8 threads), then a release run against that record (8 threads).
