@@ -69,9 +69,11 @@ source flow/top/port_registers.tcl
 set pad_cell BUFx4_ASAP7_75t_L
 set strong_cell BUFx24_ASAP7_75t_L
 # Sign-off holds every register on a port path within 44.45 ps (5% of the
-# period) of their mean at each corner. The clock round plans to 25 ps and
-# the design is held to 35 ps at SS and FF (make check-clocks), to leave room
-# for routing and the typical corner.
+# period) of their mean at each corner, and the plan's budget is 35 ps. The
+# clock round plans to 25 ps, to leave room for routing and the other
+# corners. The flow prints its own figure (late arrivals at SS, derated) at
+# the clock tree stage and after each ECO round; the figure at each corner
+# against the budget is sign-off's port skew, since no own check repeats it.
 set port_bound 25.0
 
 # ECO round on the routed database
