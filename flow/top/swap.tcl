@@ -36,7 +36,161 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-repair_timing -setup -sequence vt_swap -setup_margin 10 -max_passes 50
+# Pin swaps are barred: they move nets between pins, which the routed wires
+# do not follow, and finish.tcl makes master swaps only. In trial C3 the
+# resizer's two pin swaps took the worst setup from -17.7 to -3.9 ps in this
+# session, and the finish stage read -17.7 ps without them.
+repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin 10 -max_passes 50
+tee -file $report.swap.txt -append {report_worst_slack -max -digits 1}
+tee -file $report.swap.txt -append {report_worst_slack -min -digits 1}
+
+# Useful skew by threshold voltage on the clock tree. Where setup still
+# misses after the data cells' swaps, every cell on the path may already be
+# SLVT (trial C3: wgt_valid into the sequencer's wgt_ready_reg and
+# wgt_word registers, -17.7 ps at SS, their clock 30 ps before the port
+# registers' mean). The clock buffer that drives such a register (or, if
+# that one has no slower flavour, the buffer before it) is then swapped to
+# the next slower flavour, which delays its registers without a new
+# footprint, so that no wire changes. A hold miss gets the opposite swap,
+# to the next faster flavour. A swap is kept only if it improves the miss
+# that it was made for (setup: the total negative slack; hold: the worst
+# slack), the other check stays at or above its value before the step or
+# at 0 ps for setup and 3 ps for hold (func and shift paths, both corners),
+# the worst setup slack gets no worse, no load of the buffer reads more
+# than 55 ps of slew at SS (sign-off's clock limit is 60 ps at TT), and the
+# port registers' farthest distance from their mean stays within 35 ps or
+# does not grow.
+proc next_flavour {master_name direction} {
+  if {![regexp {^(.*_ASAP7_75t)_(SL|L|R)$} $master_name -> base flavour]} {
+    return ""
+  }
+  set order {SL L R}
+  set index [expr {[lsearch $order $flavour] + ($direction eq "slower" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set name ${base}_[lindex $order $index]
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
+}
+
+proc net_driver {net} {
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# the worst slew at SS over the loads of an instance's output
+proc load_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} continue
+      set name [string map {\\ {}} "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {[llength $pin] != 1} {
+        error "swap: no timing pin for $name"
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+# clock buffers that may move the capture register of a miss
+proc skew_candidates {check direction} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay [expr {$check eq "setup" ? "max" : "min"}] -slack_max 0 \
+      -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set driver [net_driver [$clock_pin getNet]]
+    for {set level 0} {$level < 2 && $driver ne "NULL"} {incr level} {
+      set master [[$driver getMaster] getName]
+      if {![regexp {^BUF} $master]} break
+      if {[next_flavour $master $direction] ne ""} {
+        if {$driver ni $candidates} {
+          lappend candidates $driver
+        }
+        break
+      }
+      set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+  }
+  return $candidates
+}
+
+proc skew_state {} {
+  return [list [worst_slack -max] [total_negative_slack -max] [worst_slack -min] \
+    [lindex [port_register_skew $::port_names] 1]]
+}
+
+# one step of swaps for the misses of one check; returns the swaps kept
+proc skew_step {check summary} {
+  lassign [skew_state] wns tns whs port_far
+  set direction [expr {$check eq "setup" ? "slower" : "faster"}]
+  set setup_floor [expr {min($wns, 0.0)}]
+  set hold_floor [expr {min($whs, 3.0)}]
+  puts $summary [format "clock skew step (%s): before, setup %.1f ps (total %.1f), hold %.1f ps, port registers %.1f ps from their mean" \
+    $check $wns $tns $whs $port_far]
+  set kept 0
+  set refused [dict create]
+  for {set pass 1} {$pass <= 6 && ($check eq "setup" ? $wns < 0 : $whs < 0)} {incr pass} {
+    set tried 0
+    foreach inst [skew_candidates $check $direction] {
+      if {[dict exists $refused [$inst getName]]} continue
+      incr tried
+      set was [[$inst getMaster] getName]
+      set to [next_flavour $was $direction]
+      $inst swapMaster [[ord::get_db] findMaster $to]
+      lassign [skew_state] wns2 tns2 whs2 port_far2
+      set slew [load_slew $inst]
+      if {$check eq "setup"} {
+        set better [expr {$tns2 > $tns + 0.05 && $wns2 >= $wns - 0.05 && $whs2 >= $hold_floor}]
+      } else {
+        set better [expr {$whs2 > $whs + 0.05 && $wns2 >= $setup_floor && $tns2 >= $tns - 0.05}]
+      }
+      set ok [expr {$better && $slew <= 55.0 && ($port_far2 <= 35.0 || $port_far2 <= $port_far + 0.05)}]
+      puts $summary [format "  pass %d: %s %s -> %s: setup %.1f (total %.1f), hold %.1f, slew %.1f, port registers %.1f: %s" \
+        $pass [string map {\\ {}} [$inst getName]] $was $to $wns2 $tns2 $whs2 $slew $port_far2 [expr {$ok ? "kept" : "refused"}]]
+      if {$ok} {
+        incr kept
+        lassign [list $wns2 $tns2 $whs2 $port_far2] wns tns whs port_far
+      } else {
+        $inst swapMaster [[ord::get_db] findMaster $was]
+        dict set refused [$inst getName] 1
+      }
+    }
+    if {$tried == 0} break
+  }
+  puts $summary [format "clock skew step (%s): %d clock buffers swapped; setup %.1f ps (total %.1f), hold %.1f ps, port registers %.1f ps from their mean" \
+    $check $kept $wns $tns $whs $port_far]
+  return $kept
+}
+
+source flow/top/port_registers.tcl
+set port_names [port_register_names]
+unset_case_analysis [get_ports {scan_en test_mode}]
+set summary [open $report.swap.txt a]
+set kept [skew_step hold $summary]
+incr kept [skew_step setup $summary]
+close $summary
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+if {$kept > 0} {
+  repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin 10 -max_passes 50
+}
 tee -file $report.swap.txt -append {report_worst_slack -max -digits 1}
 tee -file $report.swap.txt -append {report_worst_slack -min -digits 1}
 
