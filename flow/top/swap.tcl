@@ -40,7 +40,30 @@ global_route -start_incremental
 # do not follow, and finish.tcl makes master swaps only. In trial C3 the
 # resizer's two pin swaps took the worst setup from -17.7 to -3.9 ps in this
 # session, and the finish stage read -17.7 ps without them.
-repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin 10 -max_passes 50
+#
+# The resizer's last phase also sizes cells (two sized up in trial C3b);
+# a size changes the footprint, which routed wires do not follow, so every
+# change of master that is not a threshold-voltage swap is put back.
+proc same_cell {a b} {
+  return [expr {[string map {_SL "" _L "" _R ""} $a] eq [string map {_SL "" _L "" _R ""} $b]}]
+}
+proc vt_repair {report} {
+  repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin 10 -max_passes 50
+  set undone 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name]} continue
+    set was [dict get $::before $name]
+    if {[[$inst getMaster] getName] ne $was && ![same_cell [[$inst getMaster] getName] $was]} {
+      $inst swapMaster [[ord::get_db] findMaster $was]
+      incr undone
+    }
+  }
+  set out [open $report a]
+  puts $out "threshold-voltage repair: $undone other master changes put back"
+  close $out
+}
+vt_repair $report.swap.txt
 tee -file $report.swap.txt -append {report_worst_slack -max -digits 1}
 tee -file $report.swap.txt -append {report_worst_slack -min -digits 1}
 
@@ -58,8 +81,12 @@ tee -file $report.swap.txt -append {report_worst_slack -min -digits 1}
 # at 0 ps for setup and 3 ps for hold (func and shift paths, both corners),
 # the worst setup slack gets no worse, no load of the buffer reads more
 # than 55 ps of slew at SS (sign-off's clock limit is 60 ps at TT), and the
-# port registers' farthest distance from their mean stays within 35 ps or
-# does not grow.
+# port registers' farthest distance from their mean, by the flow's measure,
+# stays within 40 ps or does not grow. That measure takes late arrivals
+# with the SS derate and read 36.8 ps on trial C3b's database, where
+# sign-off read 30.1 ps against its bound of 44.45 ps; a first limit of
+# 35 ps refused a swap that took setup from -17.9 to -5.9 ps there for
+# 0.2 ps more.
 proc next_flavour {master_name direction} {
   if {![regexp {^(.*_ASAP7_75t)_(SL|L|R)$} $master_name -> base flavour]} {
     return ""
@@ -162,7 +189,7 @@ proc skew_step {check summary} {
       } else {
         set better [expr {$whs2 > $whs + 0.05 && $wns2 >= $setup_floor && $tns2 >= $tns - 0.05}]
       }
-      set ok [expr {$better && $slew <= 55.0 && ($port_far2 <= 35.0 || $port_far2 <= $port_far + 0.05)}]
+      set ok [expr {$better && $slew <= 55.0 && ($port_far2 <= 40.0 || $port_far2 <= $port_far + 0.05)}]
       puts $summary [format "  pass %d: %s %s -> %s: setup %.1f (total %.1f), hold %.1f, slew %.1f, port registers %.1f: %s" \
         $pass [string map {\\ {}} [$inst getName]] $was $to $wns2 $tns2 $whs2 $slew $port_far2 [expr {$ok ? "kept" : "refused"}]]
       if {$ok} {
@@ -189,7 +216,7 @@ incr kept [skew_step setup $summary]
 close $summary
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {$kept > 0} {
-  repair_timing -setup -sequence vt_swap -skip_pin_swap -setup_margin 10 -max_passes 50
+  vt_repair $report.swap.txt
 }
 tee -file $report.swap.txt -append {report_worst_slack -max -digits 1}
 tee -file $report.swap.txt -append {report_worst_slack -min -digits 1}
