@@ -79,8 +79,8 @@ tee -file $report.swap.txt -append {report_worst_slack -min -digits 1}
 # that it was made for (setup: the total negative slack; hold: the worst
 # slack), the other check stays at or above its value before the step or
 # at 0 ps for setup and 3 ps for hold (func and shift paths, both corners),
-# the worst setup slack gets no worse, no load of the buffer reads more
-# than 55 ps of slew at SS (sign-off's clock limit is 60 ps at TT), and the
+# the worst setup slack gets no worse, no clock pin below the buffer reads
+# more than 55 ps of slew at SS (sign-off's clock limit is 60 ps at TT), and the
 # port registers' farthest distance from their mean, by the flow's measure,
 # stays within 40 ps or does not grow. That measure takes late arrivals
 # with the SS derate and read 36.8 ps on trial C3b's database, where
@@ -115,13 +115,19 @@ proc net_driver {net} {
   return NULL
 }
 
-# the worst slew at SS over the loads of an instance's output
-proc load_slew {inst} {
+# the worst slew at SS over the clock pins that an instance's output
+# reaches through buffers and inverters (the pins that sign-off's clock
+# slew limit reads)
+proc load_slew {inst {depth 0}} {
   set worst 0.0
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
     foreach load [[$iterm getNet] getITerms] {
       if {[$load isOutputSignal]} continue
+      if {[regexp {^(BUF|INV)} [[[$load getInst] getMaster] getName]] && $depth < 6} {
+        set worst [expr {max($worst, [load_slew [$load getInst] [expr {$depth + 1}]])}]
+        continue
+      }
       set name [string map {\\ {}} "[[$load getInst] getName]/[[$load getMTerm] getName]"]
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
       if {[llength $pin] != 1} {
