@@ -421,13 +421,33 @@ counts are from synthesis. Records of the runs are in this folder.
      - ``top_closure.rst``
    * - C2
      - top
-     - trial: both ECO rounds of 33407ad (leaves planned register by register) on T16's route
+     - trial: both ECO rounds of fcbe478 (leaves planned register by register) on T16's route
      - -41.9 (SS, extracted, before the swaps)
      - -574.7
      - +0.6 ps
      - 0
      - 0 (router)
      - port registers 37.0 ps from their mean (T16: 71.7); worst clock pin 57.7 ps at SS
+     - ``top_closure.rst``
+   * - C3
+     - top
+     - trial: finish stage and sign-off's clocks, slack and electrical on C2 (flow of 3da48b7)
+     - -16.2 (sign-off, SS)
+     - -113.6
+     - +0.6 ps
+     - n/a
+     - n/a
+     - clocks pass: worst clock pin 43.4 ps at TT, port registers 30.1 ps from their mean at SS
+     - ``top_closure.rst``
+   * - C3d
+     - top
+     - trial: C3 with the clock step of the swap session (commit 7d00f05)
+     - +4.0 (sign-off, SS)
+     - 0
+     - +0.6 ps
+     - n/a
+     - n/a
+     - clocks, slack and electrical pass; 4 clock buffers to RVT; port registers 23.5 ps from their mean at SS
      - ``top_closure.rst``
    * - B1
      - top
