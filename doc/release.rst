@@ -6,10 +6,81 @@ Release 1.2
 
 Release 1.2 keeps the RTL of release 1.1 and changes the constraints, the
 flow, the checks and the documents. **The tile signs off; the top does not
-yet.** The first build (commit 9b07323: tile R11, top T14) left the top's
-clocks check open on clock slew at 17 pins, and the skew over both levels
-misses. The second build (commit 28b6c4c) signed off its tile (R12) and
-did not finish its top (T16).
+yet.** The third build (commit 7d00f05: tile R13, top T17) is the one that
+the README quotes: its top passes every check but drc, which finds one
+V1 spacing marker of the tile's layout in two tile copies. The first
+build (commit 9b07323: tile R11, top T14) left the top's clocks check open
+on clock slew at 17 pins. The second build (commit 28b6c4c) signed off its
+tile (R12) and did not finish its top (T16). The skew over both levels
+misses in every build.
+
+Third build
+~~~~~~~~~~~
+
+The third build is ``make signoff SIGNOFF_FLAGS=--record`` with 12
+threads in a clean checkout of commit 7d00f05, with ``build/`` linked to
+an empty folder, started at 13:11 UTC on 26 December; nothing was pulled
+into the checkout while it ran. Against the second build's flow, commit
+fcbe478 plans, register by register, a clock-round leaf whose buffer also
+drives buffers, gates, tiles or rams (trial C2), and commits 156a112 to 7d00f05 change the
+finish stage's swap session (trials C3 to C3d): it bars pin swaps, which
+the finish stage cannot replay on routed wires, puts back any size change
+of the resizer's last phase, and swaps the clock buffers of early capture
+registers to a slower threshold voltage where setup still misses (a
+faster one for hold), each swap kept only if it helps and no other check
+gets worse (``runs/top_closure.rst``).
+
+The tile (R13) reached its final database at 15:01 and repeats R12 byte
+for byte in its DEF, netlist and views; the top (T17) started from the
+same views, repeated T16's routed database and C2's ECO database byte for
+byte, and reached its final database at 16:02.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - tile record run (3 threads, from a checkout of commit 7d00f05 on
+       the build's databases, before the top was finished)
+     - SIGNOFF PASS, 27 passed
+   * - tile release run against that record (3 threads)
+     - SIGNOFF PASS, 28 passed (lock and record compared)
+   * - tile record run in the build (12 threads)
+     - SIGNOFF PASS, 27 passed
+   * - top record run in the build (12 threads)
+     - SIGNOFF FAIL, 28 passed; failed drc: 2 V1.S.2 markers, in
+       ``u_tile_r0_c0`` and ``u_tile_r1_c3`` at the same place in the
+       tile's frame (333 of 1,664 windows checked); setup +4.0 ps at SS,
+       hold +0.6 ps at FF, clock slew 43.4 ps at TT, port registers 23.5,
+       19.1 and 22.0 ps from their mean at SS, TT and FF, lvs 7 of 7, drop
+       1.98%
+   * - own checks in the build
+     - pass: SLVT (tile 6.8%, top 2.3%), utilization, pin offsets (2,319
+       pairs), four-state, scan shift, flat timing at SS and FF in both
+       modes (worst boundary hold +8.7 ps at FF; top's own setup +1.9 ps at
+       SS), scan-out proof, clock insertion (563.0 ps at SS); fail: skew
+       over both levels at SS (107.6 ps against 100; 56.6 ps at FF). The
+       build's ``make signoff`` ended with exit status 2 at 17:26
+   * - top release run (4 threads, from a checkout of commit 7d00f05 with
+       the build's ``runs/signoff.csv``)
+     - TOP_RELEASE_ROW
+   * - ``make handoff``
+     - 21 views and MANIFEST.txt (from a checkout of commit 7d00f05 on the
+       build's databases)
+   * - ``make check-model``
+     - passes at SS and FF: every hold path within 6.6 ps of flat timing
+       (bound 10 ps); the model reads hold at most 5.2 ps better than flat
+       (``wgt_in`` of ``u_tile_r0_c0`` at SS), and setup up to 29.8 ps
+       better at SS (``act_ctl_in[0]`` of ``u_tile_r1_c0``)
+
+The drc markers lie where the tile's clock gate copy
+``u_fifo.g_entry[0].u_gate.u_icg_clone3`` abuts the first buffers of
+entry 6's and entry 7's copies (BUFx24), at (56.87, 67.13) in the tile's
+frame. The tile's own runs check 36 of its 100 windows and did not draw
+that one. The layout of every tile copy carries it, so the fix is in the
+tile's clock tree stage, and then the tile, its views and the top are
+built again; whether other windows of the tile hold more such markers
+was not read.
 
 Second build
 ~~~~~~~~~~~~
@@ -155,42 +226,34 @@ What changed, with the run that measured it
 Open
 ~~~~
 
-* Top clock slew: 17 clock pins read up to 80.3 ps at TT against 60 in
-  T14, on two leaves that routing left slow
-  (``clknet_4_13__leaf_u_pruner.high_clk``, a BUFx12 with 14 loads, and
-  ``clknet_leaf_1_clk_west_tap_net``, a BUFx8 with 30). The ECO's
-  clock-pin step of commit 28b6c4c takes the worst to 59.1 ps at SS on
-  T14's ECO database (trial C1); no sign-off run has read it, because the
-  second build's top (T16) did not finish.
-* The second build's top (T16): its repair round's incremental global
-  route did not end in 82 minutes, and after its clock round the port
-  registers read up to 71.7 ps from their mean by the flow's measure
-  (``u_sequencer.wgt_left[5]_reg``). The round had planned one register
-  on ``clkbuf_2_1_0_clk_north_west_net_regs`` as a group and put its
-  three pads at that buffer's input, which also drives four leaves and
-  two rams' clock buffers. Commit fcbe478 plans such a leaf register by
-  register. Trial C2 (both ECO rounds of that commit on T16's route) reads
-  the port registers 37.0 ps from their mean after routing; its
-  incremental global route ended and its detailed routes had 0
-  violations, with hold +0.6 ps at FF before the finish stage. Why T16's
-  global route did not end was not traced. A third build, of commit
-  fcbe478 or later, is needed to sign the top off.
-* Skew over both levels: 123.3 ps at SS and 66.2 ps at FF on the joined
-  parasitics (``make check-clocks`` on T14; 147.0 ps at SS by the flow's
-  figures from the tile models).
-  The clock round keeps the port registers within their bound of the
-  drain's word-gate groups that no pad brings earlier, so every top
-  register lies after the tiles' window. Trial X8 adds two pads on each
-  tile clock pin and read 83.8 ps on T13 by the same measure
-  (``runs/top_closure.rst``); it is not in this release.
-* Flat timing missed hold at SS on the top's own input path from
-  ``res_ready`` (-28.6 ps) in the first build, where the top's sign-off
-  reads +18.8 ps. The cause was the port budgets' register: flat, the
-  tiles' earlier registers joined the mean that it is chosen from. With
-  the reference pass of commit 28b6c4c the check passes on T14's files
-  (worst hold of the top's own paths +17.2 ps at SS and +6.0 ps at FF, both modes).
-* The tile's register spread (38.8 ps at SS by sign-off) misses its
-  budget of 30 ps.
+* Top drc (third build): two V1.S.2 markers, which are one marker of the
+  tile's layout drawn in two tile copies (above). The tile's own sign-off
+  did not draw its window. The tile's clock tree stage must keep the gate
+  copies' first buffers apart from other gates; then the tile, its views
+  and the top are built again.
+* Skew over both levels: 107.6 ps at SS and 56.6 ps at FF on the joined
+  parasitics (``make check-clocks`` on T17; T14: 123.3 ps), from the
+  earliest tile register in ``u_tile_r1_c0`` at 455.4 ps to the latest top
+  register at 563.0 ps; 132.2 ps at SS by the flow's figures from the tile
+  models. The clock round keeps the
+  port registers within their bound of the drain's word-gate groups that
+  no pad brings earlier, so every top register lies after the tiles'
+  window. Trial X8 adds two pads on each tile clock pin and read 83.8 ps
+  on T13 by the flow's measure (``runs/top_closure.rst``); it is not in
+  this release.
+* The tile's register spread misses its budget of 30 ps at SS (sign-off's
+  ``clock_skew_ns`` 34.0 ps on R12 and R13).
+* Hold at FF on the top is +0.6 ps by sign-off in T17 (a scan hop inside
+  the weight bank's ``u_values_high``), which the repair round left at
+  that figure; it passes, with no margin.
+* Why T16's incremental global route did not end in 82 minutes was not
+  traced; T17 ran the ECO of commit fcbe478, whose clock round plans that
+  leaf register by register, on the same routed database, and its route
+  ended.
+
+Closed in the third build: the top's clock slew (80.3 ps at TT in T14,
+43.4 ps in T17) and setup on ``wgt_valid`` (-16.2 ps in trial C3, +4.0 ps
+in T17).
 
 Release 1.1
 -----------

@@ -449,6 +449,26 @@ counts are from synthesis. Records of the runs are in this folder.
      - n/a
      - clocks, slack and electrical pass; 4 clock buffers to RVT; port registers 23.5 ps from their mean at SS
      - ``top_closure.rst``
+   * - R13
+     - tile
+     - third release 1.2 build (7d00f05, clean checkout, 12 threads); R12's flow, same DEF and views as R12
+     - +5.7 (sign-off)
+     - 0
+     - +5.0 ps at FF
+     - 0
+     - 0 (sign-off, 36 of 100 windows)
+     - 5,636 um2 of cells; record and release runs SIGNOFF PASS
+     - ``tile_rebuild.rst``
+   * - T17
+     - top
+     - third release 1.2 build on R13; routed database T16's, ECO C2's, finish C3d's
+     - +4.0 (sign-off)
+     - 0
+     - +0.6 ps at FF
+     - 0
+     - 2 (V1.S.2 inside two tile copies, 333 of 1,664 windows)
+     - record run SIGNOFF FAIL, 28 passed, failed drc only; clock slew 43.4 ps at TT; port registers 23.5 ps from their mean at SS
+     - ``top_closure.rst``
    * - B1
      - top
      - bench, coverage and mutants on the RTL

@@ -15,16 +15,16 @@ stc_tile,timed_endpoints,30930
 stc_tile,wire_length_um,206551
 stc_top,bench_cycles,4180
 stc_top,bench_sustained_permille,979
-stc_top,cell_area_um2,4582.22
+stc_top,cell_area_um2,4646.18
 stc_top,core_area_um2,158421
 stc_top,die_area_um2,161984
 stc_top,excepted_endpoints,180
 stc_top,exceptions,17
-stc_top,hold_slack_ns,0.005986
+stc_top,hold_slack_ns,0.000636
 stc_top,max_delays_ns,0.889
 stc_top,period_ns,0.889
-stc_top,power_mw,293.601
-stc_top,setup_slack_ns,0.008071
+stc_top,power_mw,293.74
+stc_top,setup_slack_ns,0.003957
 stc_top,synth_cells,20559
 stc_top,timed_endpoints,35844
-stc_top,wire_length_um,536997
+stc_top,wire_length_um,541308

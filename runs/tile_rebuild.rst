@@ -363,3 +363,46 @@ and 210.2 ps), clock slew 36.6 ps, drop 0.52%, 31,217 placed cells at
 
 The picture is R12's final layout (``build/tile/reports/6_final.png`` of
 the build).
+
+R13: the tile of the third release 1.2 build
+--------------------------------------------
+
+R13 is the tile of the third release 1.2 build: ``make signoff
+SIGNOFF_FLAGS=--record`` at 12 threads in a clean checkout of commit
+7d00f05 with ``build/`` linked to an empty folder, started at 13:11 UTC on
+26 December. The tile's flow is R12's. The tile reached its final
+database at 15:01 (detailed routing 52 minutes, the ECO 54).
+
+R13 repeats R12: its final DEF, netlist and three timing views are the
+same byte for byte as R12's (its SPEF differs in the date line only).
+So the top of the build starts from the same tile views as T16 did.
+
+To let the release run start before the top was finished, the tile was
+signed off in runs of its own on the build's databases, from a checkout of
+commit 7d00f05 with ``build/`` linked to the build's folder: a record run
+(3 threads) as soon as the views were written, then a release run against
+that record (3 threads). The build's own record run of the tile follows
+its top, as ``make signoff`` orders them.
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS stc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+and the release run:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS stc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The figures are R12's: setup +5.7 ps at SS, hold +5.0 ps at FF,
+``clock_skew_ns`` 34.0 ps, ``clock_latency_ns`` 209.9 ps, clock slew
+36.6 ps, drop 0.52%, 31,217 placed cells at 65.7%, 22.72 mW, and the
+record run wrote ``runs/signoff.csv`` unchanged. Since the layout is
+R12's, R12's picture above is R13's too.

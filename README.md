@@ -9,7 +9,7 @@ conversion to FP32. The design is hardened as `stc_tile` (a logic-only
 partition of four PEs, placed eight times in a 2 x 4 array) and `stc_top`
 (ten SRAMs, pruner, sequencer, feeders, drain and AHB-Lite registers).
 
-![Top level routed (run T14, release 1.2)](runs/img/top_route_t14.png)
+![Top level routed (run T17, release 1.2)](runs/img/top_route_t17.png)
 
 The specification is in `doc/interface.rst` (ports, formats, registers,
 resets) and `doc/plan.rst` (structure, clocking, floorplan, budgets). The
@@ -19,52 +19,49 @@ the release notes `doc/release.rst`, and the runs are recorded in `runs/`.
 
 ## Status
 
-**Release 1.2 signs off the tile and not yet the top.** It has two
-builds, each one `make signoff SIGNOFF_FLAGS=--record` with 12 threads in
-a clean checkout (`doc/release.rst`).
+**Release 1.2 signs off the tile and not yet the top.** Its third build,
+`make signoff SIGNOFF_FLAGS=--record` with 12 threads in a clean checkout
+of commit 7d00f05 (tile run R13, top run T17; `doc/release.rst`), gives:
 
-- The first build, of commit 9b07323 (tile run R11, top run T14), is the
-  one that the table below quotes. The tile's release run ends SIGNOFF
-  PASS with 28 passed. The top's release run ends SIGNOFF FAIL with 29
-  passed and one failure, clocks: 17 clock pins read up to 80.3 ps at TT
-  against 60, on two leaves that routing left slow. Its sign-off passes
-  setup, hold, slew, drop, DRC, lvs (7 of 7, wells included) and every
-  check of function. The skew over both levels misses (123.3 ps at SS on
-  the joined parasitics; 66.2 ps at FF). Two files of commit 9b07323 did
-  not fit its build and were corrected afterwards without touching
-  anything the flow reads: two stale pending rows of the tile (commit
-  a492ead) and the scan shift check's model of the tile's new clock gate
-  (commit 495532a).
-- The second build, of commit 28b6c4c, adds a clock-pin slew step to the
-  top's ECO and a reference pass to the flat timing check. Its tile (R12)
-  signs off: record run SIGNOFF PASS with 27 passed, release run SIGNOFF
-  PASS with 28 passed, both in runs of their own on the build's
-  databases. Its top (T16) was stopped in the ECO's repair round, whose
-  incremental global route had not ended after 82 minutes, so the top
-  has no sign-off run from this build. After its clock round the flow
-  read the port registers up to 71.7 ps from their mean (T14: 37.1 ps):
-  the round had put three pads in front of a buffer that drives one
-  register, four leaves and two rams' clock buffers. Commit fcbe478
-  plans such a leaf register by register; trial C2 of both ECO rounds on
-  T16's route reads the port registers 37.0 ps from their mean, and its
-  routes end with 0 violations (`runs/top_closure.rst`).
-- The clock-pin step was read on T14's ECO database (trial C1): the worst
-  clock pin fell from 83.3 to 59.1 ps at SS. With the reference pass,
-  flat timing passes on T14's files at SS and FF in both modes
-  (worst hold of the top's own paths +17.2 ps at SS and +6.0 ps at FF); the first build's miss on `res_ready` (-28.6 ps) came
-  because the flat session chose the port budgets' register from a mean
-that took in the tiles' registers.
+- Tile (R13, the same layout and views as R12): record run SIGNOFF PASS
+  with 27 passed, release run SIGNOFF PASS with 28 passed.
+- Top (T17): record run SIGNOFF FAIL with 28 passed and one failure, drc:
+  two V1.S.2 markers (V1 corner-to-corner spacing), both inside tile
+  copies (`u_tile_r0_c0` and `u_tile_r1_c3`) at the same place in the
+  tile's frame, where a clock gate copy abuts the first buffers of two
+  other gate copies. The tile's own runs check 36 of its 100 windows and
+  did not draw that one. Setup (+4.0 ps at SS), hold (+0.6 ps at FF),
+  clocks (slew 43.4 ps at TT against 60; port registers 23.5, 19.1 and
+  22.0 ps from their mean at SS, TT and FF), slew, drop (1.98%), lvs
+  (7 of 7) and every check of function pass.
+- The top's clock slew, open in the first build (80.3 ps at TT), is
+  closed by the ECO's clock-pin step. Setup, which missed by 16.2 ps at SS
+  on `wgt_valid` with the flow of commit 3da48b7 on the same ECO
+  database (trial C3), is closed
+  by a clock step of the swap session: four clock buffers of early
+  capture registers swapped to RVT, with no wire changed
+  (`runs/top_closure.rst`).
+- The own checks of the build pass SLVT share, utilization, pin offsets,
+  four-state simulation, scan shift, flat timing at SS and FF in both
+  modes, the scan-out proof and clock insertion (563.0 ps at SS). The skew
+  over both levels misses: 107.6 ps at SS on the joined parasitics
+  against 100 (T14: 123.3 ps), 56.6 ps at FF.
+- On the same databases, from a checkout of the same commit: the top's
+  release run TOP_RELEASE_SHORT; `make handoff` wrote 21 views and the
+  manifest; `make check-model` passes at SS and FF, every hold path
+  within 6.6 ps of flat timing (bound 10 ps).
 
-`signoff/pending` lists the top's clock slew and the skew over both levels
-with their evidence.
+`signoff/pending` lists the skew over both levels, the tile's register
+spread against its budget and the tile's V1.S.2 marker with their
+evidence.
 
 Release 1.2 changes, each with the run that measured it:
 
 - Tile clock tree: the clock gates are copied beside every 40 of their
   registers, swapped to ICGx4DC, and moved apart at the clock tree stage
   so that no two stand side by side or stacked. Sign-off clock skew inside
-  the tile falls from 53.2 ps (R9) to 38.8 ps (R11), against a budget of
-  30 ps, and the insertion by 34 ps. R10's two V1 spacing markers are gone
+  the tile falls from 53.2 ps (R9) to 38.8 ps (R11) and 34.0 ps (R12 and
+  R13), against a budget of 30 ps, and the insertion by 34 ps. R10's two V1 spacing markers are gone
   in R11 (`runs/tile_rebuild.rst`).
 - Tile ECO: a buffer that drives more than 80 loads gets a second copy on
   the same input, so no stage is added; R10's slew miss at FF (328.1 ps on
@@ -77,6 +74,16 @@ Release 1.2 changes, each with the run that measured it:
   X6 and T13). Its target stays within the port bound of the groups that
   cannot move. T14's port register skew reads 29.2 ps at sign-off
   (T12: 50.3 ps) and its insertion 579.9 ps by the flow's figures.
+- Top clock pins: the ECO splits every clock net with a clock pin above
+  50 ps at SS, or sizes up its driver; the worst clock pin reads 43.4 ps
+  at TT in T17 (T14: 80.3 ps against 60). A clock-round leaf whose buffer
+  also drives buffers, gates, tiles or rams is planned register by
+  register (trial C2).
+- Top finish: the swap session makes threshold-voltage swaps only, and
+  where setup still misses it swaps the clock buffers of the early capture
+  registers to a slower threshold voltage (a faster one for hold), with
+  no wire changed; in T17 four clock buffers to RVT took setup from
+  -17.9 to +3.8 ps by the flow's figures (+4.0 ps at sign-off).
 - SRAM setup and hold values carry a 10% derate. Every figure that ends at
   an SRAM pin rests on the kit's typical-only model.
 - Tile timing views carry the earliest clock-to-output and the derated
@@ -92,7 +99,36 @@ Release 1.2 changes, each with the run that measured it:
 
 ### Release 1.2 against the targets
 
-Every figure below comes from the release 1.2 build (tile R11, top T14,
+Every figure below comes from the third release 1.2 build (tile R13, top
+T17, commit 7d00f05): sign-off figures from its record runs, own-check
+figures from the own checks of the same `make signoff`. Figures that end
+at an SRAM pin rest on the kit's typical-only SRAM model.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| compute clock, tile | 889 ps | setup +5.7 ps at SS, hold +5.0 ps at FF (sign-off) | R13 |
+| compute clock, top | 889 ps | setup +4.0 ps at SS, hold +0.6 ps at FF (sign-off) | T17 |
+| tile-to-tile pin offsets | all zero | 2,319 pairs at zero | T17 |
+| flat timing, tile to tile | setup and hold met at SS and FF | met on joined parasitics in both modes; worst hold +33.7 ps at FF, worst setup +124.3 ps at SS | T17 |
+| flat timing, top to tile and tile to top | setup and hold met at SS and FF | met in both modes; worst hold +8.7 ps at FF (`col_wgt[562]_reg` into `u_tile_r0_c3`), worst setup +279.8 ps at SS | T17 |
+| flat timing, top's own paths | setup and hold met at SS and FF | met in both modes; worst setup +1.9 ps at SS (`wgt_valid` into `u_sequencer.buffer_ok_reg`; sign-off +4.0 ps), worst hold +0.6 ps at FF | T17 |
+| clock insertion at SS | at most 595 ps | 563.0 ps at SS on the joined parasitics (own check); neighbouring tile clock pins within 21.3 ps | T17 |
+| clock skew, both levels | at most 100 ps | 107.6 ps at SS (fails), 56.6 ps at FF on the joined parasitics (own check); the flow's figure from the tile models reads 132.2 ps at SS | T17 |
+| port register skew, top | at most 44.45 ps (sign-off), 35 ps (plan) | 23.5 ps at SS, 19.1 ps at TT, 22.0 ps at FF (sign-off) | T17 |
+| clock slew, top | at most 60 ps at TT | 43.4 ps at `act_west[1180]_reg/CLK`, no pin over (sign-off) | T17 |
+| clock skew inside the tile | 30 ps at SS (plan's budget) | 34.0 ps (sign-off `clock_skew_ns`), misses | R13 |
+| static IR drop, tile | 1.0% | 0.52% (sign-off) | R13 |
+| static IR drop, top | 2.0% | 1.98% (sign-off) | T17 |
+| SLVT share | at most 35% per level | tile 6.8%, top 2.3% (final netlists) | R13, T17 |
+| sustained throughput, random 2:4 | at least 950 per 1,000 cycles | 979 | T17 bench |
+| power, workload at TT | | tile 22.7 mW, top 293.7 mW | R13, T17 |
+| sign-off verdict, tile | SIGNOFF PASS | record run SIGNOFF PASS, 27 passed; release run SIGNOFF PASS, 28 passed | R13 |
+| sign-off verdict, top | SIGNOFF PASS | record run SIGNOFF FAIL, 28 passed; failed drc only (2 V1.S.2 markers of the tile's layout, in two tile copies) | T17 |
+| release run, top | SIGNOFF PASS | TOP_RELEASE_CELL | T17 |
+
+### Release 1.2, first build, against the targets
+
+Every figure below comes from the first release 1.2 build (tile R11, top T14,
 flow of commit 9b07323): sign-off figures from its record runs, own-check
 figures from `make own-checks` run on the build's databases from a
 checkout of commit 495532a (the build's own checks stopped at the scan
