@@ -63,7 +63,8 @@ byte, and reached its final database at 16:02.
        build's ``make signoff`` ended with exit status 2 at 17:26
    * - top release run (4 threads, from a checkout of commit 7d00f05 with
        the build's ``runs/signoff.csv``)
-     - TOP_RELEASE_ROW
+     - SIGNOFF FAIL, 29 passed; failed drc only (the same 2 markers); lock,
+       levels and record pass
    * - ``make handoff``
      - 21 views and MANIFEST.txt (from a checkout of commit 7d00f05 on the
        build's databases)

@@ -47,7 +47,8 @@ of commit 7d00f05 (tile run R13, top run T17; `doc/release.rst`), gives:
   over both levels misses: 107.6 ps at SS on the joined parasitics
   against 100 (T14: 123.3 ps), 56.6 ps at FF.
 - On the same databases, from a checkout of the same commit: the top's
-  release run TOP_RELEASE_SHORT; `make handoff` wrote 21 views and the
+  release run ends SIGNOFF FAIL with 29 passed, failed drc only (lock,
+  levels and record pass); `make handoff` wrote 21 views and the
   manifest; `make check-model` passes at SS and FF, every hold path
   within 6.6 ps of flat timing (bound 10 ps).
 
@@ -124,7 +125,7 @@ at an SRAM pin rest on the kit's typical-only SRAM model.
 | power, workload at TT | | tile 22.7 mW, top 293.7 mW | R13, T17 |
 | sign-off verdict, tile | SIGNOFF PASS | record run SIGNOFF PASS, 27 passed; release run SIGNOFF PASS, 28 passed | R13 |
 | sign-off verdict, top | SIGNOFF PASS | record run SIGNOFF FAIL, 28 passed; failed drc only (2 V1.S.2 markers of the tile's layout, in two tile copies) | T17 |
-| release run, top | SIGNOFF PASS | TOP_RELEASE_CELL | T17 |
+| release run, top | SIGNOFF PASS | SIGNOFF FAIL, 29 passed; failed drc only (the same 2 markers); lock, levels and record pass | T17 |
 
 ### Release 1.2, first build, against the targets
 
