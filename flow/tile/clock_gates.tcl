@@ -77,12 +77,26 @@ proc clone_gates {size} {
 # and the tree builder and the legalizer stacked them. Run R10's sign-off
 # found two V1.S.2 markers (via1 spacing) between the pins of such stacked
 # ICGx4DC copies, which the detailed router had reported clean. A gate in
-# conflict moves along its row in steps of its own width plus a gap of
-# gap_sites sites, alternately right and left, to the nearest place that is
-# clear of the other gates and of fixed cells (the taps); it keeps its row
+# conflict moves along its row, a site at a time, alternately right and
+# left, to the nearest place that is gap_sites sites clear of the other
+# gates and clear of fixed cells (the taps); it keeps its row
 # and its orientation. The moved gates are left FIRM, so that the legalizer moves
 # the cells under them and not the gates; release_gates sets them PLACED
 # again. Returns the number of gates moved.
+# The clock tree's buffers (clock_buffer) count as such neighbours too: in
+# the third release 1.2 build the top's sign-off found a V1.S.2 marker
+# where a gate copy abutted the first buffer (BUFx24) of another copy's
+# gated tree, with a third copy's first buffer in the row below; the tile's
+# own runs had not drawn that window. The buffers do not move here; they are
+# left FIRM through the legalization after the move, as the gates are. The
+# gates move a site at a time: in steps of their own width, as before, the
+# extra moves took the tree's late end 9 ps later at the clock tree stage.
+proc clock_buffer {inst} {
+  set name [$inst getName]
+  expr {[string match BUF* [[$inst getMaster] getName]] &&
+        ([string match clkbuf_* $name] || [string match delaybuf_* $name])}
+}
+
 proc separate_gates {{gap_sites 2}} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -103,13 +117,22 @@ proc separate_gates {{gap_sites 2}} {
     }
   }
   set placed [dict create]
+  foreach inst [$block getInsts] {
+    if {[clock_buffer $inst]} {
+      set box [$inst getBBox]
+      dict lappend placed [$box yMin] [list [$box xMin] [$box xMax]]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+      }
+    }
+  }
   set moved 0
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $gates]] {
     lassign $entry y x0 gate
     set width [[$gate getMaster] getWidth]
-    set step [expr {$width + $gap}]
+    set step $site_width
     set chosen ""
-    for {set try 0} {$try < 60} {incr try} {
+    for {set try 0} {$try < 1200} {incr try} {
       set offset [expr {($try + 1) / 2 * $step * ($try % 2 ? 1 : -1)}]
       set x [expr {$x0 + $offset}]
       set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
@@ -142,7 +165,7 @@ proc separate_gates {{gap_sites 2}} {
       }
     }
     if {$chosen eq ""} {
-      error "separate_gates: no clear place for [$gate getName] within 30 steps"
+      error "separate_gates: no clear place for [$gate getName] within 600 sites"
     }
     if {$chosen != $x0} {
       $gate setLocation $chosen $y
@@ -154,25 +177,46 @@ proc separate_gates {{gap_sites 2}} {
   return $moved
 }
 
+# Holds the clock gates and the clock tree's buffers FIRM through a later
+# legalization, so that it moves the cells around them and none of them back
+# beside another; release_gates sets them PLACED again.
+proc hold_clock_cells {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {([string match ICG* [[$inst getMaster] getName]] || [clock_buffer $inst])
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      incr count
+    }
+  }
+  return $count
+}
+
 proc release_gates {} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] || [clock_buffer $inst]} {
       $inst setPlacementStatus PLACED
     }
   }
 }
 
 # The pairs of clock gates that still stand side by side or in neighbouring
-# rows with overlapping x ranges.
+# rows with overlapping x ranges, and (after a slash) the pairs of a clock
+# gate and a clock tree buffer that do.
 proc stacked_gates {} {
   set boxes {}
+  set buffers {}
   foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    set span [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
     if {[string match ICG* [[$inst getMaster] getName]]} {
-      set box [$inst getBBox]
-      lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      lappend boxes $span
+    } elseif {[clock_buffer $inst]} {
+      lappend buffers $span
     }
   }
   set count 0
+  set with_buffers 0
   for {set i 0} {$i < [llength $boxes]} {incr i} {
     lassign [lindex $boxes $i] a0 a1 b0 b1
     for {set j [expr {$i + 1}]} {$j < [llength $boxes]} {incr j} {
@@ -181,8 +225,14 @@ proc stacked_gates {} {
         incr count
       }
     }
+    foreach span $buffers {
+      lassign $span c0 c1 d0 d1
+      if {$a0 <= $c1 && $c0 <= $a1 && $b0 <= $d1 && $d0 <= $b1} {
+        incr with_buffers
+      }
+    }
   }
-  return $count
+  return "$count/$with_buffers"
 }
 
 # High-fanout buffers doubled

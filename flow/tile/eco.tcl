@@ -80,7 +80,11 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -max_passes 30 -max_buffer_percent 10 -skip_buffer_removal
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+# The clock gates and the tree's buffers were set apart at the clock tree
+# stage and are held there (flow/tile/clock_gates.tcl).
+puts "eco: [hold_clock_cells] clock gates and tree buffers held"
 detailed_placement
+release_gates
 # The gates were moved apart at the clock tree stage. Moving them here, on
 # the routed database, was tried on R10's routed database: the incremental
 # global route then ran for over 40 minutes on one thread, taking the
