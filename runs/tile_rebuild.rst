@@ -406,3 +406,78 @@ The figures are R12's: setup +5.7 ps at SS, hold +5.0 ps at FF,
 36.6 ps, drop 0.52%, 31,217 placed cells at 65.7%, 22.72 mW, and the
 record run wrote ``runs/signoff.csv`` unchanged. Since the layout is
 R12's, R12's picture above is R13's too.
+
+R13's other drc windows, and trial G1
+-------------------------------------
+
+The top of the third build (T17) failed drc on one V1.S.2 marker of the
+tile's layout, at (56.87, 67.13) in the tile's frame, drawn in two tile
+copies. Sign-off's drc of the tile runs the deck on 36 of its 100 windows
+of 10 um; the draw of the record runs had not included this one. Three
+further draws were run on R13's GDS, each ``signoff run
+signoff/stc_tile.toml --only drc --seed N`` with its own output folder,
+from a checkout of commit 7d00f05 (about 5 minutes each at 4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - result
+   * - 11
+     - drc passes (36 windows)
+   * - 12
+     - drc passes (36 windows)
+   * - 13
+     - drc fails: 1 V1.S.2 marker at (56.87, 67.13), the same as the top's
+
+So four draws of 36 windows found the one marker and no other. The windows
+that no draw took were not checked.
+
+The marker stands where the clock gate copy
+``u_fifo.g_entry[0].u_gate.u_icg_clone3`` (ICGx4DC, x 54.540 to 57.132 um,
+row at y 66.96) abuts ``clkbuf_0_u_fifo.g_entry[6].u_gate.u_icg_clone3_gclk``
+(BUFx24, from x 57.132), the first buffer of another copy's gated tree,
+with entry 7's first buffer (x 56.808 to 58.428) in the row below. The
+clock tree stage had set the gates apart from each other only. The stage
+now counts the tree's buffers (``clkbuf_*``, ``delaybuf_*``) as such
+neighbours too, holds them in place while the legalizer makes room for the
+moved gates, and moves a gate a site at a time instead of a gate's width
+at a time; the ECO holds gates and tree buffers in place through its own
+legalization (commit 60cb080).
+
+Trial G1 ran the new clock tree stage on R13's placed database at 8
+threads (``flow/tile/cts.tcl`` with ``TILE_BUILD`` set to a trial folder):
+
+.. code-block:: text
+
+   cts: 80/151 clock gate pairs stacked, 103 gates moved apart
+   cts: 0/0 clock gate pairs stacked after legalization
+
+(gate pairs / gate and tree-buffer pairs). Before the move, 151 gate and
+tree-buffer pairs stood side by side or stacked; after it, none. The
+register latency after the stage's repair, by the tree builder's estimate,
+stayed within 1.3 ps of R13's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, edge
+     - R13
+     - G1
+   * - SS rise
+     - 187.2 to 244.3 ps
+     - 187.2 to 244.8 ps
+   * - SS fall
+     - 197.4 to 255.6 ps
+     - 198.4 to 254.3 ps
+   * - FF rise
+     - 119.8 to 158.9 ps
+     - 120.6 to 157.8 ps
+   * - FF fall
+     - 122.6 to 165.0 ps
+     - 123.4 to 163.8 ps
+
+Worst hold slack after the stage was 7.5 ps (R13 8.0 ps), setup met. A
+first form of the change moved each gate in steps of its own width: 101
+gates moved, and the late end at FF came out 9.3 ps later (174.3 ps), so
+the single-site step was taken.
