@@ -75,7 +75,8 @@ tee -file $report.swap.txt -append {report_worst_slack -min -digits 1}
 # that one has no slower flavour, the buffer before it) is then swapped to
 # the next slower flavour, which delays its registers without a new
 # footprint, so that no wire changes. A hold miss gets the opposite swap,
-# to the next faster flavour. A swap is kept only if it improves the miss
+# to the next faster flavour, and after those the launching register's
+# buffer goes to the next slower flavour. A swap is kept only if it improves the miss
 # that it was made for (setup: the total negative slack; hold: the worst
 # slack), the other check stays at or above its value before the step or
 # at 0 ps for setup and 3 ps for hold (func and shift paths, both corners),
@@ -139,28 +140,68 @@ proc load_slew {inst {depth 0}} {
   return $worst
 }
 
-# clock buffers that may move the capture register of a miss
+# The clock buffer that drives a register's or an SRAM's clock pin, or the
+# one before it where that one has no flavour further in the direction;
+# NULL if neither has.
+proc clock_candidate {inst direction} {
+  # A register's clock pin is CLK; an SRAM's is clk. Run T18 ended the
+  # ECO with hold at -10.6 ps at FF into a weight RAM's write data, and
+  # the step had no candidate for it while it read CLK alone.
+  set clock_pin "NULL"
+  foreach name {CLK clk} {
+    set clock_pin [$inst findITerm $name]
+    if {$clock_pin ne "NULL"} break
+  }
+  if {$clock_pin eq "NULL"} {
+    return NULL
+  }
+  set driver [net_driver [$clock_pin getNet]]
+  for {set level 0} {$level < 2 && $driver ne "NULL"} {incr level} {
+    set master [[$driver getMaster] getName]
+    if {![regexp {^BUF} $master]} break
+    if {[next_flavour $master $direction] ne ""} {
+      return $driver
+    }
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  return NULL
+}
+
+# Clock buffers that may move the capture register of a miss, each with the
+# direction of its swap: for setup, the capture clock later; for hold, the
+# capture clock earlier and then the launch clock later. In T18 the hold
+# miss into the RAM came from its launch side: the slew fix had split the
+# launching registers' leaf (clkbuf_leaf_7_clk_north_east_net_regs_split),
+# which made their clock earlier, after the last hold repair.
 proc skew_candidates {check direction} {
-  set candidates {}
+  set capture {}
+  set launch {}
   foreach path [find_timing_paths -path_delay [expr {$check eq "setup" ? "max" : "min"}] -slack_max 0 \
       -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
     set pin [get_property $path endpoint]
-    if {[get_property $pin is_port]} continue
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL"} continue
-    set driver [net_driver [$clock_pin getNet]]
-    for {set level 0} {$level < 2 && $driver ne "NULL"} {incr level} {
-      set master [[$driver getMaster] getName]
-      if {![regexp {^BUF} $master]} break
-      if {[next_flavour $master $direction] ne ""} {
-        if {$driver ni $candidates} {
-          lappend candidates $driver
-        }
-        break
+    if {![get_property $pin is_port]} {
+      set driver [clock_candidate [sta::sta_to_db_inst [get_cells -of_objects $pin]] $direction]
+      if {$driver ne "NULL" && $driver ni $capture} {
+        lappend capture $driver
       }
-      set driver [net_driver [[$driver findITerm A] getNet]]
     }
+    if {$check eq "hold"} {
+      set start [get_property $path startpoint]
+      if {![get_property $start is_port]} {
+        set opposite [expr {$direction eq "faster" ? "slower" : "faster"}]
+        set driver [clock_candidate [sta::sta_to_db_inst [get_cells -of_objects $start]] $opposite]
+        if {$driver ne "NULL" && $driver ni $launch && $driver ni $capture} {
+          lappend launch $driver
+        }
+      }
+    }
+  }
+  set candidates {}
+  foreach driver $capture {
+    lappend candidates [list $driver $direction]
+  }
+  foreach driver $launch {
+    lappend candidates [list $driver [expr {$direction eq "faster" ? "slower" : "faster"}]]
   }
   return $candidates
 }
@@ -182,11 +223,12 @@ proc skew_step {check summary} {
   set refused [dict create]
   for {set pass 1} {$pass <= 6 && ($check eq "setup" ? $wns < 0 : $whs < 0)} {incr pass} {
     set tried 0
-    foreach inst [skew_candidates $check $direction] {
+    foreach candidate [skew_candidates $check $direction] {
+      lassign $candidate inst way
       if {[dict exists $refused [$inst getName]]} continue
       incr tried
       set was [[$inst getMaster] getName]
-      set to [next_flavour $was $direction]
+      set to [next_flavour $was $way]
       $inst swapMaster [[ord::get_db] findMaster $to]
       lassign [skew_state] wns2 tns2 whs2 port_far2
       set slew [load_slew $inst]
@@ -213,11 +255,65 @@ proc skew_step {check summary} {
   return $kept
 }
 
+# Hold by threshold voltage on the data path. Where hold still misses after
+# the clock step, the cells of the missing paths (the launching register
+# and every cell after it, not the SRAMs) go one flavour slower, one at a
+# time, each kept under the same rule as the clock step's hold swaps. In
+# trial F3 on T18's ECO database the clock step took a RAM's write-data
+# hold from -10.6 to -0.9 ps, with the hold buffers on that path already
+# RVT.
+proc hold_data_step {summary} {
+  lassign [skew_state] wns tns whs port_far
+  set setup_floor [expr {min($wns, 0.0)}]
+  puts $summary [format "hold data step: before, setup %.1f ps (total %.1f), hold %.1f ps" $wns $tns $whs]
+  set kept 0
+  set refused [dict create]
+  for {set pass 1} {$pass <= 4 && $whs < 0} {incr pass} {
+    set cells {}
+    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 \
+        -endpoint_path_count 1 -sort_by_slack] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isBlock] || $inst in $cells} continue
+        if {[dict exists $refused [$inst getName]]} continue
+        lappend cells $inst
+      }
+    }
+    if {[llength $cells] == 0} break
+    foreach inst $cells {
+      set was [[$inst getMaster] getName]
+      set to [next_flavour $was slower]
+      if {$to eq ""} {
+        dict set refused [$inst getName] 1
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $to]
+      lassign [skew_state] wns2 tns2 whs2 port_far2
+      set ok [expr {$whs2 > $whs + 0.05 && $wns2 >= $setup_floor && $tns2 >= $tns - 0.05}]
+      puts $summary [format "  pass %d: %s %s -> %s: setup %.1f (total %.1f), hold %.1f: %s" \
+        $pass [string map {\\ {}} [$inst getName]] $was $to $wns2 $tns2 $whs2 [expr {$ok ? "kept" : "refused"}]]
+      if {$ok} {
+        incr kept
+        lassign [list $wns2 $tns2 $whs2] wns tns whs
+      } else {
+        $inst swapMaster [[ord::get_db] findMaster $was]
+        dict set refused [$inst getName] 1
+      }
+      if {$whs >= 0} break
+    }
+  }
+  puts $summary [format "hold data step: %d cells swapped; setup %.1f ps (total %.1f), hold %.1f ps" $kept $wns $tns $whs]
+  return $kept
+}
+
 source flow/top/port_registers.tcl
 set port_names [port_register_names]
 unset_case_analysis [get_ports {scan_en test_mode}]
 set summary [open $report.swap.txt a]
 set kept [skew_step hold $summary]
+incr kept [hold_data_step $summary]
 incr kept [skew_step setup $summary]
 close $summary
 set_case_analysis 0 [get_ports {scan_en test_mode}]
