@@ -5,14 +5,66 @@ Release 1.2
 -----------
 
 Release 1.2 keeps the RTL of release 1.1 and changes the constraints, the
-flow, the checks and the documents. **The tile signs off; the top does not
-yet.** The third build (commit 7d00f05: tile R13, top T17) is the one that
-the README quotes: its top passes every check but drc, which finds one
-V1 spacing marker of the tile's layout in two tile copies. The first
-build (commit 9b07323: tile R11, top T14) left the top's clocks check open
-on clock slew at 17 pins. The second build (commit 28b6c4c) signed off its
-tile (R12) and did not finish its top (T16). The skew over both levels
-misses in every build.
+flow, the checks and the documents. **No build of release 1.2 has signed
+off the top yet.** The third build (commit 7d00f05: tile R13, top T17)
+signs off its tile, and its top passes every check but drc, which finds
+one V1 spacing marker of the tile's layout in two tile copies. The fourth
+build (commit 0fc3ed6: tile R14, top T18) fails drc at both levels on the
+same kind of marker, and the top's hold at FF into a weight RAM. The README
+quotes the third build and records the fourth. The first build (commit
+9b07323: tile R11, top T14) left the top's clocks check open on clock slew
+at 17 pins. The second build (commit 28b6c4c) signed off its tile (R12)
+and did not finish its top (T16). The skew over both levels misses in
+every build that measured it.
+
+Fourth build
+~~~~~~~~~~~~
+
+The fourth build is ``make signoff SIGNOFF_FLAGS=--record`` with 12
+threads in a clean checkout of commit 0fc3ed6, with ``build/`` linked to
+an empty folder, started at 18:36 UTC on 26 December and ended at 22:53
+with exit status 2; nothing was pulled into the checkout while it ran.
+Against the third build, commit 60cb080 keeps the tile's clock gates a
+site clear of the clock tree's buffers (trial G1) and holds gates and
+tree buffers in place through the tile ECO's legalization, and commit
+0fc3ed6 takes the top's drc row off the pending list.
+
+* Tile R14: record run (from a checkout of the same commit, as soon as
+  the views were written) and the build's own record run SIGNOFF FAIL,
+  26 passed, failed drc only: one V1.S.2 marker at (75.66, 57.95).
+  Setup +5.4 ps at SS, hold +4.5 ps at FF, ``clock_skew_ns`` 32.7 ps.
+* Top T18: record run SIGNOFF FAIL, 26 passed, failed drc (three V1.S.2
+  markers, all inside tile copies), slack (hold -10.6 ps at FF in both
+  modes, into the write data of ``u_wgt_bank.g_buffer[0].u_values_high``)
+  and levels (the tile's run failed). Setup +0.3 ps at SS, clocks pass
+  (port registers 28.6 ps from their mean, clock slew 41.5 ps), lvs 7 of
+  7, drop 1.98%.
+* Own checks: SLVT share, utilization, pin offsets (2,319), four-state
+  simulation and scan shift pass; flat timing passes at SS and fails at
+  FF on the same hold path (-10.6 ps), which stopped the own checks
+  there, so ``make check-clocks`` was run afterwards from a checkout of
+  the same commit on the same databases (below). The tile's release run,
+  ``make handoff`` and ``make check-model`` were not run on this build.
+
+Causes, both read from the build's databases (``runs/tile_rebuild.rst``,
+``runs/top_closure.rst``):
+
+* Every V1.S.2 marker of the third and fourth builds, four places in all,
+  lies at the same spot of an ICGx4DC, beside the cut that the cell draws
+  in its CLK pin: the detailed router dropped a via of the same net onto
+  the pin's M1 about 21 nm away, corner to corner, where the deck asks 23,
+  and the router does not check its cuts against the cell's own. Keeping
+  the gates clear of their neighbours (G1) could not remove it. The
+  tile's ECO now puts V1 obstructions around every cut of every ICG pin
+  for its detailed route and takes them off afterwards (trial G2).
+* The top's hold miss comes from the ECO's clock slew step, which splits
+  a leaf after the last hold repair and so makes its registers' clock
+  earlier. The swap session's clock step had no candidate for an SRAM
+  endpoint. It now reads an SRAM's ``clk`` pin and then slows the
+  launching register's clock buffer, and a data-path step swaps the cells
+  of a remaining hold miss one flavour slower (commit 1d0bfe5). Trial F3
+  on T18's ECO database: hold +4.3 ps at FF and setup +0.3 ps at SS by
+  sign-off, clocks and electrical pass.
 
 Third build
 ~~~~~~~~~~~

@@ -469,6 +469,46 @@ counts are from synthesis. Records of the runs are in this folder.
      - 2 (V1.S.2 inside two tile copies, 333 of 1,664 windows)
      - record run SIGNOFF FAIL, 28 passed, failed drc only; clock slew 43.4 ps at TT; port registers 23.5 ps from their mean at SS
      - ``top_closure.rst``
+   * - G1
+     - tile
+     - trial: clock tree stage of commit 60cb080 on R13's placed database (8 threads)
+     - met (estimate)
+     - 0
+     - +7.5 ps (estimate)
+     - n/a
+     - n/a
+     - 151 gate and tree-buffer pairs side by side before, 0 after; latency within 1.3 ps of R13's
+     - ``tile_rebuild.rst``
+   * - R14
+     - tile
+     - fourth release 1.2 build (0fc3ed6, clean checkout, 12 threads)
+     - +5.4 (sign-off)
+     - 0
+     - +4.5 ps at FF
+     - 0
+     - 1 (V1.S.2 at an ICG's CLK pin, 36 of 100 windows)
+     - 5,640 um2 of cells; record run SIGNOFF FAIL, 26 passed, failed drc only; clock skew 32.7 ps
+     - ``tile_rebuild.rst``
+   * - T18
+     - top
+     - fourth release 1.2 build on R14
+     - +0.3 (sign-off)
+     - 0
+     - -10.6 ps at FF
+     - 0
+     - 3 (V1.S.2 inside three tile copies, 333 of 1,664 windows)
+     - record run SIGNOFF FAIL, 26 passed, failed drc, slack (hold into a weight RAM) and levels; port registers 28.6 ps from their mean
+     - ``top_closure.rst``
+   * - F3
+     - top
+     - trial: finish stage of commit 1d0bfe5 on T18's ECO database
+     - +0.3 (sign-off)
+     - 0
+     - +4.3 ps at FF
+     - n/a
+     - not run
+     - clocks, slack and electrical pass; 3 clock buffers and 1 register swapped for hold
+     - ``top_closure.rst``
    * - B1
      - top
      - bench, coverage and mutants on the RTL

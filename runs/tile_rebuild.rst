@@ -481,3 +481,61 @@ Worst hold slack after the stage was 7.5 ps (R13 8.0 ps), setup met. A
 first form of the change moved each gate in steps of its own width: 101
 gates moved, and the late end at FF came out 9.3 ps later (174.3 ps), so
 the single-site step was taken.
+
+R14: the tile of the fourth release 1.2 build
+---------------------------------------------
+
+R14 is the tile of the fourth release 1.2 build: ``make signoff
+SIGNOFF_FLAGS=--record`` at 12 threads in a clean checkout of commit
+0fc3ed6 (the clock gates kept a site clear of the tree's buffers, as in
+trial G1) with ``build/`` linked to an empty folder, started at 18:36 UTC
+on 26 December. The clock tree stage repeated G1's figures (103 gates
+moved, 0/0 pairs after legalization, the same latencies); the ECO held
+808 gates and tree buffers in place and left 0/0 pairs. Its detailed
+route ended with no violation after 11 iterations (R13: 9). The tile
+reached its final database at 20:36.
+
+The tile's record run, from a checkout of commit 0fc3ed6 with ``build/``
+linked to the build's folder (3 threads, started as soon as the views
+were written), fails drc only:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  clocks       10 of 10 items passed
+   FAIL  drc          3 of 4 items passed, 1135 s
+           fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (75.66, 57.95) in stc_tile; stock blocks have none
+           note: the deck ran on 36 of the die's 100 windows; --seed draws others
+   SIGNOFF FAIL stc_tile (not signed off): 26 passed; failed: drc; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Figures of that run: setup +5.4 ps at SS, hold +4.5 ps at FF,
+``clock_skew_ns`` 32.7 ps (R13: 34.0 ps), ``clock_latency_ns`` 212.1 ps,
+clock slew 44.7 ps, drop 0.52%, 31,266 placed cells at 65.8%, 22.70 mW.
+
+The new marker is not beside a tree buffer. It lies in the gate copy
+``u_fifo.g_entry[7].u_gate.u_icg_clone6`` (ICGx4DC, R0, origin
+(73.332, 57.78)) at (2.328, 0.17) in the cell's frame: the same place in
+the cell as T17's marker (2.33, 0.17). Read from the final DEF, the
+router had put a VIA12 of the gate's clock net (``clknet_leaf_7_clk``)
+at (2.313, 0.189) in the cell's frame, on the M1 of the CLK pin, beside
+the cut that the cell itself draws in that pin at (2.332 to 2.350, 0.144
+to 0.162): about 21 nm corner to corner, where the deck asks 23. The
+router does not check its cuts against the cell's own cuts of the same
+net. So the cause of both markers is the router's access to the ICG's
+CLK pin, and the neighbours only decide which access point it takes; the
+gate spacing of G1 could not remove it.
+
+The fix is in the tile's ECO, whose detailed route makes every final
+wire: before it, each V1 cut that an ICG draws in its pins gets a frame
+of V1 obstructions 30 nm wide on its four sides, so that the router
+reaches those pins on their M2 straps or by cuts at least 30 nm away;
+the obstructions are taken off before the database is written
+(``add_via_keepouts`` in ``flow/tile/clock_gates.tcl``). On R14's
+database that makes 5,376 obstructions (112 gates). Trial G2 runs the
+new ECO, finish and GDS on R14's routed database.
+
+.. image:: img/tile_route_r14.png
+   :width: 480
+
+The picture is R14's final layout (``build/tile/reports/6_final.png`` of
+the build).

@@ -19,42 +19,50 @@ the release notes `doc/release.rst`, and the runs are recorded in `runs/`.
 
 ## Status
 
-**Release 1.2 signs off the tile and not yet the top.** Its third build,
-`make signoff SIGNOFF_FLAGS=--record` with 12 threads in a clean checkout
-of commit 7d00f05 (tile run R13, top run T17; `doc/release.rst`), gives:
+**Release 1.2 does not yet sign off the top.** Four release builds were
+made; the README quotes the third and records the fourth
+(`doc/release.rst`).
 
-- Tile (R13, the same layout and views as R12): record run SIGNOFF PASS
-  with 27 passed, release run SIGNOFF PASS with 28 passed.
-- Top (T17): record run SIGNOFF FAIL with 28 passed and one failure, drc:
-  two V1.S.2 markers (V1 corner-to-corner spacing), both inside tile
-  copies (`u_tile_r0_c0` and `u_tile_r1_c3`) at the same place in the
-  tile's frame, where a clock gate copy abuts the first buffers of two
-  other gate copies. The tile's own runs check 36 of its 100 windows and
-  did not draw that one. Setup (+4.0 ps at SS), hold (+0.6 ps at FF),
-  clocks (slew 43.4 ps at TT against 60; port registers 23.5, 19.1 and
-  22.0 ps from their mean at SS, TT and FF), slew, drop (1.98%), lvs
-  (7 of 7) and every check of function pass.
-- The top's clock slew, open in the first build (80.3 ps at TT), is
-  closed by the ECO's clock-pin step. Setup, which missed by 16.2 ps at SS
-  on `wgt_valid` with the flow of commit 3da48b7 on the same ECO
-  database (trial C3), is closed
-  by a clock step of the swap session: four clock buffers of early
-  capture registers swapped to RVT, with no wire changed
-  (`runs/top_closure.rst`).
-- The own checks of the build pass SLVT share, utilization, pin offsets,
-  four-state simulation, scan shift, flat timing at SS and FF in both
-  modes, the scan-out proof and clock insertion (563.0 ps at SS). The skew
-  over both levels misses: 107.6 ps at SS on the joined parasitics
-  against 100 (T14: 123.3 ps), 56.6 ps at FF.
-- On the same databases, from a checkout of the same commit: the top's
-  release run ends SIGNOFF FAIL with 29 passed, failed drc only (lock,
-  levels and record pass); `make handoff` wrote 21 views and the
-  manifest; `make check-model` passes at SS and FF, every hold path
-  within 6.6 ps of flat timing (bound 10 ps).
+- Third build, `make signoff SIGNOFF_FLAGS=--record` with 12 threads in a
+  clean checkout of commit 7d00f05 (tile R13, top T17): the tile signs off
+  (record run SIGNOFF PASS with 27 passed, release run SIGNOFF PASS with
+  28 passed). The top's record run fails drc only: two V1.S.2 markers
+  (V1 corner-to-corner spacing), one place of the tile's layout drawn in
+  two tile copies. Setup (+4.0 ps at SS), hold (+0.6 ps at FF), clocks
+  (slew 43.4 ps at TT against 60; port registers 23.5, 19.1 and 22.0 ps
+  from their mean at SS, TT and FF), slew, drop (1.98%), lvs (7 of 7) and
+  every check of function pass. Its release run fails drc only; `make
+  handoff` and `make check-model` (every hold path within 6.6 ps of flat
+  timing, bound 10 ps) ran on the same databases.
+- Fourth build, the same command in a clean checkout of commit 0fc3ed6
+  (tile R14, top T18), with the tile's clock gates kept clear of the clock
+  tree's buffers: the tile fails drc on one V1.S.2 marker at a new place
+  (setup +5.4 ps, hold +4.5 ps, everything else passes), and the top fails
+  drc (three markers, all inside tile copies), slack (hold -10.6 ps at FF
+  into a weight RAM's write data) and levels. The skew over both levels
+  reads 120.2 ps at SS (T17: 107.6 ps).
+- Cause of every V1.S.2 marker, read from the layouts: the detailed router
+  drops a via of the clock net onto the M1 of an ICGx4DC's CLK pin about
+  21 nm, corner to corner, from the cut that the cell itself draws there
+  (the deck asks 23 nm), and the router does not check its cuts against
+  the cell's own. The tile's ECO now keeps V1 obstructions around every
+  cut of every clock gate's pins while it routes (trial G2,
+  `runs/tile_rebuild.rst`).
+- Cause of T18's hold miss: the top ECO's clock slew step splits a leaf
+  after the last hold repair, which makes its registers' clock earlier,
+  and the swap session's clock step had no candidate for an SRAM
+  endpoint. The swap session now reads an SRAM's clock pin, slows the
+  launching register's clock buffer, and swaps the cells of a remaining
+  hold miss one flavour slower; on T18's ECO database (trial F3) hold
+  reads +4.3 ps at FF and setup +0.3 ps at SS at sign-off, and clocks and
+  electrical pass (`runs/top_closure.rst`).
+- Neither fix has been through a clean build of both levels; the next
+  release build is what closes the top, or shows what remains.
 
-`signoff/pending` lists the skew over both levels, the tile's register
-spread against its budget and the tile's V1.S.2 marker with their
-evidence.
+`signoff/pending` lists the skew over both levels and the tile's register
+spread against its budget, with their evidence. The own check of the skew
+over both levels misses in every build (107.6 ps at SS in T17, 120.2 ps
+in T18, against 100).
 
 Release 1.2 changes, each with the run that measured it:
 
@@ -104,6 +112,7 @@ Every figure below comes from the third release 1.2 build (tile R13, top
 T17, commit 7d00f05): sign-off figures from its record runs, own-check
 figures from the own checks of the same `make signoff`. Figures that end
 at an SRAM pin rest on the kit's typical-only SRAM model.
+`runs/signoff.csv` holds the figures of these record runs.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -126,6 +135,27 @@ at an SRAM pin rest on the kit's typical-only SRAM model.
 | sign-off verdict, tile | SIGNOFF PASS | record run SIGNOFF PASS, 27 passed; release run SIGNOFF PASS, 28 passed | R13 |
 | sign-off verdict, top | SIGNOFF PASS | record run SIGNOFF FAIL, 28 passed; failed drc only (2 V1.S.2 markers of the tile's layout, in two tile copies) | T17 |
 | release run, top | SIGNOFF PASS | SIGNOFF FAIL, 29 passed; failed drc only (the same 2 markers); lock, levels and record pass | T17 |
+
+### Release 1.2, fourth build, against the targets
+
+Figures from the fourth release 1.2 build (tile R14, top T18, commit
+0fc3ed6): sign-off figures from its record runs, own-check figures from
+the own checks of the same `make signoff` (which stopped at flat timing
+at FF) and from `make check-clocks` run afterwards on the same databases
+from a checkout of the same commit. Figures that end at an SRAM pin rest
+on the kit's typical-only SRAM model.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| compute clock, tile | 889 ps | setup +5.4 ps at SS, hold +4.5 ps at FF (sign-off) | R14 |
+| compute clock, top | 889 ps | setup +0.3 ps at SS, hold -10.6 ps at FF into `u_wgt_bank.g_buffer[0].u_values_high.u_ram/wd_in[245]` (sign-off), fails | T18 |
+| flat timing | setup and hold met at SS and FF | met at SS in both modes; the same hold miss at FF (-10.6 ps) | T18 |
+| clock insertion at SS | at most 595 ps | 583.1 ps (own check) | T18 |
+| clock skew, both levels | at most 100 ps | 120.2 ps at SS (fails); FF not run | T18 |
+| port register skew, top | at most 44.45 ps (sign-off), 35 ps (plan) | 28.6 ps (sign-off) | T18 |
+| clock skew inside the tile | 30 ps at SS (plan's budget) | 32.7 ps (sign-off `clock_skew_ns`), misses | R14 |
+| sign-off verdict, tile | SIGNOFF PASS | record run SIGNOFF FAIL, 26 passed; failed drc only (1 V1.S.2 marker) | R14 |
+| sign-off verdict, top | SIGNOFF PASS | record run SIGNOFF FAIL, 26 passed; failed drc (3 V1.S.2 markers inside tile copies), slack and levels | T18 |
 
 ### Release 1.2, first build, against the targets
 
