@@ -286,3 +286,71 @@ proc clone_buffers {max_loads} {
   }
   return $count
 }
+
+# Via keep-outs beside the clock gates' pin vias
+# The ICG cells draw their pins with V1 cuts and M2 straps inside the cell.
+# The detailed router checks the cuts it places against other nets and
+# obstructions, not against the cell's own cuts on the same net, and in runs
+# T17 and R14 it dropped a V1 onto the M1 of an ICGx4DC's CLK pin 21 nm
+# (corner to corner) from the cell's own cut at (2.332, 0.144), which the
+# kit's deck flags as V1.S.2 (23 nm). Before each detailed route, every V1
+# cut of every ICG pin gets a frame of V1 obstructions, margin wide, on its
+# four sides; the pins are then reached on their M2 straps or by cuts at
+# least margin away. remove_via_keepouts takes the frames off again before
+# the database is written. Returns the number of obstructions made.
+proc add_via_keepouts {{margin 0.03}} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [$tech findLayer V1]
+  set b [expr {round($margin * $dbu)}]
+  set ::via_keepouts {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} continue
+    set bbox [$inst getBBox]
+    set ox [$bbox xMin]
+    set oy [$bbox yMin]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX MY R180}} {
+      error "add_via_keepouts: [$inst getName] stands in orientation $orient"
+    }
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "V1"} continue
+          set x0 [$box xMin]; set y0 [$box yMin]; set x1 [$box xMax]; set y1 [$box yMax]
+          if {$orient in {MY R180}} {
+            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+          }
+          if {$orient in {MX R180}} {
+            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+          }
+          set x0 [expr {$ox + $x0}]; set x1 [expr {$ox + $x1}]
+          set y0 [expr {$oy + $y0}]; set y1 [expr {$oy + $y1}]
+          foreach frame [list \
+              [list [expr {$x0 - $b}] [expr {$y0 - $b}] $x0 [expr {$y1 + $b}]] \
+              [list $x1 [expr {$y0 - $b}] [expr {$x1 + $b}] [expr {$y1 + $b}]] \
+              [list $x0 [expr {$y0 - $b}] $x1 $y0] \
+              [list $x0 $y1 $x1 [expr {$y1 + $b}]]] {
+            lappend ::via_keepouts [odb::dbObstruction_create $block $layer {*}$frame]
+          }
+        }
+      }
+    }
+  }
+  return [llength $::via_keepouts]
+}
+
+proc remove_via_keepouts {} {
+  set count 0
+  foreach obstruction $::via_keepouts {
+    odb::dbObstruction_destroy $obstruction
+    incr count
+  }
+  set ::via_keepouts {}
+  return $count
+}

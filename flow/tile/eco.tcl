@@ -102,7 +102,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 global_route -end_incremental -congestion_report_file $report.congestion.rpt
+# V1 keep-outs beside the clock gates' own pin cuts (flow/tile/clock_gates.tcl)
+puts "eco: [add_via_keepouts] via keep-outs beside the clock gates' pin cuts"
 detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 5 -verbose 1
+puts "eco: [remove_via_keepouts] via keep-outs removed"
 check_antennas -report_file $report.antenna.txt
 
 tee -file $report.area.txt {report_design_area}
