@@ -56,7 +56,9 @@ Causes, both read from the build's databases (``runs/tile_rebuild.rst``,
   and the router does not check its cuts against the cell's own. Keeping
   the gates clear of their neighbours (G1) could not remove it. The
   tile's ECO now puts V1 obstructions around every cut of every ICG pin
-  for its detailed route and takes them off afterwards (trial G2).
+  for its detailed route and takes them off afterwards (commit 314b464).
+  Trial G2 on R14's routed database: routed clean, sign-off drc passes on
+  four draws of 36 windows, setup +5.8 ps and hold +4.9 ps.
 * The top's hold miss comes from the ECO's clock slew step, which splits
   a leaf after the last hold repair and so makes its registers' clock
   earlier. The swap session's clock step had no candidate for an SRAM
@@ -279,13 +281,14 @@ What changed, with the run that measured it
 Open
 ~~~~
 
-* Top drc (third build): two V1.S.2 markers, which are one marker of the
-  tile's layout drawn in two tile copies (above). The tile's own sign-off
-  did not draw its window. The tile's clock tree stage must keep the gate
-  copies' first buffers apart from other gates; then the tile, its views
-  and the top are built again.
-* Skew over both levels: 107.6 ps at SS and 56.6 ps at FF on the joined
-  parasitics (``make check-clocks`` on T17; T14: 123.3 ps), from the
+* A clean build of both levels with commits 314b464 (the tile ECO's via
+  keep-outs) and 1d0bfe5 (the swap session's hold steps) has not been
+  made; each fix was tried only on the fourth build's databases (trials G2
+  and F3). The top's drc on a tile with keep-outs was not run, and the
+  windows that no draw took were not checked.
+* Skew over both levels: 120.2 ps at SS in T18, and 107.6 ps at SS and
+  56.6 ps at FF on the joined parasitics (``make check-clocks`` on T17;
+  T14: 123.3 ps), from the
   earliest tile register in ``u_tile_r1_c0`` at 455.4 ps to the latest top
   register at 563.0 ps; 132.2 ps at SS by the flow's figures from the tile
   models. The clock round keeps the
@@ -295,10 +298,13 @@ Open
   on T13 by the flow's measure (``runs/top_closure.rst``); it is not in
   this release.
 * The tile's register spread misses its budget of 30 ps at SS (sign-off's
-  ``clock_skew_ns`` 34.0 ps on R12 and R13).
-* Hold at FF on the top is +0.6 ps by sign-off in T17 (a scan hop inside
-  the weight bank's ``u_values_high``), which the repair round left at
-  that figure; it passes, with no margin.
+  ``clock_skew_ns`` 34.0 ps on R12 and R13, 32.7 ps on R14).
+* Hold at FF on the top is +0.6 ps by sign-off in T17 and -10.6 ps in
+  T18, both into the weight bank's ``u_values_high``; the ECO's clock slew
+  step, which splits leaves after the last hold repair, is the cause found
+  in T18. Trial F3 reads +4.3 ps. Setup on the top reads +0.3 ps at SS in
+  T18 and F3: the swap session's setup step stops at zero, so there is no
+  margin.
 * Why T16's incremental global route did not end in 82 minutes was not
   traced; T17 ran the ECO of commit fcbe478, whose clock round plans that
   leaf register by register, on the same routed database, and its route

@@ -499,6 +499,16 @@ counts are from synthesis. Records of the runs are in this folder.
      - 3 (V1.S.2 inside three tile copies, 333 of 1,664 windows)
      - record run SIGNOFF FAIL, 26 passed, failed drc, slack (hold into a weight RAM) and levels; port registers 28.6 ps from their mean
      - ``top_closure.rst``
+   * - G2
+     - tile
+     - trial: ECO (commit 314b464, V1 keep-outs), finish and GDS on R14's routed database
+     - +5.8 (sign-off)
+     - 0
+     - +4.9 ps at FF
+     - 0
+     - 0 (sign-off, four draws of 36 of 100 windows)
+     - netlist equal to R14's; slack, clocks and electrical pass
+     - ``tile_rebuild.rst``
    * - F3
      - top
      - trial: finish stage of commit 1d0bfe5 on T18's ECO database

@@ -539,3 +539,40 @@ new ECO, finish and GDS on R14's routed database.
 
 The picture is R14's final layout (``build/tile/reports/6_final.png`` of
 the build).
+
+Trial G2: the ECO with via keep-outs on R14
+-------------------------------------------
+
+G2 ran the tile ECO of commit 314b464 (the V1 keep-outs
+of ``add_via_keepouts``), the finish stage and the GDS on R14's routed
+database at 4 threads, in a trial folder. The ECO's repair is unchanged,
+so its netlist equals R14's byte for byte; only the detailed route differs.
+It made 5,376 obstructions around the pin cuts of the 112 gates and
+routed clean in 9 iterations (R14: 11).
+
+Sign-off's drc of the tile, on four draws of 36 windows each (the record
+runs' draw and seeds 11, 12 and 13, each ``signoff run
+signoff/stc_tile.toml --only drc`` with its own output folder, 3 threads):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 514 s     (record runs' draw, which found R14's marker)
+   PASS  drc          3 of 3 items passed, 501 s     (seed 11)
+   PASS  drc          3 of 3 items passed, 504 s     (seed 12)
+   PASS  drc          3 of 3 items passed, 512 s     (seed 13, which found R13's marker)
+
+and ``--only slack,clocks,electrical``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 137 s
+   PASS  slack        30 of 30 items passed, 137 s
+   PASS  clocks       10 of 10 items passed, 564 s
+   figures: period_ns=0.889 setup_slack_ns=0.005834 hold_slack_ns=0.004935
+
+A count read from the final DEFs (a one-off script, not part of the flow
+or of any check) found 6 router V1 cuts within 30 nm of a gate's pin cut
+in R14 and none in G2; at the three gates that carried markers in T17 and
+T18 no router V1 cut stands within 80 nm of the CLK pin's right-hand cut.
+The windows that no draw took, and the top's drc on a G2 tile, were not
+run.

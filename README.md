@@ -46,8 +46,10 @@ made; the README quotes the third and records the fourth
   21 nm, corner to corner, from the cut that the cell itself draws there
   (the deck asks 23 nm), and the router does not check its cuts against
   the cell's own. The tile's ECO now keeps V1 obstructions around every
-  cut of every clock gate's pins while it routes (trial G2,
-  `runs/tile_rebuild.rst`).
+  cut of every clock gate's pins while it routes. On R14's routed
+  database (trial G2) the tile then routes clean, sign-off's drc passes
+  on four draws of 36 of its 100 windows, and setup (+5.8 ps), hold
+  (+4.9 ps), clocks and electrical pass (`runs/tile_rebuild.rst`).
 - Cause of T18's hold miss: the top ECO's clock slew step splits a leaf
   after the last hold repair, which makes its registers' clock earlier,
   and the swap session's clock step had no candidate for an SRAM
