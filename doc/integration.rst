@@ -20,7 +20,9 @@ folder was made after the third release 1.2 build from tile run R13 and
 top run T17 (21 views and the manifest, from a checkout of commit 7d00f05,
 the build's own commit, on the build's databases); the tile is signed off
 there, and the top is not: its only failing check is drc, on a V1 spacing
-marker of the tile's layout (``doc/release.rst``).
+marker of the tile's layout (``doc/release.rst``). The fourth build (tile
+R14, top T18) was not handed off: both levels fail drc on markers of the
+same cause, and its top fails hold at FF.
 
 .. list-table::
    :header-rows: 1

@@ -132,10 +132,10 @@ The drc markers lie where the tile's clock gate copy
 ``u_fifo.g_entry[0].u_gate.u_icg_clone3`` abuts the first buffers of
 entry 6's and entry 7's copies (BUFx24), at (56.87, 67.13) in the tile's
 frame. The tile's own runs check 36 of its 100 windows and did not draw
-that one. The layout of every tile copy carries it, so the fix is in the
-tile's clock tree stage, and then the tile, its views and the top are
-built again; whether other windows of the tile hold more such markers
-was not read.
+that one. The layout of every tile copy carries it. The fourth build's fix kept
+the gates clear of the tree's buffers at the clock tree stage, which did
+not remove the cause: the marker is between a router via and the cut that
+the gate draws in its own CLK pin (see the fourth build above).
 
 Second build
 ~~~~~~~~~~~~
