@@ -1,30 +1,30 @@
 name,figure,value
 stc_tile,bench_cycles,4180
 stc_tile,bench_sustained_permille,979
-stc_tile,cell_area_um2,5635.71
+stc_tile,cell_area_um2,5639.28
 stc_tile,core_area_um2,8626.69
 stc_tile,die_area_um2,9032.6
 stc_tile,excepted_endpoints,4
 stc_tile,exceptions,3
-stc_tile,hold_slack_ns,0.004973
+stc_tile,hold_slack_ns,0.005971
 stc_tile,period_ns,0.889
-stc_tile,power_mw,22.7199
-stc_tile,setup_slack_ns,0.005722
+stc_tile,power_mw,22.7092
+stc_tile,setup_slack_ns,0.003278
 stc_tile,synth_cells,28189
 stc_tile,timed_endpoints,30930
-stc_tile,wire_length_um,206551
+stc_tile,wire_length_um,206868
 stc_top,bench_cycles,4180
 stc_top,bench_sustained_permille,979
-stc_top,cell_area_um2,4646.18
+stc_top,cell_area_um2,4585.75
 stc_top,core_area_um2,158421
 stc_top,die_area_um2,161984
 stc_top,excepted_endpoints,180
 stc_top,exceptions,17
-stc_top,hold_slack_ns,0.000636
+stc_top,hold_slack_ns,0.004267
 stc_top,max_delays_ns,0.889
 stc_top,period_ns,0.889
-stc_top,power_mw,293.74
-stc_top,setup_slack_ns,0.003957
+stc_top,power_mw,293.536
+stc_top,setup_slack_ns,0.004346
 stc_top,synth_cells,20559
 stc_top,timed_endpoints,35844
-stc_top,wire_length_um,541308
+stc_top,wire_length_um,537385

@@ -576,3 +576,52 @@ in R14 and none in G2; at the three gates that carried markers in T17 and
 T18 no router V1 cut stands within 80 nm of the CLK pin's right-hand cut.
 The windows that no draw took, and the top's drc on a G2 tile, were not
 run.
+
+R15: the tile of the fifth release 1.2 build
+--------------------------------------------
+
+R15 is the tile of the fifth release 1.2 build: ``make signoff
+SIGNOFF_FLAGS=--record`` at 12 threads in a clean checkout of commit
+444fe46 with ``build/`` linked to an empty folder (``doc/release.rst``).
+Its flow is R14's with the ECO's via keep-outs of trial G2. The ECO made
+5,376 obstructions around the pin cuts of the 112 gates and its detailed
+route ended clean in 9 iterations.
+
+R15 does not repeat R14 byte for byte. Its placed database is R14's, but
+the detailed placement at the end of the clock tree stage mirrored one
+cell more (10,037 against 10,036), and from there the routed database,
+the ECO's repair (937 hold endpoints at the route stage against 936) and
+the netlist differ in a few net names. The clock tree reports read the
+same (register latency 123.4 to 163.8 ps at SS at that stage). The one
+file that the commits between the two builds changed in that stage's
+reach, ``flow/tile/clock_gates.tcl``, gained procedures that the clock
+tree stage loads and does not call; the step that made the two stages
+differ was not traced.
+
+The record run from a checkout of the same commit with ``build/`` linked
+to the build's folder (3 threads, started as soon as the views were
+written), and the build's own record run (12 threads), both read:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 36 of the die's 100 windows; --seed draws others
+   PASS  clocks       10 of 10 items passed
+   SIGNOFF PASS stc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+and the release run against that record (3 threads, own output folder):
+``SIGNOFF PASS stc_tile: 28 passed`` (record 16 of 16). One further drc
+draw, ``signoff run signoff/stc_tile.toml --only drc --seed 11`` (3
+threads), passes too (3 of 3, 457 s). Seeds 12 and 13 and the windows
+that no draw took were not run on R15.
+
+Figures of the record run: setup +3.3 ps at SS, hold +6.0 ps at FF,
+``clock_skew_ns`` 35.3 ps (R14: 32.7 ps), ``clock_latency_ns`` 211.2 ps,
+clock slew 38.1 ps, drop 0.53%, 31,250 placed cells at 65.8%, 22.71 mW.
+
+.. image:: img/tile_route_r15.png
+   :width: 480
+
+The picture is R15's final layout (``build/tile/reports/6_final.png`` of
+the build).
