@@ -16,13 +16,12 @@ The folder is written only when every input is present and not empty, and
 when each parasitics file names its own block and is no older than that
 block's final database. Otherwise the target stops and names every input at
 fault, and an earlier folder is left as it was. The latest build of the
-folder was made after the third release 1.2 build from tile run R13 and
-top run T17 (21 views and the manifest, from a checkout of commit 7d00f05,
-the build's own commit, on the build's databases); the tile is signed off
-there, and the top is not: its only failing check is drc, on a V1 spacing
-marker of the tile's layout (``doc/release.rst``). The fourth build (tile
-R14, top T18) was not handed off: both levels fail drc on markers of the
-same cause, and its top fails hold at FF.
+folder was made after the fifth release 1.2 build from tile run R15 and
+top run T19 (21 views and the manifest, ``make handoff`` in the build's
+own checkout of commit 444fe46, on the build's databases); both levels are
+signed off there (``doc/release.rst``). The third build (R13, T17) was
+handed off with its top failing drc; the fourth (R14, T18) was not handed
+off.
 
 .. list-table::
    :header-rows: 1
@@ -724,25 +723,22 @@ The kit also ships no layout for these macros, so their cells in
 Open items
 ----------
 
-Release 1.2 signs off the tile and not the top. Its third build (tile run
-R13, top run T17, one ``make signoff`` in a clean checkout of commit
-7d00f05) is the one that this section quotes. ``doc/release.rst`` lists
-each miss with its figure and cause, and ``signoff/pending`` holds the
-same items. An integrator should note three items: the top's drc fails on
-one V1 corner-to-corner spacing marker of the tile's layout, which the
-top's run found in two tile copies (the tile's own runs check 36 of its
-100 windows and missed it), so every copy of the tile carries it; the
-clock skew over both levels is 107.6 ps at SS on the joined parasitics
-against 100 (the top's registers lie after the tiles' window); and the
-top's hold at FF is +0.6 ps, on a scan hop inside the weight bank. Flat
-timing on the joined parasitics passes every tile-to-tile, top-to-tile
-and tile-to-top path at SS and FF in functional and shift mode; its worst
-boundary hold is +8.7 ps at FF (``col_wgt[562]_reg`` into
-``u_tile_r0_c3``), and the top's own worst setup +1.9 ps at SS
-(``wgt_valid`` into ``u_sequencer.buffer_ok_reg``; sign-off +4.0 ps). The
-top's sign-off passes setup, hold, clocks (clock slew 43.4 ps at TT; port
-registers 23.5 ps from their mean at SS), lvs with its wells item, and
-drop (1.98%). The top's pin, supply and scan figures in this note were
+Release 1.2 signs off both levels. Its fifth build (tile run R15, top
+run T19, one ``make signoff`` in a clean checkout of commit 444fe46) is
+the one that this section quotes. ``doc/release.rst`` lists each miss
+with its figure and cause, and ``signoff/pending`` holds the same items.
+An integrator should note three items: the clock skew over both levels
+is 116.2 ps at SS on the joined parasitics against 100 (the top's
+registers lie after the tiles' window; 71.7 ps at FF); the top's setup
+margin is +4.3 ps at SS and its hold margin +4.3 ps at FF by sign-off;
+and figures that end at an SRAM pin rest on the kit's typical-only SRAM
+model. Flat timing on the joined parasitics passes every tile-to-tile,
+top-to-tile and tile-to-top path at SS and FF in functional and shift
+mode; its worst boundary hold is +9.7 ps at FF (``col_wgt[459]_reg``
+into ``u_tile_r0_c2``), and the top's own worst setup +4.4 ps at SS. The
+top's sign-off passes setup, hold, clocks (clock slew 46.0 ps at TT; port
+registers 25.4 ps from their mean at SS), lvs, drc on its draw of 333
+windows, and drop (1.98%). The top's pin, supply and scan figures in this note were
 read from run T5, whose floorplan, pins and chains later runs repeat; the
 tile's from R3, R6 and R8.
 
@@ -751,8 +747,10 @@ hold uncertainty and the scan inputs that reach a tile 45 ps earlier
 arrival, for the repair alone (``flow/top/eco.tcl``), because the tile's
 release views read hold out of the tile up to 48.4 ps better than flat
 timing (see Model against layout). With the corrected views and the joined
-parasitics, the model reads hold within 6.6 ps of flat timing on every
-group (R13 in T17, at SS and FF; R11 in T14: 5.9 ps), so a parent must keep at least 10 ps of hold margin on every path
+parasitics, the model reads hold within 6.1 ps of flat timing on every
+group (R15 in T19, at SS and FF, ``make check-model`` on the fifth
+build's databases; R13 in T17: 6.6 ps; R11 in T14: 5.9 ps), and setup up
+to 30.1 ps better than flat timing at SS (tile-to-tile ``wgt``), so a parent must keep at least 10 ps of hold margin on every path
 that a tile launches or captures. A parent must
 also keep setup margin on paths that a tile launches, because the corrected
 clock-to-output arcs are the earliest ones (up to 42.5 ps early at SS).

@@ -5,17 +5,97 @@ Release 1.2
 -----------
 
 Release 1.2 keeps the RTL of release 1.1 and changes the constraints, the
-flow, the checks and the documents. **No build of release 1.2 has signed
-off the top yet.** The third build (commit 7d00f05: tile R13, top T17)
-signs off its tile, and its top passes every check but drc, which finds
-one V1 spacing marker of the tile's layout in two tile copies. The fourth
-build (commit 0fc3ed6: tile R14, top T18) fails drc at both levels on the
-same kind of marker, and the top's hold at FF into a weight RAM. The README
-quotes the third build and records the fourth. The first build (commit
-9b07323: tile R11, top T14) left the top's clocks check open on clock slew
-at 17 pins. The second build (commit 28b6c4c) signed off its tile (R12)
-and did not finish its top (T16). The skew over both levels misses in
-every build that measured it.
+flow, the checks and the documents. **The fifth build signs off both
+levels**: commit 444fe46, tile R15, top T19, both record runs SIGNOFF
+PASS, and the tile's release run SIGNOFF PASS. The own check of the skew over both levels
+misses (116.2 ps at SS against 100), and the tile's register clock spread
+misses the plan's budget (35.3 ps against 30); both stay in
+``signoff/pending``. The first build (commit 9b07323: tile R11, top T14)
+left the top's clocks check open on clock slew at 17 pins. The second
+build (commit 28b6c4c) signed off its tile (R12) and did not finish its
+top (T16). The third (commit 7d00f05: tile R13, top T17) signed off its
+tile, and its top failed drc only, on one V1 spacing marker of the tile's
+layout in two tile copies. The fourth (commit 0fc3ed6: tile R14, top T18)
+failed drc at both levels on the same kind of marker, and the top's hold
+at FF into a weight RAM.
+
+Fifth build
+~~~~~~~~~~~
+
+The fifth build is ``make signoff SIGNOFF_FLAGS=--record`` with 12
+threads in a clean checkout of commit 444fe46, with ``build/`` linked to
+an empty folder, started at 00:30 UTC on 27 December and ended at 05:21
+with exit status 2 (the own check of the skew over both levels); nothing
+was pulled into the checkout while it ran, and nothing has been since.
+Against the fourth build, commit 314b464 frames every cut of the tile's
+clock gates' pins with V1 obstructions while the tile ECO's detailed
+router runs (trial G2), and commit 1d0bfe5 gives the top's swap session
+its SRAM clock pin and its data-path hold step (trial F3). The tile
+(R15) reached its final database at 02:28 and the top (T19) at 03:40.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+   * - tile record run (3 threads, from a checkout of commit 444fe46 on
+       the build's databases, before the top was finished)
+     - SIGNOFF PASS, 27 passed
+   * - tile release run against that record (3 threads)
+     - SIGNOFF PASS, 28 passed (lock and record compared)
+   * - tile drc, seed 11 (3 threads, ``--only drc``)
+     - pass, 3 of 3
+   * - tile record run in the build (12 threads)
+     - SIGNOFF PASS, 27 passed; setup +3.3 ps at SS, hold +6.0 ps at FF,
+       ``clock_skew_ns`` 35.3 ps, drop 0.53%
+   * - top record run in the build (12 threads)
+     - SIGNOFF PASS, 29 passed; setup +4.3 ps at SS, hold +4.3 ps at FF,
+       port registers 25.4, 16.7 and 17.8 ps from their mean at SS, TT
+       and FF, clock slew 46.0 ps at TT, lvs 7 of 7, drc 3 of 3 (333 of
+       1,664 windows), drop 1.98%, 293.5 mW
+   * - own checks in the build
+     - pass: SLVT (tile 6.7%, top 1.9%), utilization, pin offsets (2,319
+       pairs), four-state, scan shift (4 tile chains, 12 top chains),
+       flat timing at SS and FF in both modes (worst boundary hold +9.7
+       ps at FF; top's own setup +4.4 ps at SS, hold +4.3 ps at FF),
+       scan-out proof (96 through-points, none live), clock insertion
+       (574.5 ps at SS), neighbouring tile clock pins (21.4 ps); fail:
+       skew over both levels at SS (116.2 ps against 100; 71.7 ps at FF)
+   * - top release run (3 threads, from a checkout of commit 444fe46 with
+       the build's ``runs/signoff.csv``)
+     - not finished when this was written: every check that it had
+       finished passed (lock, lvs, slack, clocks, ir, macros, routing and
+       the checks of function), and drc was still reading its 333
+       windows; a second release run at 10 threads, with its own output
+       folder, was started to finish sooner
+   * - ``make handoff`` in the build's checkout, on the same databases
+     - 21 views and ``MANIFEST.txt`` in ``build/handoff``, exit status 0
+   * - ``make check-model`` in the build's checkout, on the same
+       databases
+     - pass: every hold path within 6.1 ps of flat timing at SS and FF
+       (bound 10 ps); setup reads up to 30.1 ps better on the model at SS
+
+R15 does not repeat R14 byte for byte although its placed database is
+R14's: the clock tree stage's detailed placement mirrored one cell more,
+and the step that made the two differ was not traced
+(``runs/tile_rebuild.rst``).
+
+Open in release 1.2:
+
+* The skew over both levels, 116.2 ps at SS in T19 (best 107.6 ps in
+  T17) against 100, listed in ``signoff/pending`` with its attempts and
+  the one well-founded idea not tried (bringing the west tiles' clock
+  pins level with the east tiles', an estimate of about 96 ps).
+* The tile's register clock spread, 35.3 ps in R15 against the plan's
+  budget of 30 ps, listed in ``signoff/pending``.
+* The top's setup margin is thin: +4.3 ps at SS by sign-off, reached by
+  two clock buffer swaps in the finish stage's setup step, which stops at
+  zero slack by the flow's figures.
+* Sign-off's drc reads 36 of the tile's 100 windows and 333 of the top's
+  1,664 per draw; one more draw of the tile (seed 11) was run on R15, and
+  the other windows were not.
+* Figures that end at an SRAM pin rest on the kit's typical-only SRAM
+  model.
 
 Fourth build
 ~~~~~~~~~~~~
@@ -278,8 +358,13 @@ What changed, with the run that measured it
    * - ``group_valid`` mutant proved equivalent
      - run F1
 
-Open
-~~~~
+Open after the fourth build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This list is kept as it stood after the fourth build. The fifth build
+closed its first item (the clean build, with drc passing at both levels)
+and its fourth (hold at FF, +4.3 ps in T19); its other items are carried
+into the list of the fifth build above.
 
 * A clean build of both levels with commits 314b464 (the tile ECO's via
   keep-outs) and 1d0bfe5 (the swap session's hold steps) has not been

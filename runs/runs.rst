@@ -519,6 +519,26 @@ counts are from synthesis. Records of the runs are in this folder.
      - not run
      - clocks, slack and electrical pass; 3 clock buffers and 1 register swapped for hold
      - ``top_closure.rst``
+   * - R15
+     - tile
+     - fifth release 1.2 build (444fe46, clean checkout, 12 threads)
+     - +3.3 (sign-off)
+     - 0
+     - +6.0 ps at FF
+     - 0
+     - 0 (36 of 100 windows; seed 11 draw also 0)
+     - 5,639 um2 of cells; record run SIGNOFF PASS, 27 passed; release run SIGNOFF PASS, 28 passed; clock skew 35.3 ps
+     - ``tile_rebuild.rst``
+   * - T19
+     - top
+     - fifth release 1.2 build on R15
+     - +4.3 (sign-off)
+     - 0
+     - +4.3 ps at FF
+     - 0
+     - 0 (333 of 1,664 windows)
+     - record run SIGNOFF PASS, 29 passed; port registers 25.4 ps from their mean; skew over both levels 116.2 ps at SS (own check, fails)
+     - ``top_closure.rst``
    * - B1
      - top
      - bench, coverage and mutants on the RTL

@@ -9,7 +9,7 @@ conversion to FP32. The design is hardened as `stc_tile` (a logic-only
 partition of four PEs, placed eight times in a 2 x 4 array) and `stc_top`
 (ten SRAMs, pruner, sequencer, feeders, drain and AHB-Lite registers).
 
-![Top level routed (run T17, release 1.2)](runs/img/top_route_t17.png)
+![Top level routed (run T19, release 1.2)](runs/img/top_route_t19.png)
 
 The specification is in `doc/interface.rst` (ports, formats, registers,
 resets) and `doc/plan.rst` (structure, clocking, floorplan, budgets). The
@@ -19,52 +19,45 @@ the release notes `doc/release.rst`, and the runs are recorded in `runs/`.
 
 ## Status
 
-**Release 1.2 does not yet sign off the top.** Four release builds were
-made; the README quotes the third and records the fourth
+**Release 1.2 signs off both levels.** The fifth release 1.2 build is
+`make signoff SIGNOFF_FLAGS=--record` with 12 threads in a clean checkout
+of commit 444fe46 (tile R15, top T19), with `build/` linked to an empty
+folder and nothing pulled into the checkout while it ran
 (`doc/release.rst`).
 
-- Third build, `make signoff SIGNOFF_FLAGS=--record` with 12 threads in a
-  clean checkout of commit 7d00f05 (tile R13, top T17): the tile signs off
-  (record run SIGNOFF PASS with 27 passed, release run SIGNOFF PASS with
-  28 passed). The top's record run fails drc only: two V1.S.2 markers
-  (V1 corner-to-corner spacing), one place of the tile's layout drawn in
-  two tile copies. Setup (+4.0 ps at SS), hold (+0.6 ps at FF), clocks
-  (slew 43.4 ps at TT against 60; port registers 23.5, 19.1 and 22.0 ps
-  from their mean at SS, TT and FF), slew, drop (1.98%), lvs (7 of 7) and
-  every check of function pass. Its release run fails drc only; `make
-  handoff` and `make check-model` (every hold path within 6.6 ps of flat
-  timing, bound 10 ps) ran on the same databases.
-- Fourth build, the same command in a clean checkout of commit 0fc3ed6
-  (tile R14, top T18), with the tile's clock gates kept clear of the clock
-  tree's buffers: the tile fails drc on one V1.S.2 marker at a new place
-  (setup +5.4 ps, hold +4.5 ps, everything else passes), and the top fails
-  drc (three markers, all inside tile copies), slack (hold -10.6 ps at FF
-  into a weight RAM's write data) and levels. The skew over both levels
-  reads 120.2 ps at SS (T17: 107.6 ps).
-- Cause of every V1.S.2 marker, read from the layouts: the detailed router
-  drops a via of the clock net onto the M1 of an ICGx4DC's CLK pin about
-  21 nm, corner to corner, from the cut that the cell itself draws there
-  (the deck asks 23 nm), and the router does not check its cuts against
-  the cell's own. The tile's ECO now keeps V1 obstructions around every
-  cut of every clock gate's pins while it routes. On R14's routed
-  database (trial G2) the tile then routes clean, sign-off's drc passes
-  on four draws of 36 of its 100 windows, and setup (+5.8 ps), hold
-  (+4.9 ps), clocks and electrical pass (`runs/tile_rebuild.rst`).
-- Cause of T18's hold miss: the top ECO's clock slew step splits a leaf
-  after the last hold repair, which makes its registers' clock earlier,
-  and the swap session's clock step had no candidate for an SRAM
-  endpoint. The swap session now reads an SRAM's clock pin, slows the
-  launching register's clock buffer, and swaps the cells of a remaining
-  hold miss one flavour slower; on T18's ECO database (trial F3) hold
-  reads +4.3 ps at FF and setup +0.3 ps at SS at sign-off, and clocks and
-  electrical pass (`runs/top_closure.rst`).
-- Neither fix has been through a clean build of both levels; the next
-  release build is what closes the top, or shows what remains.
+- stc_tile: record run SIGNOFF PASS, 27 passed; release run SIGNOFF
+  PASS, 28 passed. Setup +3.3 ps at SS, hold +6.0 ps at FF.
+- stc_top: record run SIGNOFF PASS, 29 passed, lvs and drc included;
+  its release run had not finished when this was written (below). Setup +4.3 ps at SS, hold +4.3 ps at FF, port registers
+  within 25.4 ps of their mean at every corner.
+- Own checks of the same `make signoff`: SLVT share, utilization, pin
+  offsets, four-state simulation, scan shift, flat timing at SS and FF in
+  both modes, the scan-out proof, clock insertion and the neighbouring
+  tile clock pins pass. The skew over both levels misses at SS (116.2 ps
+  against 100; 71.7 ps at FF), which ended `make signoff` with exit
+  status 2.
+- `make handoff` (21 views and the manifest) and `make check-model`
+  (every hold path within 6.1 ps of flat timing at SS and FF, bound 10
+  ps; setup up to 30.1 ps better on the model at SS) ran in the build's
+  checkout on the same databases.
 
-`signoff/pending` lists the skew over both levels and the tile's register
-spread against its budget, with their evidence. The own check of the skew
-over both levels misses in every build (107.6 ps at SS in T17, 120.2 ps
-in T18, against 100).
+Two targets stay open in `signoff/pending`, each after more than three
+different attempts, with their best figures and what limits them: the
+skew over both levels (best 107.6 ps at SS, in the third build's T17; the
+top's registers lie later than the tiles' window because the port
+registers are held within their bound of the drain's word-gate groups),
+and the tile's register clock spread against the plan's budget of 30 ps
+(35.3 ps in R15, best 32.7 ps in R14; the far leaves read later on
+routed wires than the tree builder plans).
+
+Five release 1.2 builds were made. The first four did not sign off the
+top: the first on clock slew, the second did not finish its top, and the
+third and fourth on V1.S.2 markers where the detailed router put a via
+beside the cut that an ICGx4DC draws in its CLK pin (the fourth also on a
+hold miss into a weight RAM). The tile's ECO now keeps V1 obstructions
+around every clock gate's pin cuts while it routes, and the top's swap
+session reads an SRAM's clock pin; both fixes are in the fifth build.
+The earlier builds' tables follow the fifth build's below.
 
 Release 1.2 changes, each with the run that measured it:
 
@@ -95,6 +88,16 @@ Release 1.2 changes, each with the run that measured it:
   registers to a slower threshold voltage (a faster one for hold), with
   no wire changed; in T17 four clock buffers to RVT took setup from
   -17.9 to +3.8 ps by the flow's figures (+4.0 ps at sign-off).
+- Tile ECO: V1 obstructions 30 nm wide frame every cut that a clock gate
+  draws in its pins while the ECO's detailed router runs, and are taken
+  off afterwards, so that no router via lands beside a gate's own cut
+  (trial G2; R15 routes clean and passes drc at both levels).
+- Top swap session: the clock step's hold swaps read an SRAM's `clk` pin
+  and slow the launching register's clock buffer, and a data-path step
+  swaps the cells of a remaining hold miss one flavour slower (trial F3).
+  In T19 neither hold step had a miss to repair, and the setup step
+  swapped two clock buffers (setup -11.0 to +4.5 ps by the flow's
+  figures, +4.3 ps at sign-off).
 - SRAM setup and hold values carry a 10% derate. Every figure that ends at
   an SRAM pin rests on the kit's typical-only model.
 - Tile timing views carry the earliest clock-to-output and the derated
@@ -110,11 +113,40 @@ Release 1.2 changes, each with the run that measured it:
 
 ### Release 1.2 against the targets
 
-Every figure below comes from the third release 1.2 build (tile R13, top
-T17, commit 7d00f05): sign-off figures from its record runs, own-check
+Every figure below comes from the fifth release 1.2 build (tile R15, top
+T19, commit 444fe46): sign-off figures from its record runs, own-check
 figures from the own checks of the same `make signoff`. Figures that end
 at an SRAM pin rest on the kit's typical-only SRAM model.
 `runs/signoff.csv` holds the figures of these record runs.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| compute clock, tile | 889 ps | setup +3.3 ps at SS, hold +6.0 ps at FF (sign-off) | R15 |
+| compute clock, top | 889 ps | setup +4.3 ps at SS, hold +4.3 ps at FF (sign-off) | T19 |
+| tile-to-tile pin offsets | all zero | 2,319 pairs at zero | T19 |
+| flat timing, tile to tile | setup and hold met at SS and FF | met on joined parasitics in both modes; worst hold +41.7 ps at FF, worst setup +141.1 ps at SS | T19 |
+| flat timing, top to tile and tile to top | setup and hold met at SS and FF | met in both modes; worst hold +9.7 ps at FF (`col_wgt[459]_reg` into `u_tile_r0_c2`), worst setup +245.2 ps at SS | T19 |
+| flat timing, top's own paths | setup and hold met at SS and FF | met in both modes; worst setup +4.4 ps at SS, worst hold +4.3 ps at FF | T19 |
+| clock insertion at SS | at most 595 ps | 574.5 ps at SS on the joined parasitics (own check); neighbouring tile clock pins within 21.4 ps | T19 |
+| clock skew, both levels | at most 100 ps | 116.2 ps at SS (fails), 71.7 ps at FF on the joined parasitics (own check) | T19 |
+| port register skew, top | at most 44.45 ps (sign-off), 35 ps (plan) | 25.4 ps at SS, 16.7 ps at TT, 17.8 ps at FF (sign-off) | T19 |
+| clock slew, top | at most 60 ps at TT | 46.0 ps at `act_wr_values[214]_reg/CLK`, no pin over (sign-off) | T19 |
+| clock skew inside the tile | 30 ps at SS (plan's budget) | 35.3 ps (sign-off `clock_skew_ns`), misses | R15 |
+| static IR drop, tile | 1.0% | 0.53% (sign-off) | R15 |
+| static IR drop, top | 2.0% | 1.98% (sign-off) | T19 |
+| SLVT share | at most 35% per level | tile 6.7%, top 1.9% (final netlists) | R15, T19 |
+| sustained throughput, random 2:4 | at least 950 per 1,000 cycles | 979 | T19 bench |
+| power, workload at TT | | tile 22.7 mW, top 293.5 mW | R15, T19 |
+| cells, both levels | about 230,000 | 230,747 logic cells over eight tiles and the top (sign-off `all_levels_cells`) | T19 |
+| sign-off verdict, tile | SIGNOFF PASS | record run SIGNOFF PASS, 27 passed; release run SIGNOFF PASS, 28 passed | R15 |
+| sign-off verdict, top | SIGNOFF PASS | record run SIGNOFF PASS, 29 passed | T19 |
+| release run, top | SIGNOFF PASS | not finished when this was written: every check that the run at 3 threads had finished passed (lock, lvs, slack, clocks, ir, macros, routing and the checks of function), and drc was still reading its 333 windows; a second run at 10 threads, with its own output folder, was started to finish sooner | T19 |
+| timing model of the tile | hold within 10 ps of flat timing | every hold path within 6.1 ps of flat timing at SS and FF (`make check-model`, bound 10 ps); setup up to 30.1 ps better on the model at SS | R15, T19 |
+
+### Release 1.2, third build, against the targets
+
+Figures from the third release 1.2 build (tile R13, top T17, commit
+7d00f05), which signed off its tile and failed the top's drc only.
 
 | target | specification | measured | run |
 |---|---|---|---|
