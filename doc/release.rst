@@ -7,7 +7,7 @@ Release 1.2
 Release 1.2 keeps the RTL of release 1.1 and changes the constraints, the
 flow, the checks and the documents. **The fifth build signs off both
 levels**: commit 444fe46, tile R15, top T19, both record runs SIGNOFF
-PASS, and the tile's release run SIGNOFF PASS. The own check of the skew over both levels
+PASS, and both release runs SIGNOFF PASS. The own check of the skew over both levels
 misses (116.2 ps at SS against 100), and the tile's register clock spread
 misses the plan's budget (35.3 ps against 30); both stay in
 ``signoff/pending``. The first build (commit 9b07323: tile R11, top T14)
@@ -61,13 +61,14 @@ its SRAM clock pin and its data-path hold step (trial F3). The tile
        scan-out proof (96 through-points, none live), clock insertion
        (574.5 ps at SS), neighbouring tile clock pins (21.4 ps); fail:
        skew over both levels at SS (116.2 ps against 100; 71.7 ps at FF)
-   * - top release run (3 threads, from a checkout of commit 444fe46 with
-       the build's ``runs/signoff.csv``)
-     - not finished when this was written: every check that it had
-       finished passed (lock, lvs, slack, clocks, ir, macros, routing and
-       the checks of function), and drc was still reading its 333
-       windows; a second release run at 10 threads, with its own output
-       folder, was started to finish sooner
+   * - top release run (10 threads, from a checkout of commit 444fe46
+       with the build's ``runs/signoff.csv``, own output folder)
+     - SIGNOFF PASS, 30 passed (lock, levels and record 17 of 17
+       compared)
+   * - the first top release run (3 threads, same inputs, started
+       first, own output folder)
+     - SIGNOFF PASS, 30 passed; its drc alone took 8,705 s, which is why
+       the second run was started
    * - ``make handoff`` in the build's checkout, on the same databases
      - 21 views and ``MANIFEST.txt`` in ``build/handoff``, exit status 0
    * - ``make check-model`` in the build's checkout, on the same

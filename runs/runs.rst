@@ -537,7 +537,7 @@ counts are from synthesis. Records of the runs are in this folder.
      - +4.3 ps at FF
      - 0
      - 0 (333 of 1,664 windows)
-     - record run SIGNOFF PASS, 29 passed; port registers 25.4 ps from their mean; skew over both levels 116.2 ps at SS (own check, fails)
+     - record run SIGNOFF PASS, 29 passed; release run SIGNOFF PASS, 30 passed; port registers 25.4 ps from their mean; skew over both levels 116.2 ps at SS (own check, fails)
      - ``top_closure.rst``
    * - B1
      - top

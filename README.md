@@ -28,8 +28,8 @@ folder and nothing pulled into the checkout while it ran
 - stc_tile: record run SIGNOFF PASS, 27 passed; release run SIGNOFF
   PASS, 28 passed. Setup +3.3 ps at SS, hold +6.0 ps at FF.
 - stc_top: record run SIGNOFF PASS, 29 passed, lvs and drc included;
-  its release run had not finished when this was written (below). Setup +4.3 ps at SS, hold +4.3 ps at FF, port registers
-  within 25.4 ps of their mean at every corner.
+  release run SIGNOFF PASS, 30 passed. Setup +4.3 ps at SS, hold +4.3
+  ps at FF, port registers within 25.4 ps of their mean at every corner.
 - Own checks of the same `make signoff`: SLVT share, utilization, pin
   offsets, four-state simulation, scan shift, flat timing at SS and FF in
   both modes, the scan-out proof, clock insertion and the neighbouring
@@ -140,7 +140,7 @@ at an SRAM pin rest on the kit's typical-only SRAM model.
 | cells, both levels | about 230,000 | 230,747 logic cells over eight tiles and the top (sign-off `all_levels_cells`) | T19 |
 | sign-off verdict, tile | SIGNOFF PASS | record run SIGNOFF PASS, 27 passed; release run SIGNOFF PASS, 28 passed | R15 |
 | sign-off verdict, top | SIGNOFF PASS | record run SIGNOFF PASS, 29 passed | T19 |
-| release run, top | SIGNOFF PASS | not finished when this was written: every check that the run at 3 threads had finished passed (lock, lvs, slack, clocks, ir, macros, routing and the checks of function), and drc was still reading its 333 windows; a second run at 10 threads, with its own output folder, was started to finish sooner | T19 |
+| release run, top | SIGNOFF PASS | SIGNOFF PASS, 30 passed (lock, levels and record 17 of 17 compared), in two runs with their own output folders, at 3 and at 10 threads | T19 |
 | timing model of the tile | hold within 10 ps of flat timing | every hold path within 6.1 ps of flat timing at SS and FF (`make check-model`, bound 10 ps); setup up to 30.1 ps better on the model at SS | R15, T19 |
 
 ### Release 1.2, third build, against the targets
