@@ -12,6 +12,7 @@ FINITE_CODES = [code for code in range(256) if code not in stc.NAN_CODES]
 SUBNORMAL_CODES = [sign | mantissa for sign in (0x00, 0x80) for mantissa in range(1, 8)]
 ZERO_CODES = (0x00, 0x80)
 MAX_CODE = 0x7E
+TILE_BEATS = 8
 
 
 def random_index_pair(rng):
@@ -247,14 +248,39 @@ def interval_none(buffers, matches):
     return 0
 
 
+# the model gives the packer's interval, and the eight result beats of an
+# output tile bound it from below
 def interval_checked(expected):
     def check(buffers, matches):
         for buffer, counts in zip(buffers, matches):
             interval = stc.output_tile_interval(counts)
             assert interval == expected(buffer.k_words), (interval, expected(buffer.k_words))
             assert interval == stc.interval_bound(counts, buffer.k_words)
-        return expected(buffers[0].k_words)
+        return max(expected(buffers[0].k_words), TILE_BEATS)
     return check
+
+
+def matched_interval(k_words):
+    return -(-8 * k_words // LANES)
+
+
+def random_case(seed, k_words, buffers=1):
+    return dict(seed=seed, k_words=k_words, buffers=buffers,
+                build=lambda rng, k, n: random_buffer(rng, k))
+
+
+def matched_case(seed, k_words, buffers=1):
+    return dict(seed=seed, k_words=k_words, buffers=buffers,
+                build=lambda rng, k, n: matched_buffer(rng, k, matched_act, nonzero_code),
+                property=fully_matched,
+                interval=interval_checked(matched_interval))
+
+
+def lanes_case(seed, k_words):
+    return dict(seed=seed, k_words=k_words, buffers=1,
+                build=lambda rng, k, n: matched_buffer(rng, k, dense_lanes_act, nonzero_code, True),
+                property=at_most_lanes,
+                interval=interval_checked(lambda k: k))
 
 
 def step_counts(matches):
@@ -270,37 +296,34 @@ def at_most_lanes(buffers, matches):
 
 
 CASES = {
-    "workload": dict(seed=0x1A0001, k_words=64, buffers=4,
-                     build=lambda rng, k, n: random_buffer(rng, k)),
-    "matched40": dict(seed=0x1A0002, k_words=40, buffers=1,
-                      build=lambda rng, k, n: matched_buffer(rng, k, matched_act, nonzero_code),
-                      property=fully_matched,
-                      interval=interval_checked(lambda k: -(-8 * k // LANES))),
-    "matched64": dict(seed=0x1A0003, k_words=64, buffers=2,
-                      build=lambda rng, k, n: matched_buffer(rng, k, matched_act, nonzero_code),
-                      property=fully_matched,
-                      interval=interval_checked(lambda k: -(-8 * k // LANES))),
+    "workload": random_case(0x1A0001, 64, 4),
+    "matched40": matched_case(0x1A0002, 40),
+    "matched64": matched_case(0x1A0003, 64, 2),
     "leftover": dict(seed=0x1A000B, k_words=29, buffers=1,
                      build=lambda rng, k, n: leftover_buffer(rng, k),
                      property=fully_matched,
-                     interval=interval_checked(lambda k: -(-8 * k // LANES))),
-    "lanes": dict(seed=0x1A0004, k_words=64, buffers=1,
-                  build=lambda rng, k, n: matched_buffer(rng, k, dense_lanes_act, nonzero_code, True),
-                  property=at_most_lanes,
-                  interval=interval_checked(lambda k: k)),
+                     interval=interval_checked(matched_interval)),
+    "lanes": lanes_case(0x1A0004, 64),
     "special": dict(seed=0x1A0005, k_words=4, buffers=2,
                     build=lambda rng, k, n: special_buffer(rng, SPECIAL_ROLES[n])),
     "maxmag": dict(seed=0x1A0006, k_words=64, buffers=1,
                    build=lambda rng, k, n: matched_buffer(rng, k, maxmag_act, maxmag_wgt),
                    property=fully_matched),
-    "short": dict(seed=0x1A0007, k_words=1, buffers=4,
-                  build=lambda rng, k, n: random_buffer(rng, k)),
-    "small": dict(seed=0x1A0008, k_words=2, buffers=1,
-                  build=lambda rng, k, n: random_buffer(rng, k)),
-    "small3": dict(seed=0x1A0009, k_words=3, buffers=2,
-                   build=lambda rng, k, n: random_buffer(rng, k)),
-    "backpressure": dict(seed=0x1A000A, k_words=8, buffers=2,
-                         build=lambda rng, k, n: random_buffer(rng, k)),
+    "short": random_case(0x1A0007, 1, 4),
+    "small": random_case(0x1A0008, 2),
+    "small3": random_case(0x1A0009, 3, 2),
+    "backpressure": random_case(0x1A000A, 8, 2),
+    "rate8": random_case(0x1A000C, 8, 4),
+    "rate16": random_case(0x1A000D, 16, 2),
+    "rate24": random_case(0x1A000E, 24),
+    "rate32": random_case(0x1A000F, 32),
+    "rate48": random_case(0x1A0010, 48),
+    "matched5": matched_case(0x1A0011, 5),
+    "matched8": matched_case(0x1A0012, 8),
+    "matched16": matched_case(0x1A0013, 16),
+    "lanes16": lanes_case(0x1A0014, 16),
+    "one_word": random_case(0x1A0015, 1),
+    "two_words": random_case(0x1A0016, 2, 2),
 }
 
 
