@@ -51,7 +51,8 @@
       "+test=reset_compute",
       "+test=reset_fabric",
       "+test=reset_both",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=reset_crossing"
     ]
   },
   "spec": "doc/interface.rst",

@@ -21,8 +21,10 @@ Bench structure
 
 ``clk`` takes its period from ``+period_ns`` (0.889 ns when absent) and
 ``fclk`` runs at 2.0 ns with an offset, so the two clocks drift against each
-other. Inputs change 0.1 ns after the clock edge of their own domain, and
-outputs are sampled at the edge.
+other. Both generators read their period from a variable, and the crossing
+tests change it between jobs. Every run other than ``reset_crossing`` spends
+most of its time at the nominal periods. Inputs change 0.1 ns after the clock
+edge of their own domain, and outputs are sampled at the edge.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +39,9 @@ outputs are sampled at the edge.
        ``ahb_hresp`` OKAY. Every other transfer must have none. After the
        wait state, or at once, the response must be an OKAY or an ERROR of
        exactly two cycles. With no transfer of its own in the data phase the
-       port must show ``ahb_hreadyout`` high and OKAY.
+       port must show ``ahb_hreadyout`` high and OKAY. The bus's
+       ``ahb_hready`` follows ``ahb_hreadyout`` unless another slave
+       stretches a transfer or the bus is in reset, when it is held high.
    * - AHB-Lite output monitor
      - Fails a change of ``ahb_hreadyout``, ``ahb_hresp`` or ``ahb_hrdata``
        away from a rising ``fclk`` edge while ``frst_n`` is high, because every
@@ -80,21 +84,29 @@ Runs
      - stimulus
      - checks
    * - ``workload``
-     - workload
+     - workload, rate8, rate16, rate24, rate32, rate48
      - Both fill ports valid whenever a beat is left, ``res_ready`` high.
-     - Every result beat. Prints ``FIGURE cycles`` (W) and ``FIGURE
-       sustained_permille`` and fails below 950.
+     - Every result beat. The workload rate over W and the steady rate of
+       every case must each be at least 950 steps per 1,000 cycles. Prints
+       ``FIGURE cycles`` (W) and ``FIGURE sustained_permille``, the lowest
+       of these rates.
    * - ``matched``
-     - matched40, matched64
-     - As workload.
+     - matched40, matched64, matched5, matched8, matched16
+     - As workload. A second job of matched5 with ``res_ready`` low for 100
+       cycles after 20 beats, then in random stalls of 3 to 30 cycles.
      - Every result beat, and every interval between first beats of
        consecutive output tiles from tile 2 onwards equal to ``job.hex``
        word 5. Prints and checks the rate within an output tile (LANES/8)
-       and over the job (K_WORDS / ceil(8 K_WORDS / LANES)).
+       and over the job (K_WORDS / ceil(8 K_WORDS / LANES)) for matched40
+       and matched64. For matched5, matched8 and matched16 the intervals
+       at the last beats must also equal word 5, which is the longer of
+       ceil(8 K_WORDS / LANES) and eight cycles (8, 13 and 26). No beat
+       taken during the hold at one beat a cycle.
    * - ``lanes``
-     - lanes
+     - lanes, lanes16
      - As workload.
-     - Every result beat and an interval of exactly K_WORDS.
+     - Every result beat and an interval of exactly K_WORDS (64, and 16 at
+       first and last beats for lanes16).
    * - ``special``
      - special, maxmag
      - As workload.
@@ -129,22 +141,30 @@ Runs
        taken and no result without an accepted START, JOBS count, and two
        correct jobs.
    * - ``reset_compute``
-     - small3
+     - small3, one_word, small
      - ``rst_n`` alone for 14 ns in mid-job after one and after two completed
        jobs. Fill beats presented from the first ``clk`` cycle after the rise,
        START in the cycle after the first STATUS read with IN_RESET 0. A
-       60 ns ``rst_n`` with a START while IN_RESET reads 1.
+       60 ns ``rst_n`` with a START while IN_RESET reads 1. Then the START
+       crossing with ``rst_n`` (below).
      - IN_RESET seen during the reset, ABORTED alone in STATUS after it,
        K_WORDS and BUFFERS kept, ports quiet during the reset, the START
        accepted and its job correct. The START during reset gets ERROR and
-       sets REFUSED alone.
+       sets REFUSED alone. After each ``rst_n`` of the START crossing,
+       DONE alone in STATUS and JOBS, K_WORDS and BUFFERS kept.
    * - ``reset_fabric``
      - small3
      - ``frst_n`` alone for 14 ns in mid-job, the first transfer (a write to
-       BUFFERS) in the third ``fclk`` cycle after the rise.
+       BUFFERS) in the third ``fclk`` cycle after the rise. Then a word
+       write to CTRL with ``frst_n`` falling 0.6 ns into its wait state and
+       the bus reset with it. From the next ``fclk`` edge ``ahb_htrans`` is
+       IDLE, ``ahb_hsel`` low and ``ahb_hready`` high, although a read was
+       waiting in the address phase.
      - No result beat and no fill ready after the reset is seen, the AHB-Lite
        port silent during ``frst_n``, K_WORDS, JOBS and STATUS at their reset
-       values, the early write kept, then a correct job.
+       values, the early write kept, then a correct job. The bus reset must
+       fire no assertion, and the port must then read its reset values and
+       run a correct job.
    * - ``reset_both``
      - small
      - Both resets for exactly 14 ns from time 0, then both again in mid-job.
@@ -159,11 +179,41 @@ Runs
        OKAY and leaves ABORTED alone in STATUS after the reset. From shift 1
        the START gets either OKAY with the same result, or ERROR with REFUSED
        set and BUSY and ABORTED clear. A correct job follows every trial.
+   * - ``reset_crossing``
+     - one_word, two_words, small
+     - Completion crossing at ``fclk`` 5.0 ns, twenty trials. Both resets
+       for 40 ns, a job of one_word to its last beat, a START of two_words
+       and, 100 ``clk`` cycles later, a 24 ns ``rst_n`` that falls at one of
+       twenty points spread over one ``fclk`` cycle. Then the START
+       crossing with ``frst_n``.
+     - After every ``rst_n`` STATUS reads 0x08 (ABORTED alone) and JOBS
+       reads 1. After each ``frst_n`` of the START crossing every register
+       reads its reset value, and a correct job follows.
 
 The workload figure uses W, the number of ``clk`` cycles from the cycle in
 which the first buffer's last fill beat is taken (the later of the two ports)
 to the cycle in which the job's last result beat is taken. The figure is
 ``floor(1000 x 16 x K_WORDS x BUFFERS / W)``.
+
+The steady rate of a job of T output tiles is
+``floor(1000 x K_WORDS x (T - 2) / C)``, where C is the number of cycles from
+the last beat of output tile 1 to the job's last beat. The pipeline fill
+before the first two tiles stays out of the window, and T - 2 is even, so a
+rate that alternates between the two tile slots of the drain is taken whole.
+It is taken on the workload and on random 2:4 cases at K_WORDS 8, 16, 24, 32
+and 48. Case rate8 has four buffers and rate16 two, because over the 14 tiles
+of one buffer at K_WORDS 8 the leftover cycles of a single PE decide the
+figure. With the packing rule of the design plan and every PE free of the
+others, the reference model bounds the rate8 data at 949 over one buffer and
+976 over four.
+
+The START crossing first runs a job of one_word at ``clk`` 8 ns and ``fclk``
+2.0 ns. The first beats of small are then shown on both fill ports with valid
+high and no START is written, and a 72 ns reset falls at one of eight points
+spread over one ``clk`` cycle. From the beats being shown until four ``fclk``
+edges after the rise, IN_RESET clear and ten more ``clk`` cycles,
+``act_ready`` and ``wgt_ready`` must stay low and no beat may be taken. This
+is repeated at all eight points, and a correct job of small follows.
 
 Limits
 ------
@@ -183,7 +233,9 @@ indirectly or not at all:
   as far as the ports show it, by the output monitor.
 * A write of another size than word to CTRL gets its ERROR with no wait
   state, as the Registers section states.
-* JOBS after ``rst_n`` alone may read its old value or zero. Only the
+* JOBS after ``rst_n`` alone must keep its value in ``reset_crossing`` and
+  in the START crossing of ``reset_compute``. After the mid-job resets of
+  ``reset_compute`` it may still read its old value or zero, and only the
   increment across the next job is checked.
 * The rate within an output tile is taken from the steady tile interval,
   because the lane use inside a tile is not visible.

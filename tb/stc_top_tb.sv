@@ -57,9 +57,10 @@ module stc_top_tb;
   logic [11:0]  scan_in = '0;
   logic [11:0]  scan_out;
 
-  // another slave on the bus can hold hready low
+  // another slave on the bus can hold hready low, and a bus in reset holds it high
   logic foreign_wait = 0;
-  assign ahb_hready = ahb_hreadyout && !foreign_wait;
+  logic bus_reset = 0;
+  assign ahb_hready = bus_reset || (ahb_hreadyout && !foreign_wait);
 
   stc_top dut (
     .clk           (clk),
@@ -92,17 +93,21 @@ module stc_top_tb;
   );
 
   // clocks
+  // a run may change either period between jobs, so both generators read a variable
   real period_ns = 0.889;
+  real nominal_period_ns;
+  real fclk_period = FCLK_PERIOD;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    nominal_period_ns = period_ns;
     #0.05;
     forever #(period_ns / 2.0) clk = !clk;
   end
 
   initial begin
     #0.37;
-    forever #(FCLK_PERIOD / 2.0) fclk = !fclk;
+    forever #(fclk_period / 2.0) fclk = !fclk;
   end
 
   // failures
@@ -187,6 +192,7 @@ module stc_top_tb;
   longint wgt_first_cycle = 0;
   longint last_result_cycle = 0;
   longint tile_first_cycle [RES_DEPTH / 8];
+  longint tile_last_cycle [RES_DEPTH / 8];
 
   always @(posedge clk) begin
     cycle++;
@@ -225,6 +231,7 @@ module stc_top_tb;
           fail("result mismatch");
         end
         if (res_taken % 8 == 0) tile_first_cycle[res_taken / 8] = cycle;
+        if (res_taken % 8 == 7) tile_last_cycle[res_taken / 8] = cycle;
         res_taken++;
         if (res_taken == res_total) begin
           res_allow = 0;
@@ -266,6 +273,19 @@ module stc_top_tb;
     end else begin
       wgt_valid = 0;
       wgt_data = {8{$urandom}};
+    end
+  end
+
+  // fill ports while no START has been taken
+  bit idle_watch = 0;
+  int idle_ready = 0;
+  int idle_taken = 0;
+
+  always @(posedge clk) begin
+    if (idle_watch && (act_ready === 1'b1 || wgt_ready === 1'b1)) begin
+      idle_ready++;
+      if (act_valid && act_ready) idle_taken++;
+      if (wgt_valid && wgt_ready) idle_taken++;
     end
   end
 
@@ -625,21 +645,54 @@ module stc_top_tb;
     repeat (count) @(posedge fclk);
   endtask
 
+  // sustained rate
+  // The window runs from the last beat of output tile 1 to the job's last beat, so
+  // the pipeline fill ahead of the first two tiles stays out, and it holds an even
+  // number of tiles, so a rate that alternates between the two tile slots is taken whole.
+  function automatic longint steady_permille();
+    int tiles = res_total / 8;
+    longint window = tile_last_cycle[tiles - 1] - tile_last_cycle[1];
+    return 1000 * longint'(k_words) * longint'(tiles - 2) / window;
+  endfunction
+
+  function automatic longint check_steady_rate(input longint lowest);
+    int tiles = res_total / 8;
+    longint permille = steady_permille();
+    $display("%s: K_WORDS %0d, %0d steps in %0d cycles from the last beat of output tile 1 to that of tile %0d, %0d per 1000",
+             case_name, k_words, k_words * (tiles - 2), tile_last_cycle[tiles - 1] - tile_last_cycle[1],
+             tiles - 1, permille);
+    if (permille < 950)
+      fail($sformatf("%s: sustained rate %0d steps per 1000 cycles at K_WORDS %0d is below 950",
+                     case_name, permille, k_words));
+    return permille < lowest ? permille : lowest;
+  endfunction
+
   // workload
   task automatic test_workload();
     longint window;
     longint steps;
     longint permille;
-    watchdog_ns = 60000.0;
+    longint lowest;
+    string rates [5] = '{"rate8", "rate16", "rate24", "rate32", "rate48"};
+    watchdog_ns = 80000.0;
     power_on();
     load_case("workload");
     run_job();
     window = last_result_cycle - (act_first_cycle > wgt_first_cycle ? act_first_cycle : wgt_first_cycle);
     steps = 16 * k_words * buffers;
     permille = 1000 * steps / window;
-    $display("FIGURE cycles %0d", window);
-    $display("FIGURE sustained_permille %0d", permille);
+    $display("workload: %0d steps in %0d cycles from the first buffer filled to the last result, %0d per 1000",
+             steps, window, permille);
     if (permille < 950) fail($sformatf("sustained rate %0d steps per 1000 cycles is below 950", permille));
+    lowest = check_steady_rate(permille);
+
+    foreach (rates[i]) begin
+      load_case(rates[i]);
+      run_job();
+      lowest = check_steady_rate(lowest);
+    end
+    $display("FIGURE cycles %0d", window);
+    $display("FIGURE sustained_permille %0d", lowest);
 
     // the sign-off mutants run this test alone, so a fully matched job with
     // weight NaNs follows, which random 2:4 data almost never gives
@@ -679,7 +732,50 @@ module stc_top_tb;
     end
   endtask
 
+  // every output tile interval from tile 2 on, at first and at last beats
+  task automatic check_period(input string rule);
+    int tiles = res_total / 8;
+    int interval = job[5];
+    int misses = 0;
+    int first_gap;
+    int last_gap;
+    string first_gaps = "";
+    string last_gaps = "";
+    for (int t = 3; t < tiles; t++) begin
+      first_gap = int'(tile_first_cycle[t] - tile_first_cycle[t - 1]);
+      last_gap = int'(tile_last_cycle[t] - tile_last_cycle[t - 1]);
+      first_gaps = {first_gaps, $sformatf(" %0d", first_gap)};
+      last_gaps = {last_gaps, $sformatf(" %0d", last_gap)};
+      if (first_gap != interval || last_gap != interval) misses++;
+    end
+    $display("%s: output tiles apart at first beats%s", case_name, first_gaps);
+    $display("%s: output tiles apart at last beats%s", case_name, last_gaps);
+    if (misses > 0)
+      fail($sformatf("%s: %0d of %0d output tile intervals at K_WORDS %0d are not %0d cycles (%s)",
+                     case_name, misses, tiles - 3, k_words, interval, rule));
+  endtask
+
+  // result port held and released while results leave at one beat a cycle
+  task automatic held_result_job();
+    int held_at;
+    program_job();
+    arm_fill();
+    start_job();
+    wait_results(20);
+    res_hold = 1;
+    wait_clk(2);
+    held_at = res_taken;
+    wait_clk(100);
+    if (res_taken != held_at) fail($sformatf("%s: result beats taken while res_ready was low", case_name));
+    res_hold = 0;
+    stall_pattern(6, 3, 30);
+    res_rate = 100;
+    wait_job();
+    finish_job();
+  endtask
+
   task automatic test_matched();
+    string periods [3] = '{"matched5", "matched8", "matched16"};
     watchdog_ns = 30000.0;
     power_on();
     load_case("matched40");
@@ -688,6 +784,14 @@ module stc_top_tb;
     load_case("matched64");
     run_job();
     check_interval(1);
+
+    foreach (periods[i]) begin
+      load_case(periods[i]);
+      run_job();
+      check_period("the longer of ceil(8 K_WORDS / LANES) and eight cycles");
+    end
+    load_case("matched5");
+    held_result_job();
   endtask
 
   task automatic test_lanes();
@@ -697,6 +801,10 @@ module stc_top_tb;
     if (job[5] != k_words) fail("lanes: interval in job.hex is not K_WORDS");
     run_job();
     check_interval(0);
+    load_case("lanes16");
+    if (job[5] != k_words) fail("lanes16: interval in job.hex is not K_WORDS");
+    run_job();
+    check_period("K_WORDS cycles with five matches per PE and step");
   endtask
 
   task automatic test_special();
@@ -931,7 +1039,7 @@ module stc_top_tb;
 
   task automatic test_reset_compute();
     logic [31:0] value;
-    watchdog_ns = 30000.0;
+    watchdog_ns = 60000.0;
     power_on();
     load_case("small3");
     run_job();
@@ -954,6 +1062,7 @@ module stc_top_tb;
     ahb_write(STATUS, 32'h0000_0004);
     wait_clk(50);
     run_job();
+    start_crossing(1, 0);
   endtask
 
   task automatic test_reset_fabric();
@@ -980,6 +1089,7 @@ module stc_top_tb;
     jobs_expected = 0;
     wait_clk(50);
     run_job();
+    bus_reset_in_wait_state();
   endtask
 
   task automatic test_reset_both();
@@ -1052,7 +1162,7 @@ module stc_top_tb;
       #(SETTLE);
 
       // address phase in fclk cycle 1 + max(shift, 0), the fall shift cycles earlier
-      fall = (1 + (shift > 0 ? 0 : -shift)) * FCLK_PERIOD - SETTLE + $urandom_range(1850, 150) / 1000.0;
+      fall = (1 + (shift > 0 ? 0 : -shift)) * fclk_period - SETTLE + $urandom_range(1850, 150) / 1000.0;
       fork
         begin
           #(fall);
@@ -1074,6 +1184,141 @@ module stc_top_tb;
     end
   endtask
 
+  // completion crossing, with the compute reset placed across one slow fclk cycle
+  task automatic completion_crossing();
+    logic [31:0] status;
+    logic [31:0] jobs;
+    real offset;
+    int misses = 0;
+    fclk_period = 5.0;
+    for (int point = 0; point < 20; point++) begin
+      // both resets are held for eight cycles of the slower clock
+      power_on(40.0);
+      load_case("one_word");
+      run_job();
+      load_case("two_words");
+      program_job();
+      arm_fill();
+      start_job();
+      wait_clk(100);
+      @(posedge fclk);
+      offset = point * fclk_period / 20.0;
+      #(offset);
+      reset_pulse(1, 0, 24.0);
+      drop_job();
+      wait_fclk(4);
+      wait_out_of_reset();
+      ahb_read(STATUS, status);
+      ahb_read(JOBS, jobs);
+      $display("completion crossing: rst_n fell %0.2f ns after an fclk edge, STATUS 0x%02h, JOBS %0d",
+               offset, status[4:0], jobs);
+      if (status[4:0] !== 5'b01000 || jobs !== 1) misses++;
+    end
+    if (misses > 0)
+      fail($sformatf("completion crossing: %0d of 20 compute resets in a job after a completed job left STATUS or JOBS wrong, expected ABORTED alone (0x08) and JOBS 1",
+                     misses));
+    fclk_period = FCLK_PERIOD;
+  endtask
+
+  // START crossing, with the next job's beats waiting on both fill ports and no START
+  // written, and the reset placed across one slow clk cycle
+  task automatic start_crossing(input bit compute, input bit fabric);
+    string reset_name;
+    real offset;
+    int misses = 0;
+    if (fabric) reset_name = "frst_n";
+    else reset_name = "rst_n";
+    @(posedge clk);
+    period_ns = 8.0;
+    for (int point = 0; point < 8; point++) begin
+      load_case("one_word");
+      run_job();
+      load_case("small");
+      idle_ready = 0;
+      idle_taken = 0;
+      idle_watch = 1;
+      arm_fill();
+      wait_clk(10);
+      offset = point * period_ns / 8.0;
+      #(offset);
+      reset_pulse(compute, fabric, 72.0);
+      wait_fclk(4);
+      wait_out_of_reset();
+      wait_clk(10);
+      idle_watch = 0;
+      fill_enable = 0;
+      $display("START crossing: %s fell %0.2f ns after a clk edge at clk 8 ns, fill ready in %0d cycles, %0d beats taken",
+               reset_name, offset, idle_ready, idle_taken);
+      if (idle_ready > 0) misses++;
+
+      // frst_n returns every register to its reset value, rst_n alone keeps DONE and JOBS
+      if (fabric) begin
+        expect_read(K_WORDS, 64);
+        expect_read(BUFFERS, 1);
+        expect_status(5'b00000);
+        expect_read(JOBS, 0);
+        jobs_expected = 0;
+      end else begin
+        expect_read(K_WORDS, 1);
+        expect_read(BUFFERS, 1);
+        expect_status(5'b00010);
+        expect_read(JOBS, jobs_expected);
+      end
+    end
+    if (misses > 0)
+      fail($sformatf("START crossing: %0d of 8 %s resets with fill beats shown and no START raised act_ready or wgt_ready",
+                     misses, reset_name));
+    load_case("small");
+    run_job();
+    @(posedge clk);
+    period_ns = nominal_period_ns;
+  endtask
+
+  // AHB-Lite bus reset in the wait state of a CTRL write, with a read waiting in its address phase
+  task automatic bus_reset_in_wait_state();
+    @(posedge fclk);
+    #(SETTLE);
+    ahb_hsel = 1;
+    ahb_htrans = NONSEQ;
+    ahb_haddr = CTRL;
+    ahb_hwrite = 1;
+    ahb_hsize = WORD;
+    @(posedge fclk);
+    #(SETTLE);
+    ahb_hwdata = 0;
+    ahb_haddr = K_WORDS;
+    ahb_hwrite = 0;
+    if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0)
+      fail($sformatf("bus reset: CTRL write shows hreadyout %b hresp %b, not its wait state",
+                     ahb_hreadyout, ahb_hresp));
+    #(0.5);
+    frst_n = 0;
+    bus_reset = 1;
+    ahb_hsel = 0;
+    ahb_htrans = IDLE;
+    #(RESET_NS);
+    frst_n = 1;
+    bus_reset = 0;
+
+    // first transfer in the third fclk cycle after the rise
+    wait_fclk(2);
+    expect_read(K_WORDS, 64);
+    expect_read(BUFFERS, 1);
+    expect_read(JOBS, 0);
+    wait_out_of_reset();
+    expect_status(5'b00000);
+    jobs_expected = 0;
+    load_case("small3");
+    run_job();
+  endtask
+
+  task automatic test_reset_crossing();
+    watchdog_ns = 80000.0;
+    completion_crossing();
+    power_on();
+    start_crossing(0, 1);
+  endtask
+
   // nothing left outstanding
   task automatic final_check();
     logic [31:0] value;
@@ -1091,18 +1336,19 @@ module stc_top_tb;
     if (!$value$plusargs("test=%s", test)) test = "";
     $display("stc_top_tb: test %s, clk period %0.3f ns", test, period_ns);
     case (test)
-      "workload":      test_workload();
-      "matched":       test_matched();
-      "lanes":         test_lanes();
-      "special":       test_special();
-      "short":         test_short();
-      "backpressure":  test_backpressure();
-      "refused":       test_refused();
-      "reset_compute": test_reset_compute();
-      "reset_fabric":  test_reset_fabric();
-      "reset_both":    test_reset_both();
-      "reset_sweep":   test_reset_sweep();
-      default:         fail($sformatf("unknown test '%s'", test));
+      "workload":       test_workload();
+      "matched":        test_matched();
+      "lanes":          test_lanes();
+      "special":        test_special();
+      "short":          test_short();
+      "backpressure":   test_backpressure();
+      "refused":        test_refused();
+      "reset_compute":  test_reset_compute();
+      "reset_fabric":   test_reset_fabric();
+      "reset_both":     test_reset_both();
+      "reset_sweep":    test_reset_sweep();
+      "reset_crossing": test_reset_crossing();
+      default:          fail($sformatf("unknown test '%s'", test));
     endcase
     final_check();
     if (failures == 0) $display("BENCH PASS");
