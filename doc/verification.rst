@@ -21,10 +21,11 @@ Bench structure
 
 ``clk`` takes its period from ``+period_ns`` (0.889 ns when absent) and
 ``fclk`` runs at 2.0 ns with an offset, so the two clocks drift against each
-other. Both generators read their period from a variable, and the crossing
-tests change it between jobs. Every run other than ``reset_crossing`` spends
-most of its time at the nominal periods. Inputs change 0.1 ns after the clock
-edge of their own domain, and outputs are sampled at the edge.
+other. Both generators read their period from a variable, which a test may
+change between jobs. The START crossing runs at ``clk`` 8 ns and the
+completion crossing at ``fclk`` 5.0 ns, and every other test runs at the
+nominal periods. Inputs change 0.1 ns after the clock edge of their own
+domain, and outputs are sampled at the edge.
 
 .. list-table::
    :header-rows: 1
@@ -207,13 +208,13 @@ figure. With the packing rule of the design plan and every PE free of the
 others, the reference model bounds the rate8 data at 949 over one buffer and
 976 over four.
 
-The START crossing first runs a job of one_word at ``clk`` 8 ns and ``fclk``
-2.0 ns. The first beats of small are then shown on both fill ports with valid
-high and no START is written, and a 72 ns reset falls at one of eight points
-spread over one ``clk`` cycle. From the beats being shown until four ``fclk``
-edges after the rise, IN_RESET clear and ten more ``clk`` cycles,
-``act_ready`` and ``wgt_ready`` must stay low and no beat may be taken. This
-is repeated at all eight points, and a correct job of small follows.
+Each trial of the START crossing runs a job of one_word at ``clk`` 8 ns and
+``fclk`` 2.0 ns. The first beats of small are then shown on both fill ports
+with valid high and no START is written, and a 72 ns reset falls at one of
+eight points spread over one ``clk`` cycle. From the beats being shown until
+four ``fclk`` edges after the rise, IN_RESET clear and ten more ``clk``
+cycles, ``act_ready`` and ``wgt_ready`` must stay low and no beat may be
+taken. A correct job of small follows the eighth trial.
 
 Limits
 ------
