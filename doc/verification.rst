@@ -205,8 +205,11 @@ It is taken on the workload and on random 2:4 cases at K_WORDS 8, 16, 24, 32
 and 48. Case rate8 has four buffers and rate16 two, because over the 14 tiles
 of one buffer at K_WORDS 8 the leftover cycles of a single PE decide the
 figure. With the packing rule of the design plan and every PE free of the
-others, the reference model bounds the rate8 data at 949 over one buffer and
-976 over four.
+others, the reference model bounds the steady rate of rate8 at 976, and of its
+first buffer alone at 949. The case generator prints this bound for every
+case (979 for rate16, 988 for rate24, 986 for rate32, 992 for rate48 and 996
+for the workload), and a design that keeps the packing rule cannot pass a case
+whose bound is below 950.
 
 Each trial of the START crossing runs a job of one_word at ``clk`` 8 ns and
 ``fclk`` 2.0 ns. The first beats of small are then shown on both fill ports
