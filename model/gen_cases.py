@@ -283,8 +283,8 @@ def lanes_case(seed, k_words):
                 interval=interval_checked(lambda k: k))
 
 
-# Steps per 1,000 cycles from output tile 2 on if every PE ran free of the others,
-# which bounds the steady rate that the bench measures on random data.
+# steps per 1,000 cycles from output tile 2 on if every PE ran free of the
+# others, an upper bound on the steady rate that the bench measures
 def steady_rate_bound(buffers, matches):
     blocks = COLUMNS // COLUMN_BLOCK
     tiles = [(counts, tile) for counts in matches for tile in range(ROWS // ROW_BLOCK * blocks)][2:]

@@ -646,9 +646,9 @@ module stc_top_tb;
   endtask
 
   // sustained rate
-  // The window runs from the last beat of output tile 1 to the job's last beat, so
-  // the pipeline fill ahead of the first two tiles stays out, and it holds an even
-  // number of tiles, so a rate that alternates between the two tile slots is taken whole.
+  // the window runs from the last beat of output tile 1 to the job's last beat, which
+  // leaves out the pipeline fill, and holds an even number of tiles, so a rate that
+  // alternates between the drain's two tile slots is taken whole
   function automatic longint steady_permille();
     int tiles = res_total / 8;
     longint window = tile_last_cycle[tiles - 1] - tile_last_cycle[1];
