@@ -15,7 +15,9 @@ module stc_ahb_regs (
   output logic        start_toggle,
   output logic [6:0]  k_words,
   output logic [7:0]  buffers,
-  input  logic        done_toggle
+  input  logic        done_toggle,
+  output logic        fabric_rst_n,
+  input  logic        compute_seen_rst_n
 );
 
   localparam logic [2:0] CTRL    = 3'd0;
@@ -38,6 +40,8 @@ module stc_ahb_regs (
   logic        start_request;
   logic        start_refused;
   logic        start_accepted;
+  logic        start_pending;
+  logic        start_release;
   logic        status_write;
   logic        done_sync;
   logic        done_seen;
@@ -158,17 +162,34 @@ module stc_ahb_regs (
     end
   end
 
-  // crossing, cleared while either reset is seen here
+  // crossing
+  // Neither toggle changes on a reset of its own side. Each is cleared only
+  // while its receiver is seen in reset, and each seen register follows its
+  // synchronizer in every cycle, so an edge that a reset makes is absorbed and
+  // never read. compute_rst_n is rst_n as seen here (IN_RESET), while
+  // compute_seen_rst_n is the compute side's own reset register, synchronized.
   assign crossing_rst_n = rst_n & compute_rst_n;
 
+  always_ff @(posedge fclk) begin
+    fabric_rst_n <= crossing_rst_n;
+  end
+
+  // completion
+  // The compute side clears done_toggle from the registered copy. Edges are
+  // ignored until both copies are high, which keeps the ignored window as long
+  // as the one that the compute side sees.
   stc_sync u_done_sync (
     .clk     (fclk),
-    .clear_n (crossing_rst_n),
+    .clear_n (1'b1),
     .d       (done_toggle),
     .q       (done_sync)
   );
 
-  assign done_edge = done_sync ^ done_seen;
+  always_ff @(posedge fclk) begin
+    done_seen <= done_sync;
+  end
+
+  assign done_edge = crossing_rst_n & fabric_rst_n & (done_sync ^ done_seen);
 
   always_comb begin
     if (!crossing_rst_n) begin
@@ -184,15 +205,30 @@ module stc_ahb_regs (
 
   always_ff @(posedge fclk) begin
     if (!crossing_rst_n) begin
-      done_seen    <= 1'b0;
-      start_toggle <= 1'b0;
-      busy         <= 1'b0;
+      busy <= 1'b0;
     end else begin
-      done_seen <= done_sync;
-      busy      <= busy_next;
-      if (start_accepted) begin
-        start_toggle <= !start_toggle;
-      end
+      busy <= busy_next;
+    end
+  end
+
+  // job start
+  // a START accepted before the compute side is seen out of reset waits here
+  // and crosses once it is
+  assign start_release = crossing_rst_n & compute_seen_rst_n & (start_accepted | start_pending);
+
+  always_ff @(posedge fclk) begin
+    if (!crossing_rst_n) begin
+      start_pending <= 1'b0;
+    end else begin
+      start_pending <= (start_accepted | start_pending) & !compute_seen_rst_n;
+    end
+  end
+
+  always_ff @(posedge fclk) begin
+    if (!compute_seen_rst_n) begin
+      start_toggle <= 1'b0;
+    end else if (start_release) begin
+      start_toggle <= !start_toggle;
     end
   end
 
@@ -216,7 +252,7 @@ module stc_ahb_regs (
       refused_next = 1'b0;
     end
 
-    if (in_reset & busy & !done_edge) begin
+    if (in_reset & busy) begin
       aborted_next = 1'b1;
     end else if (start_accepted | (status_write & hwdata[3])) begin
       aborted_next = 1'b0;

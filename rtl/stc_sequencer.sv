@@ -5,6 +5,7 @@ module stc_sequencer (
   input  logic [6:0] k_words,
   input  logic [7:0] buffers,
   output logic       done_toggle,
+  input  logic       fabric_rst_n,
   input  logic       act_valid,
   output logic       act_ready,
   output logic       prune_valid,
@@ -88,22 +89,20 @@ module stc_sequencer (
   logic [11:0] tiles_left;
 
   // job start
+  // the synchronizer and start_seen have no clear, so a toggle edge that
+  // arrives during reset is absorbed and never taken as a START
   stc_sync u_start_sync (
     .clk     (clk),
-    .clear_n (rst_n),
+    .clear_n (1'b1),
     .d       (start_toggle),
     .q       (start_sync)
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      start_seen <= 1'b0;
-    end else begin
-      start_seen <= start_sync;
-    end
+    start_seen <= start_sync;
   end
 
-  assign start = start_sync ^ start_seen;
+  assign start = rst_n & (start_sync ^ start_seen);
 
   // k_words and buffers are stable here because the fabric side refuses writes while busy
   always_ff @(posedge clk) begin
@@ -329,15 +328,21 @@ module stc_sequencer (
   // job end
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tiles_left  <= '0;
-      done_toggle <= 1'b0;
+      tiles_left <= '0;
     end else if (start) begin
       tiles_left <= {buffers, 4'd0};
     end else if (tile_sent) begin
       tiles_left <= tiles_left - 12'd1;
-      if (tiles_left == 12'd1) begin
-        done_toggle <= !done_toggle;
-      end
+    end
+  end
+
+  // done_toggle is cleared only while the fabric side is seen in reset, never
+  // by the compute reset, which the fabric side may not have seen yet
+  always_ff @(posedge clk) begin
+    if (!fabric_rst_n) begin
+      done_toggle <= 1'b0;
+    end else if (rst_n & !start & tile_sent & (tiles_left == 12'd1)) begin
+      done_toggle <= !done_toggle;
     end
   end
 

@@ -33,6 +33,9 @@ module stc_top (
   logic         rst_n_fclk;
   logic         frst_n_fclk;
   logic         compute_rst_n;
+  logic         compute_rst_n_fclk;
+  logic         fabric_rst_n;
+  logic         fabric_rst_n_clk;
   logic tile_reset_n_r0_c0;
   logic tile_reset_n_r0_c1;
   logic tile_reset_n_r0_c2;
@@ -135,25 +138,44 @@ module stc_top (
     tile_reset_n_r1_c3 <= compute_rst_n;
   end
 
+  // reset state of each side for the job crossing
+  // Each side clears its toggle only while the other side is seen in reset, so
+  // these copies have no clear of their own.
+  stc_sync u_compute_sync_fclk (
+    .clk     (fclk),
+    .clear_n (1'b1),
+    .d       (compute_rst_n),
+    .q       (compute_rst_n_fclk)
+  );
+
+  stc_sync u_fabric_sync_clk (
+    .clk     (clk),
+    .clear_n (1'b1),
+    .d       (fabric_rst_n),
+    .q       (fabric_rst_n_clk)
+  );
+
   // fabric registers
   stc_ahb_regs u_ahb_regs (
-    .fclk          (fclk),
-    .rst_n         (frst_n_fclk),
-    .compute_rst_n (rst_n_fclk),
-    .hsel          (ahb_hsel),
-    .haddr         (ahb_haddr),
-    .htrans        (ahb_htrans),
-    .hwrite        (ahb_hwrite),
-    .hsize         (ahb_hsize),
-    .hwdata        (ahb_hwdata),
-    .hready        (ahb_hready),
-    .hreadyout     (ahb_hreadyout),
-    .hresp         (ahb_hresp),
-    .hrdata        (ahb_hrdata),
-    .start_toggle  (start_toggle),
-    .k_words       (k_words),
-    .buffers       (buffers),
-    .done_toggle   (done_toggle)
+    .fclk               (fclk),
+    .rst_n              (frst_n_fclk),
+    .compute_rst_n      (rst_n_fclk),
+    .hsel               (ahb_hsel),
+    .haddr              (ahb_haddr),
+    .htrans             (ahb_htrans),
+    .hwrite             (ahb_hwrite),
+    .hsize              (ahb_hsize),
+    .hwdata             (ahb_hwdata),
+    .hready             (ahb_hready),
+    .hreadyout          (ahb_hreadyout),
+    .hresp              (ahb_hresp),
+    .hrdata             (ahb_hrdata),
+    .start_toggle       (start_toggle),
+    .k_words            (k_words),
+    .buffers            (buffers),
+    .done_toggle        (done_toggle),
+    .fabric_rst_n       (fabric_rst_n),
+    .compute_seen_rst_n (compute_rst_n_fclk)
   );
 
   // tile credits, one register stage ahead of the counters
@@ -172,6 +194,7 @@ module stc_top (
     .k_words       (k_words),
     .buffers       (buffers),
     .done_toggle   (done_toggle),
+    .fabric_rst_n  (fabric_rst_n_clk),
     .act_valid     (act_valid),
     .act_ready     (act_ready),
     .prune_valid   (prune_valid),
