@@ -125,11 +125,12 @@ module stc_ahb_regs (
     end
   end
 
-  // the bus must hold hready low through these wait states, since an address
-  // phase taken then would be dropped
+  // An address phase for this slave sampled in one of these wait states would
+  // be dropped. Only that is checked, because a bus reset may raise hready in a
+  // wait state while the master drives IDLE.
   always_ff @(posedge fclk) begin
     if (rst_n && checking) begin
-      assert (hreadyout | !hready);
+      assert (hreadyout | !address_valid);
     end
   end
 
