@@ -122,3 +122,16 @@ set_max_delay -ignore_clock_latency 889 -from [get_clocks fclk] -to [get_clocks 
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 889 -from [get_clocks clk] -to [get_clocks fclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks fclk]
+
+# job crossing synchronizers
+# Each side clears its toggle only while it sees the other side in reset,
+# through compute_rst_n synchronized into fclk and the fabric's registered
+# crossing reset synchronized into clk. A clear travels one reset-state path
+# and one toggle path before the receiver leaves reset, and the minimum reset
+# length counts each of them at 889 ps. These four first-stage inputs are
+# bounded by name, so the reset length keeps its basis if the clock-to-clock
+# bound above is ever changed for the job registers.
+set_max_delay -ignore_clock_latency 889 -from [get_cells compute_rst_n_reg] -to [get_pins u_compute_sync_fclk.stage1_reg/D]
+set_max_delay -ignore_clock_latency 889 -from [get_cells fabric_rst_n_reg] -to [get_pins u_fabric_sync_clk.stage1_reg/D]
+set_max_delay -ignore_clock_latency 889 -from [get_cells start_toggle_reg] -to [get_pins u_sequencer.u_start_sync.stage1_reg/D]
+set_max_delay -ignore_clock_latency 889 -from [get_cells done_toggle_reg] -to [get_pins u_ahb_regs.u_done_sync.stage1_reg/D]

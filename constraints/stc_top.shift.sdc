@@ -75,7 +75,8 @@ set_false_path -hold -from [get_ports {rst_n frst_n}]
 
 # clock domain crossing
 # the chains never mix clocks, and functional crossings are held data behind
-# a synchronized toggle, so each direction keeps the functional bound and no hold
+# a synchronized toggle or a reset state into a two-stage synchronizer, so each
+# direction keeps the functional bound and no hold
 set_max_delay -ignore_clock_latency 889 -from [get_clocks fclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 889 -from [get_clocks clk] -to [get_clocks fclk]

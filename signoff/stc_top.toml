@@ -103,6 +103,16 @@ from = ["done_toggle_reg"]
 reason = "completion toggle back to fclk, two stages (u_ahb_regs.u_done_sync)"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["compute_rst_n_reg"]
+reason = "compute reset register to fclk, two stages (u_compute_sync_fclk), so that the fabric side clears start_toggle only while it sees the compute side in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["fabric_rst_n_reg"]
+reason = "fabric crossing reset, registered in fclk, to clk, two stages (u_fabric_sync_clk), so that the compute side clears done_toggle only while it sees the fabric side in reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["k_words*_reg", "buffers*_reg"]
 reason = "job registers are held while BUSY and taken in clk on the synchronized START toggle"
