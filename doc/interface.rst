@@ -362,18 +362,30 @@ activation port may run ahead of the weight port by up to two buffers, and the
 reverse. The compute of a buffer starts once both ports have filled it.
 
 When fill keeps pace, the design issues one step (16 K for a 4 x 8 output
-tile) per cycle. Each output tile takes at least K_WORDS cycles, and more when
-a step finds more than LANES index matches per output element. The sustained
-rate on random 2:4 data, with both fill ports and the result port always
-ready, is at least 950 steps per 1,000 cycles. Fully matched data, where every
-kept activation index equals a kept weight index, runs at exactly LANES/8
-within an output tile and ``K_WORDS / ceil(8 K_WORDS / LANES)`` over a job.
-LANES is 5, set from the first synthesis of the tile (design plan, Budgets).
+tile) per cycle. An output tile takes K_WORDS steps, and more cycles when a
+step finds more than LANES index matches for an output element. An output
+tile also takes at least eight cycles, one for each result beat, so below
+K_WORDS 8 the result port sets the rate. LANES is 5, set from the first
+synthesis of the tile (Lundy-STC design plan, Budgets).
 
-A job ends when its last result beat is taken. BUSY then falls, DONE is set and
-JOBS counts up. Up to two output tiles wait in the design while ``res_ready``
-is low, and the computation stalls behind them without loss. A job makes no
-progress while the result port is held not-ready, and none is lost.
+With both fill ports and the result port always ready, the rates are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - data
+     - rate
+   * - random 2:4
+     - at least 950 steps per 1,000 cycles at every K_WORDS from 8 to 64
+   * - fully matched (every kept activation index equals a kept weight
+       index)
+     - one output tile per ``max(ceil(8 K_WORDS / LANES), 8)`` cycles, which
+       is 8 cycles at K_WORDS 5, 13 at K_WORDS 8 and 26 at K_WORDS 16
+
+A job ends when its last result beat is taken. While ``res_ready`` is low,
+the design holds up to five output tiles whose last step has been issued, and
+the computation then stalls behind them. Nothing is lost, reordered or
+repeated.
 
 Resets
 ------
