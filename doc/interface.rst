@@ -13,7 +13,9 @@ Ports
 -----
 
 All data ports other than AHB-Lite are synchronous to ``clk``. AHB-Lite is
-synchronous to ``fclk``. The two clocks are asynchronous.
+synchronous to ``fclk``. The two clocks are asynchronous and may run at any
+ratio, with a ``clk`` period of at least 889 ps and an ``fclk`` period of at
+least 2.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +27,7 @@ synchronous to ``fclk``. The two clocks are asynchronous.
    * - ``clk``
      - 1
      - in
-     - compute clock, 1.125 GHz (889 ps)
+     - compute clock, 1.125 GHz (889 ps) nominal
    * - ``rst_n``
      - 1
      - in
@@ -33,7 +35,7 @@ synchronous to ``fclk``. The two clocks are asynchronous.
    * - ``fclk``
      - 1
      - in
-     - fabric clock, 500 MHz
+     - fabric clock, 500 MHz (2.0 ns) nominal
    * - ``frst_n``
      - 1
      - in
@@ -384,8 +386,7 @@ With both fill ports and the result port always ready, the rates are:
 
 A job ends when its last result beat is taken. While ``res_ready`` is low,
 the design holds up to five output tiles whose last step has been issued, and
-the computation then stalls behind them. Nothing is lost, reordered or
-repeated.
+the computation then stalls behind them.
 
 Resets
 ------
@@ -448,7 +449,8 @@ Where requests meet
    * - write to K_WORDS or BUFFERS during a job
      - ERROR, the value in use and the register are unchanged
    * - result port held not-ready
-     - the job stalls; nothing is lost, reordered or repeated
+     - the job stalls once five output tiles are held, and nothing is lost,
+       reordered or repeated
    * - activation port ahead of the weight port
      - allowed by up to two buffers; compute waits for both
    * - STATUS write-1-to-clear in the cycle a bit is set
