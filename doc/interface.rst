@@ -270,7 +270,7 @@ Every AHB-Lite output is driven from a register.
      - JOBS
      - R
      - 0
-     - bits 15:0, jobs completed since reset, modulo 2^16
+     - bits 15:0, jobs completed since the last ``frst_n``, modulo 2^16
 
 Unused bits read 0 and ignore writes.
 
@@ -296,10 +296,17 @@ STATUS bits:
      - set when a compute-side reset ends a job; write 1 to clear
    * - 4
      - IN_RESET
-     - the compute side is in reset, as seen on ``fclk``; read only
+     - ``rst_n`` is low, as seen in ``fclk``; read only
 
 An accepted START clears DONE, REFUSED and ABORTED and sets BUSY. BUSY reads 1
 from the data phase of the START onwards.
+
+BUSY falls, DONE is set and JOBS counts up within one ``clk`` cycle plus five
+``fclk`` cycles after the ``clk`` edge at which a job's last result beat is
+taken. Simulation at the nominal clocks shows about 5.3 ns. IN_RESET rises
+within four ``fclk`` cycles after ``rst_n`` falls and falls within four
+``fclk`` cycles after it rises, and a STATUS read in the next cycle returns
+the new value.
 
 Responses
 ~~~~~~~~~
