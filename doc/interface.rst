@@ -398,9 +398,12 @@ the computation then stalls behind them.
 Resets
 ------
 
-Each reset port is asynchronous and active low, and must be held low for at
-least 14 ns (three ``fclk`` cycles and eight ``clk`` cycles at the nominal
-periods). Either reset may be applied alone at any time, also in mid-job.
+Each reset port is asynchronous and active low. Either reset may be applied
+alone at any time, also in mid-job. A reset must be held low for at least six
+``clk`` cycles plus six ``fclk`` cycles, and for at least nine ``clk``
+cycles, that is ``max(6 Tclk + 6 Tfclk, 9 Tclk)`` for the two clock periods.
+This is 17.4 ns at the nominal periods, and 72 ns with ``clk`` at 8 ns and
+``fclk`` at 2 ns.
 
 .. list-table::
    :header-rows: 1
@@ -410,8 +413,8 @@ periods). Either reset may be applied alone at any time, also in mid-job.
      - fabric side (``fclk``)
    * - ``rst_n`` alone
      - every register is cleared; any job is lost
-     - K_WORDS and BUFFERS keep their values; BUSY falls; ABORTED is set if
-       BUSY was set; IN_RESET reads 1 while the reset is seen
+     - K_WORDS, BUFFERS, DONE, REFUSED and JOBS keep their values. BUSY
+       falls, and ABORTED is set if BUSY was set.
    * - ``frst_n`` alone
      - every register is cleared; any job is lost
      - every register returns to its reset value
@@ -423,19 +426,20 @@ No port accepts a transfer while the logic behind it is in reset. The
 compute side enters reset at the fourth ``clk`` edge after a reset port falls,
 and from then until it leaves reset ``act_ready``, ``wgt_ready`` and
 ``res_valid`` are low. A beat taken before that edge belongs to the job that
-the reset ends. A START reaching the fabric side while it sees the compute side in reset
-gets an ERROR. A START that got OKAY just before the fabric side saw a compute
-reset is not lost silently: it sets ABORTED, like a running job.
+the reset ends. The compute side leaves reset within six ``clk`` cycles after
+the later of the two reset ports rises (the tiles at the fifth edge), and the
+fill ports raise ready only after a START.
 
-The compute side leaves reset within six ``clk`` cycles after the later of
-the two reset ports rises (the tiles at the fifth edge), and the fill ports
-raise ready only after a START. The
-fabric side leaves ``frst_n`` within three ``fclk`` cycles of the port rising,
-so the host may begin an AHB-Lite transfer in the third ``fclk`` cycle after
-``frst_n`` rises; IN_RESET then reads 1 until the compute side is out of reset.
-During ``frst_n`` the AHB-Lite port answers nothing: ``ahb_hreadyout`` is high
-and ``ahb_hresp`` is OKAY, as for a bus in reset, and the host must not start
-a transfer.
+From the fourth rising ``fclk`` edge after ``frst_n`` falls until the fabric
+side leaves reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY. The host
+must not start a transfer while ``frst_n`` is low. The first address phase
+after ``frst_n`` may be sampled at the fourth rising ``fclk`` edge after
+``frst_n`` rises, which counts the two synchronizer stages and one edge for a
+late resolution. The AHB-Lite bus may be reset together with ``frst_n``, and
+a transfer under way is then dropped.
+
+IN_RESET follows ``rst_n``. After ``frst_n`` alone it reads 0, and a START
+taken before the compute side is out of reset runs when it is.
 
 Where requests meet
 -------------------
