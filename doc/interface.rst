@@ -470,3 +470,6 @@ Where requests meet
      - ERROR
    * - compute reset while a START crosses to ``clk``
      - the job does not run; ABORTED is set
+   * - compute reset while a job's last result beat is taken or its
+       completion crosses to ``fclk``
+     - either DONE with JOBS counting, or ABORTED, never both
