@@ -239,18 +239,42 @@ while BUSY, because a write then gets an ERROR.
 
 Each reset port is synchronized into both clock domains. The compute side is
 reset while either synchronized reset is low in ``clk``, so a fabric reset
-alone also clears the sequencer, the fill logic, the tiles and the drain. This
-keeps the AHB-Lite status and the compute side in step: after any reset both
-sides are idle. The fabric side clears its end of the crossing while either
-reset is seen in ``fclk``, and sets ABORTED when a job was outstanding.
+alone also clears the sequencer, the fill logic, the tiles and the drain.
+This keeps the AHB-Lite status and the compute side in step, because after
+any reset both sides are idle. The fabric side's end of the crossing (BUSY
+and a START waiting to cross) is in reset while either reset is seen in
+``fclk``, and ABORTED is set when ``rst_n`` is seen with a job outstanding.
+
+Neither toggle is changed by a reset of its own side. Each is cleared only
+while its receiving side is seen in reset. For this the compute reset
+register is synchronized into ``fclk``, and the fabric side's registered
+crossing reset into ``clk``, each by a two-stage synchronizer without a
+clear. The toggle synchronizers and their seen registers have no clear either
+and follow the toggle in every cycle, so an edge that a reset makes is
+absorbed and never read as a START or a completion. Edges count only out of
+reset. The crossing therefore does not depend on the order in which the two
+sides see a reset. A START accepted while the compute side is not yet seen
+out of reset is held in ``fclk`` and crosses once it is.
 
 Every register has a synchronous reset or none. The compute reset reaches
 each tile through a reset register beside the tile's clock pin and one
 register inside the tile, so all tiles leave reset in the same cycle.
 
-The minimum reset length of 14 ns covers three ``fclk`` cycles for the
-synchronizer and edge detection in ``fclk`` and eight ``clk`` cycles for the
-two synchronizer stages and the reset pipeline to the tiles.
+The minimum reset length is six ``clk`` cycles plus six ``fclk`` cycles, and
+at least nine ``clk`` cycles. A reset's clear may change a toggle only once
+the receiver has been seen in reset. The receiver takes up to three cycles of
+its own clock to enter reset and the sender up to three of its clock to see
+it, and the change then needs up to three more receiving-clock cycles through
+the synchronizer. Each clock receives one of the two toggles. The constraints
+bound the four first-stage inputs of the job crossing (both toggles and both
+reset states) to 889 ps each, and with that and the skew between the
+domains, six cycles of each clock cover every ratio. The nine ``clk`` cycles
+cover the compute side's two synchronizer stages, the compute reset register,
+the tile reset registers and the pipeline that the reset must clear.
+
+Nothing in the design limits the ratio of the two clocks. The crossings have
+been simulated at ``clk`` periods from 0.889 to 8 ns with ``fclk`` periods
+from 2 to 5 ns, and checked over clock ratios with an event model.
 
 Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz with
 ``scan_en`` and ``test_mode`` high. Every flop is on a scan chain. A chain
@@ -358,7 +382,8 @@ Budgets
    * - SLVT
      - at most 35% of cells in each level
    * - reset length
-     - 14 ns: three ``fclk`` cycles and eight ``clk`` cycles
+     - six ``clk`` plus six ``fclk`` cycles, and at least nine ``clk``
+       cycles (17.4 ns at the nominal periods)
 
 Clock skew budget
 ~~~~~~~~~~~~~~~~~
