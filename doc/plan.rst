@@ -202,6 +202,60 @@ when the slot arriving from the west is empty. The column is ``2 x pos + j``
 for the PE in tile column ``j`` of the tile, where ``pos`` is the tile column,
 registered from ``pos_in`` and passed east as ``pos + 1``.
 
+The tile's buses carry the following fields, the same at the input and the
+output pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - bits
+     - field
+   * - ``act_ctl_in``, ``act_ctl_out``
+     - 0
+     - step valid
+   * - ``act_ctl_in``, ``act_ctl_out``
+     - 1
+     - first step of an output tile
+   * - ``act_ctl_in``, ``act_ctl_out``
+     - 2
+     - last step of an output tile
+   * - ``act_in``, ``act_out``
+     - 79:0, 159:80
+     - activation row 0 (PE row 0), row 1 (PE row 1)
+   * - ``wgt_in``, ``wgt_out``
+     - 79:0, 159:80
+     - weight column 0 (PE column 0), column 1 (PE column 1)
+   * - one row or column of ``act`` or ``wgt``
+     - 63:0
+     - values, slot ``s`` in ``8s+7 : 8s``
+   * - one row or column of ``act`` or ``wgt``
+     - 79:64
+     - indices, slot ``s`` in ``64+2s+1 : 64+2s``
+   * - ``wgt_vld_in``, ``wgt_vld_out``
+     - 0
+     - step valid of the tile column, registered and passed south, not used
+       by the tile's step
+   * - ``res_in``, ``res_out``
+     - ``55i+54 : 55i``
+     - result slot of PE row ``i``
+   * - one result slot
+     - 54
+     - valid
+   * - one result slot
+     - 53:51
+     - column
+   * - one result slot
+     - 50
+     - output tile parity, 0 for a PE's first output tile after reset and
+       toggled at each output tile
+   * - one result slot
+     - 49
+     - NaN
+   * - one result slot
+     - 48:0
+     - sum, two's complement on the 2^-18 grid
+
 Drain
 ~~~~~
 
