@@ -466,23 +466,24 @@ Resets
      - top
      - asynchronous at the port, active low, synchronized into ``clk`` and
        ``fclk``
-     - 14 ns
+     - ``max(6 Tclk + 6 Tfclk, 9 Tclk)``, 17.4 ns at the nominal periods
    * - ``frst_n``
      - top
      - asynchronous at the port, active low, synchronized into ``clk`` and
        ``fclk``
-     - 14 ns
+     - ``max(6 Tclk + 6 Tfclk, 9 Tclk)``, 17.4 ns at the nominal periods
    * - ``rst_n``
      - tile
      - synchronous to ``clk``, active low, taken by a reset register at the
        pin and timed as a hop input
      - eight ``clk`` cycles
 
-The 14 ns cover three ``fclk`` cycles for the synchronizer and edge
-detection on the fabric side and eight ``clk`` cycles for the two
-synchronizer stages and the reset pipeline to the tiles. In the top, each
-tile's ``rst_n`` comes from a reset register beside the tile's clock pin, so
-all tiles leave reset in the same cycle.
+In the top's minimum low time ``Tclk`` is the ``clk`` period and ``Tfclk``
+the ``fclk`` period. It is derived in the design plan (Lundy-STC design plan,
+Clocks, resets and modes), and its effect at the ports is given in the
+interface (Lundy-STC interface, Resets). In the top, each tile's ``rst_n``
+comes from a reset register beside the tile's clock pin, so all tiles leave
+reset in the same cycle.
 
 The checks in the RTL arm only after a reset has been held low for eight
 ``clk`` cycles in a row (compute side and tile) or three ``fclk`` cycles in a

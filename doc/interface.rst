@@ -401,9 +401,9 @@ Resets
 Each reset port is asynchronous and active low. Either reset may be applied
 alone at any time, also in mid-job. A reset must be held low for at least six
 ``clk`` cycles plus six ``fclk`` cycles, and for at least nine ``clk``
-cycles, that is ``max(6 Tclk + 6 Tfclk, 9 Tclk)`` for the two clock periods.
-This is 17.4 ns at the nominal periods, and 72 ns with ``clk`` at 8 ns and
-``fclk`` at 2 ns.
+cycles. With ``Tclk`` the ``clk`` period and ``Tfclk`` the ``fclk`` period,
+that is ``max(6 Tclk + 6 Tfclk, 9 Tclk)``, which gives 17.4 ns at the nominal
+periods and 72 ns with ``clk`` at 8 ns and ``fclk`` at 2 ns.
 
 .. list-table::
    :header-rows: 1
