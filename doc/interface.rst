@@ -293,7 +293,7 @@ STATUS bits:
      - set when a START is refused; write 1 to clear
    * - 3
      - ABORTED
-     - set when a compute-side reset ends a job; write 1 to clear
+     - set when ``rst_n`` ends a job; write 1 to clear
    * - 4
      - IN_RESET
      - ``rst_n`` is low, as seen in ``fclk``; read only
@@ -305,8 +305,8 @@ BUSY falls, DONE is set and JOBS counts up within one ``clk`` cycle plus five
 ``fclk`` cycles after the ``clk`` edge at which a job's last result beat is
 taken. Simulation at the nominal clocks shows about 5.3 ns. IN_RESET rises
 within four ``fclk`` cycles after ``rst_n`` falls and falls within four
-``fclk`` cycles after it rises, and a STATUS read in the next cycle returns
-the new value.
+``fclk`` cycles after it rises. A STATUS read whose address phase is sampled
+at the next rising ``fclk`` edge returns the new value.
 
 Responses
 ~~~~~~~~~
