@@ -13,7 +13,9 @@ Ports
 -----
 
 All data ports other than AHB-Lite are synchronous to ``clk``. AHB-Lite is
-synchronous to ``fclk``. The two clocks are asynchronous.
+synchronous to ``fclk``. The two clocks are asynchronous and may run at any
+ratio, with a ``clk`` period of at least 889 ps and an ``fclk`` period of at
+least 2.0 ns.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +27,7 @@ synchronous to ``fclk``. The two clocks are asynchronous.
    * - ``clk``
      - 1
      - in
-     - compute clock, 1.125 GHz (889 ps)
+     - compute clock, 1.125 GHz (889 ps) nominal
    * - ``rst_n``
      - 1
      - in
@@ -33,7 +35,7 @@ synchronous to ``fclk``. The two clocks are asynchronous.
    * - ``fclk``
      - 1
      - in
-     - fabric clock, 500 MHz
+     - fabric clock, 500 MHz (2.0 ns) nominal
    * - ``frst_n``
      - 1
      - in
@@ -268,7 +270,7 @@ Every AHB-Lite output is driven from a register.
      - JOBS
      - R
      - 0
-     - bits 15:0, jobs completed since reset, modulo 2^16
+     - bits 15:0, jobs completed since the last ``frst_n``, modulo 2^16
 
 Unused bits read 0 and ignore writes.
 
@@ -291,13 +293,20 @@ STATUS bits:
      - set when a START is refused; write 1 to clear
    * - 3
      - ABORTED
-     - set when a compute-side reset ends a job; write 1 to clear
+     - set when ``rst_n`` ends a job; write 1 to clear
    * - 4
      - IN_RESET
-     - the compute side is in reset, as seen on ``fclk``; read only
+     - ``rst_n`` is low, as seen in ``fclk``; read only
 
 An accepted START clears DONE, REFUSED and ABORTED and sets BUSY. BUSY reads 1
 from the data phase of the START onwards.
+
+BUSY falls, DONE is set and JOBS counts up within one ``clk`` cycle plus five
+``fclk`` cycles after the ``clk`` edge at which a job's last result beat is
+taken. Simulation at the nominal clocks shows about 5.3 ns. IN_RESET rises
+within four ``fclk`` cycles after ``rst_n`` falls and falls within four
+``fclk`` cycles after it rises. A STATUS read whose address phase is sampled
+at the next rising ``fclk`` edge returns the new value.
 
 Responses
 ~~~~~~~~~
@@ -362,25 +371,39 @@ activation port may run ahead of the weight port by up to two buffers, and the
 reverse. The compute of a buffer starts once both ports have filled it.
 
 When fill keeps pace, the design issues one step (16 K for a 4 x 8 output
-tile) per cycle. Each output tile takes at least K_WORDS cycles, and more when
-a step finds more than LANES index matches per output element. The sustained
-rate on random 2:4 data, with both fill ports and the result port always
-ready, is at least 950 steps per 1,000 cycles. Fully matched data, where every
-kept activation index equals a kept weight index, runs at exactly LANES/8
-within an output tile and ``K_WORDS / ceil(8 K_WORDS / LANES)`` over a job.
-LANES is 5, set from the first synthesis of the tile (design plan, Budgets).
+tile) per cycle. An output tile takes K_WORDS steps, and more cycles when a
+step finds more than LANES index matches for an output element. An output
+tile also takes at least eight cycles, one for each result beat, so below
+K_WORDS 8 the result port sets the rate. LANES is 5, set from the first
+synthesis of the tile (Lundy-STC design plan, Budgets).
 
-A job ends when its last result beat is taken. BUSY then falls, DONE is set and
-JOBS counts up. Up to two output tiles wait in the design while ``res_ready``
-is low, and the computation stalls behind them without loss. A job makes no
-progress while the result port is held not-ready, and none is lost.
+With both fill ports and the result port always ready, the rates are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - data
+     - rate
+   * - random 2:4
+     - at least 950 steps per 1,000 cycles at every K_WORDS from 8 to 64
+   * - fully matched (every kept activation index equals a kept weight
+       index)
+     - one output tile per ``max(ceil(8 K_WORDS / LANES), 8)`` cycles, which
+       is 8 cycles at K_WORDS 5, 13 at K_WORDS 8 and 26 at K_WORDS 16
+
+A job ends when its last result beat is taken. While ``res_ready`` is low,
+the design holds up to five output tiles whose last step has been issued, and
+the computation then stalls behind them.
 
 Resets
 ------
 
-Each reset port is asynchronous and active low, and must be held low for at
-least 14 ns (three ``fclk`` cycles and eight ``clk`` cycles at the nominal
-periods). Either reset may be applied alone at any time, also in mid-job.
+Each reset port is asynchronous and active low. Either reset may be applied
+alone at any time, also in mid-job. A reset must be held low for at least six
+``clk`` cycles plus six ``fclk`` cycles, and for at least nine ``clk``
+cycles. With ``Tclk`` the ``clk`` period and ``Tfclk`` the ``fclk`` period,
+that is ``max(6 Tclk + 6 Tfclk, 9 Tclk)``, which gives 17.4 ns at the nominal
+periods and 72 ns with ``clk`` at 8 ns and ``fclk`` at 2 ns.
 
 .. list-table::
    :header-rows: 1
@@ -390,8 +413,8 @@ periods). Either reset may be applied alone at any time, also in mid-job.
      - fabric side (``fclk``)
    * - ``rst_n`` alone
      - every register is cleared; any job is lost
-     - K_WORDS and BUFFERS keep their values; BUSY falls; ABORTED is set if
-       BUSY was set; IN_RESET reads 1 while the reset is seen
+     - K_WORDS, BUFFERS, DONE, REFUSED and JOBS keep their values. BUSY
+       falls, and ABORTED is set if BUSY was set.
    * - ``frst_n`` alone
      - every register is cleared; any job is lost
      - every register returns to its reset value
@@ -403,19 +426,20 @@ No port accepts a transfer while the logic behind it is in reset. The
 compute side enters reset at the fourth ``clk`` edge after a reset port falls,
 and from then until it leaves reset ``act_ready``, ``wgt_ready`` and
 ``res_valid`` are low. A beat taken before that edge belongs to the job that
-the reset ends. A START reaching the fabric side while it sees the compute side in reset
-gets an ERROR. A START that got OKAY just before the fabric side saw a compute
-reset is not lost silently: it sets ABORTED, like a running job.
+the reset ends. The compute side leaves reset within six ``clk`` cycles after
+the later of the two reset ports rises (the tiles at the fifth edge), and the
+fill ports raise ready only after a START.
 
-The compute side leaves reset within six ``clk`` cycles after the later of
-the two reset ports rises (the tiles at the fifth edge), and the fill ports
-raise ready only after a START. The
-fabric side leaves ``frst_n`` within three ``fclk`` cycles of the port rising,
-so the host may begin an AHB-Lite transfer in the third ``fclk`` cycle after
-``frst_n`` rises; IN_RESET then reads 1 until the compute side is out of reset.
-During ``frst_n`` the AHB-Lite port answers nothing: ``ahb_hreadyout`` is high
-and ``ahb_hresp`` is OKAY, as for a bus in reset, and the host must not start
-a transfer.
+From the fourth rising ``fclk`` edge after ``frst_n`` falls until the fabric
+side leaves reset, ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY. The host
+must not start a transfer while ``frst_n`` is low. The first address phase
+after ``frst_n`` may be sampled at the fourth rising ``fclk`` edge after
+``frst_n`` rises, which counts the two synchronizer stages and one edge for a
+late resolution. The AHB-Lite bus may be reset together with ``frst_n``, and
+a transfer under way is then dropped.
+
+IN_RESET follows ``rst_n``. After ``frst_n`` alone it reads 0, and a START
+taken before the compute side is out of reset runs when it is.
 
 Where requests meet
 -------------------
@@ -436,7 +460,8 @@ Where requests meet
    * - write to K_WORDS or BUFFERS during a job
      - ERROR, the value in use and the register are unchanged
    * - result port held not-ready
-     - the job stalls; nothing is lost, reordered or repeated
+     - the job stalls once five output tiles are held, and nothing is lost,
+       reordered or repeated
    * - activation port ahead of the weight port
      - allowed by up to two buffers; compute waits for both
    * - STATUS write-1-to-clear in the cycle a bit is set
@@ -445,3 +470,6 @@ Where requests meet
      - ERROR
    * - compute reset while a START crosses to ``clk``
      - the job does not run; ABORTED is set
+   * - compute reset while a job's last result beat is taken or its
+       completion crosses to ``fclk``
+     - either DONE with JOBS counting, or ABORTED, never both
