@@ -47,21 +47,27 @@ module stc_pe #(
   logic                   result_parity;
   logic                   result_nan;
   logic [48:0]            result_sum;
-  logic                   result_pending;
+  logic [1:0]             pending;
   logic                   insert;
+  logic                   taken;
+  logic                   out_valid;
+  logic                   out_parity;
+  logic                   out_nan;
+  logic [48:0]            out_sum;
+  logic                   send_valid;
+  logic [50:0]            send;
 
   // step admission
-  // A last step waits while the previous result is pending. This keeps the
-  // holding register free for the end mark of the new output tile.
-  assign ready = (!step_valid || take) && !(last && result_pending);
+  // A last step waits while two results are pending, counted from its pop to
+  // its insert. The older one is then in the output register or leaves the
+  // holding register in the cycle the new end mark arrives.
+  assign ready = (!step_valid || take) && !(last && pending == 2'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_pending <= 1'b0;
-    end else if (pop && last) begin
-      result_pending <= 1'b1;
-    end else if (insert) begin
-      result_pending <= 1'b0;
+      pending <= '0;
+    end else begin
+      pending <= pending + 2'(pop && last) - 2'(insert);
     end
   end
 
@@ -164,15 +170,39 @@ module stc_pe #(
     .reduced_nan   (reduced_nan),
     .reduced_sum   (reduced_sum),
     .reduced_carry (reduced_carry),
-    .result_taken  (insert),
+    .result_taken  (taken),
     .result_valid  (result_valid),
     .result_parity (result_parity),
     .result_nan    (result_nan),
     .result_sum    (result_sum)
   );
 
+  // output register
+  // The older result is sent from the output register and the holding register
+  // is sent directly while the output register is empty. The holding register
+  // moves on whenever it is not sent and the output register frees up.
+  assign send_valid = out_valid || result_valid;
+  assign send       = out_valid ? {out_parity, out_nan, out_sum} : {result_parity, result_nan, result_sum};
+  assign taken      = result_valid && (!out_valid || insert);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= out_valid ? (!insert || result_valid) : (result_valid && !insert);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken) begin
+      out_parity <= result_parity;
+      out_nan    <= result_nan;
+      out_sum    <= result_sum;
+    end
+  end
+
   // result insertion into an empty slot
-  assign insert   = result_valid && !slot_in[54];
-  assign slot_out = insert ? {1'b1, column, result_parity, result_nan, result_sum} : slot_in;
+  assign insert   = send_valid && !slot_in[54];
+  assign slot_out = insert ? {1'b1, column, send} : slot_in;
 
 endmodule

@@ -81,9 +81,10 @@ module stc_pe_accumulate (
     end
   end
 
+  // a result may close in the cycle the previous one is taken
   always_ff @(posedge clk) begin
     if (rst_n && checking) begin
-      assert (!(close && result_valid));
+      assert (!(close && result_valid && !result_taken));
     end
   end
 
