@@ -1,4 +1,6 @@
-module stc_drain (
+module stc_drain #(
+  parameter int SLOTS = 5
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
@@ -6,22 +8,26 @@ module stc_drain (
   output logic         res_valid,
   input  logic         res_ready,
   output logic [127:0] res_data,
-  output logic         tile_sent
+  output logic         tile_sent,
+  output logic         slot_free
 );
+
+  localparam int SLOT_BITS = $clog2(SLOTS);
 
   logic [3:0]  bus_valid;
   logic [3:0]  held_valid;
   logic [3:0]  file_valid;
   logic [2:0]  file_column [4];
   logic [3:0]  file_parity;
+  logic [SLOT_BITS-1:0] file_slot [4];
   logic [31:0] word [4];
 
-  logic [31:0] slot [2][4][8];
-  logic [2:0]  arrived [2];
-  logic [5:0]  count [2];
-  logic [1:0]  clear;
+  logic [31:0] slot [SLOTS][4][8];
+  logic [2:0]  arrived [SLOTS];
+  logic [5:0]  count [SLOTS];
+  logic [SLOTS-1:0] clear;
 
-  logic        next_slot;
+  logic [SLOT_BITS-1:0] next_slot;
   logic [2:0]  beat;
   logic        last_beat;
   logic        load;
@@ -43,6 +49,8 @@ module stc_drain (
     logic        file_clk;
     logic [2:0]  column;
     logic        parity;
+    logic [SLOT_BITS-1:0] position [8];
+    logic [SLOT_BITS-1:0] slot_index;
 
     stc_clock_gate u_bus_gate (
       .clk       (clk),
@@ -77,9 +85,23 @@ module stc_drain (
       .gated_clk (file_clk)
     );
 
+    // Every PE sends its results in output tile order, so a count of results
+    // per column, modulo SLOTS, names the slot. The bus carries only the
+    // parity of the output tile, which the checks compare.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        for (int j = 0; j < 8; j++) begin
+          position[j] <= '0;
+        end
+      end else if (held_valid[i]) begin
+        position[held_column] <= (position[held_column] == SLOT_BITS'(SLOTS - 1)) ? '0 : position[held_column] + 1'b1;
+      end
+    end
+
     always_ff @(posedge file_clk) begin
-      column <= held_column;
-      parity <= held_parity;
+      column     <= held_column;
+      parity     <= held_parity;
+      slot_index <= position[held_column];
     end
 
     stc_fp32_convert u_convert (
@@ -92,6 +114,7 @@ module stc_drain (
 
     assign file_column[i] = column;
     assign file_parity[i] = parity;
+    assign file_slot[i]   = slot_index;
   end
 
   always_ff @(posedge clk) begin
@@ -109,7 +132,7 @@ module stc_drain (
   end
 
   // result slots, one clock gate per word
-  for (genvar p = 0; p < 2; p++) begin : g_slot
+  for (genvar p = 0; p < SLOTS; p++) begin : g_slot
     for (genvar i = 0; i < 4; i++) begin : g_row
       for (genvar j = 0; j < 8; j++) begin : g_column
         logic        word_clk;
@@ -117,7 +140,7 @@ module stc_drain (
 
         stc_clock_gate u_word_gate (
           .clk       (clk),
-          .enable    (file_valid[i] & (file_parity[i] == p[0]) & (file_column[i] == j[2:0])),
+          .enable    (file_valid[i] & (file_slot[i] == SLOT_BITS'(p)) & (file_column[i] == j[2:0])),
           .test_mode (test_mode),
           .gated_clk (word_clk)
         );
@@ -133,20 +156,21 @@ module stc_drain (
 
   // fill counts
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
+    for (int p = 0; p < SLOTS; p++) begin
       arrived[p] = '0;
       for (int i = 0; i < 4; i++) begin
-        arrived[p] = arrived[p] + 3'(file_valid[i] & (file_parity[i] == p[0]));
+        arrived[p] = arrived[p] + 3'(file_valid[i] & (file_slot[i] == SLOT_BITS'(p)));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count[0] <= '0;
-      count[1] <= '0;
+      for (int p = 0; p < SLOTS; p++) begin
+        count[p] <= '0;
+      end
     end else begin
-      for (int p = 0; p < 2; p++) begin
+      for (int p = 0; p < SLOTS; p++) begin
         count[p] <= (clear[p] ? 6'd0 : count[p]) + 6'(arrived[p]);
       end
     end
@@ -172,38 +196,77 @@ module stc_drain (
     end
   end
 
-  // A slot must be empty before the next tile of its parity sends a result,
-  // because nothing on the result buses can be held back.
+  // A slot must be sent before the output tile SLOTS later files a result in
+  // it, because nothing on the result buses can be held back. The word flags
+  // and parities below drive only these checks.
+  logic [31:0] filled [SLOTS];
+  logic        expected_parity [4][8];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < SLOTS; p++) begin
+        filled[p] <= '0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < 8; j++) begin
+          expected_parity[i][j] <= 1'b0;
+        end
+      end
+    end else begin
+      for (int p = 0; p < SLOTS; p++) begin
+        if (clear[p]) begin
+          filled[p] <= '0;
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (file_valid[i]) begin
+          filled[file_slot[i]][{2'(i), file_column[i]}] <= 1'b1;
+          expected_parity[i][file_column[i]] <= !expected_parity[i][file_column[i]];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n && checking) begin
       for (int i = 0; i < 4; i++) begin
-        assert (!(file_valid[i] && count[file_parity[i]][5]));
+        if (file_valid[i]) begin
+          assert (!count[file_slot[i]][5]);
+          assert (!filled[file_slot[i]][{2'(i), file_column[i]}]);
+          assert (file_parity[i] == expected_parity[i][file_column[i]]);
+        end
       end
     end
   end
 
   // send order
-  assign load     = count[next_slot][5] & (~res_valid | res_ready);
-  assign clear[0] = load & (beat == 3'd7) & ~next_slot;
-  assign clear[1] = load & (beat == 3'd7) & next_slot;
+  // A slot is released to the sequencer as its last beat moves to the output
+  // register, because nothing reads the slot after that.
+  assign load = count[next_slot][5] & (~res_valid | res_ready);
+
+  for (genvar p = 0; p < SLOTS; p++) begin : g_clear
+    assign clear[p] = load & (beat == 3'd7) & (next_slot == SLOT_BITS'(p));
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_slot <= 1'b0;
+      next_slot <= '0;
       beat      <= '0;
       last_beat <= 1'b0;
       res_valid <= 1'b0;
       tile_sent <= 1'b0;
+      slot_free <= 1'b0;
     end else begin
       if (load) begin
         beat      <= beat + 3'd1;
         last_beat <= beat == 3'd7;
         if (beat == 3'd7) begin
-          next_slot <= ~next_slot;
+          next_slot <= (next_slot == SLOT_BITS'(SLOTS - 1)) ? '0 : next_slot + 1'b1;
         end
       end
       res_valid <= load | (res_valid & ~res_ready);
       tile_sent <= res_valid & res_ready & last_beat;
+      slot_free <= load & (beat == 3'd7);
     end
   end
 

@@ -1,4 +1,6 @@
-module stc_sequencer (
+module stc_sequencer #(
+  parameter int SLOTS = 5
+) (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       start_toggle,
@@ -28,8 +30,11 @@ module stc_sequencer (
   output logic       step_first,
   output logic       step_last,
   input  logic [7:0] credit,
-  input  logic       tile_sent
+  input  logic       tile_sent,
+  input  logic       slot_free
 );
+
+  localparam int OPEN_BITS = $clog2(SLOTS + 1);
 
   logic       start_sync;
   logic       start_seen;
@@ -83,8 +88,8 @@ module stc_sequencer (
   logic       read_last;
   logic [3:0] credit_count [8];
   logic [7:0] credit_keep;
-  logic [1:0] tiles_open;
-  logic [1:0] tiles_open_next;
+  logic [OPEN_BITS-1:0] tiles_open;
+  logic [OPEN_BITS-1:0] tiles_open_next;
   logic [11:0] tiles_left;
 
   // job start
@@ -236,7 +241,7 @@ module stc_sequencer (
   end
 
   // step issue
-  assign issue          = buffer_ok & credit_ok & (drain_ok | !word_first);
+  assign issue          = buffer_ok & credit_ok & (drain_ok | !word_final);
   assign release_buffer = issue & word_final & (step_tile == 4'd15);
 
   always_ff @(posedge clk) begin
@@ -282,8 +287,11 @@ module stc_sequencer (
     end
   end
 
-  // drain window, at most two output tiles started and not sent
-  assign tiles_open_next = tiles_open + 2'(issue & word_first) - 2'(tile_sent);
+  // drain window
+  // Only the last step of an output tile makes results, so it is the step that
+  // waits. At most SLOTS output tiles have their last step issued and their
+  // drain slot not yet released.
+  assign tiles_open_next = tiles_open + OPEN_BITS'(issue & word_final) - OPEN_BITS'(slot_free);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -291,7 +299,7 @@ module stc_sequencer (
       drain_ok   <= 1'b1;
     end else begin
       tiles_open <= tiles_open_next;
-      drain_ok   <= (tiles_open_next != 2'd2);
+      drain_ok   <= (tiles_open_next != OPEN_BITS'(SLOTS));
     end
   end
 

@@ -87,6 +87,7 @@ module stc_top (
   logic [7:0]   tile_credit;
   logic [7:0]   credit;
   logic         tile_sent;
+  logic         slot_free;
 
   // reset synchronizers
   stc_sync u_rst_sync_clk (
@@ -165,7 +166,12 @@ module stc_top (
     end
   end
 
-  stc_sequencer u_sequencer (
+  // output tiles between a last step and its drain slot's release
+  localparam int SLOTS = 5;
+
+  stc_sequencer #(
+    .SLOTS (SLOTS)
+  ) u_sequencer (
     .clk           (clk),
     .rst_n         (compute_rst_n),
     .start_toggle  (start_toggle),
@@ -195,7 +201,8 @@ module stc_top (
     .step_first    (step_first),
     .step_last     (step_last),
     .credit        (credit),
-    .tile_sent     (tile_sent)
+    .tile_sent     (tile_sent),
+    .slot_free     (slot_free)
   );
 
   // activation path
@@ -463,7 +470,9 @@ module stc_top (
   );
 
   // drain
-  stc_drain u_drain (
+  stc_drain #(
+    .SLOTS (SLOTS)
+  ) u_drain (
     .clk       (clk),
     .rst_n     (compute_rst_n),
     .test_mode (test_mode),
@@ -471,7 +480,8 @@ module stc_top (
     .res_valid (res_valid),
     .res_ready (res_ready),
     .res_data  (res_data),
-    .tile_sent (tile_sent)
+    .tile_sent (tile_sent),
+    .slot_free (slot_free)
   );
 
 endmodule
