@@ -21,6 +21,21 @@ module stc_pe #(
   logic                   step_nan;
   logic [3:0]             step_count;
   logic [7:0][15:0]       step_pairs;
+  logic                   forward;
+  logic                   spare_load;
+  logic                   spare_clk;
+  logic                   spare_valid;
+  logic                   spare_first;
+  logic                   spare_last;
+  logic                   spare_nan;
+  logic [3:0]             spare_count;
+  logic [7:0][15:0]       spare_pairs;
+  logic                   head_valid;
+  logic                   head_first;
+  logic                   head_last;
+  logic                   head_nan;
+  logic [3:0]             head_count;
+  logic [7:0][15:0]       head_pairs;
   logic                   take;
   logic                   group_valid;
   logic                   group_end;
@@ -61,7 +76,7 @@ module stc_pe #(
   // A last step waits while two results are pending, counted from its pop to
   // its insert. The older one is then in the output register or leaves the
   // holding register in the cycle the new end mark arrives.
-  assign ready = (!step_valid || take) && !(last && pending == 2'd2);
+  assign ready = (!step_valid || forward) && !(last && pending == 2'd2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,7 +96,7 @@ module stc_pe #(
     .first      (first),
     .last       (last),
     .load       (pop),
-    .consume    (take),
+    .consume    (forward),
     .step_valid (step_valid),
     .step_first (step_first),
     .step_last  (step_last),
@@ -90,17 +105,60 @@ module stc_pe #(
     .step_pairs (step_pairs)
   );
 
+  // spare step
+  // A step that the packer does not take moves from the intersect register to
+  // a spare register, so the tile pops on while one packer drains its leftover
+  // at an output tile boundary and the four PEs of a tile stall apart. The
+  // packer reads the spare register while it is full, which keeps the order.
+  assign forward    = step_valid && (!spare_valid || take);
+  assign spare_load = step_valid && (spare_valid ? take : !take);
+
+  stc_clock_gate u_spare_gate (
+    .clk       (clk),
+    .enable    (spare_load),
+    .test_mode (test_mode),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_count <= step_count;
+    spare_pairs <= step_pairs;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b0;
+      spare_first <= 1'b0;
+      spare_last  <= 1'b0;
+      spare_nan   <= 1'b0;
+    end else begin
+      if (spare_load) begin
+        spare_first <= step_first;
+        spare_last  <= step_last;
+        spare_nan   <= step_nan;
+      end
+      spare_valid <= spare_load || (spare_valid && !take);
+    end
+  end
+
+  assign head_valid = spare_valid || step_valid;
+  assign head_first = spare_valid ? spare_first : step_first;
+  assign head_last  = spare_valid ? spare_last : step_last;
+  assign head_nan   = spare_valid ? spare_nan : step_nan;
+  assign head_count = spare_valid ? spare_count : step_count;
+  assign head_pairs = spare_valid ? spare_pairs : step_pairs;
+
   stc_pe_pack #(
     .LANES (LANES)
   ) u_pack (
     .clk         (clk),
     .rst_n       (rst_n),
-    .step_valid  (step_valid),
-    .step_first  (step_first),
-    .step_last   (step_last),
-    .step_nan    (step_nan),
-    .step_count  (step_count),
-    .step_pairs  (step_pairs),
+    .step_valid  (head_valid),
+    .step_first  (head_first),
+    .step_last   (head_last),
+    .step_nan    (head_nan),
+    .step_count  (head_count),
+    .step_pairs  (head_pairs),
     .take        (take),
     .group_valid (group_valid),
     .group_end   (group_end),
