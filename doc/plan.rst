@@ -124,11 +124,12 @@ step is issued when:
 
 * the buffer is filled on both ports,
 * every tile's credit counter is above zero,
-* for the first step of output tile ``t``, the drain has sent output tile
-  ``t - 2``.
+* for the last step of an output tile, fewer than SLOTS = 5 output tiles have
+  had their last step issued and their drain slot not yet released.
 
-The credit counters start at the step FIFO depth D = 12. Issue decrements all
-eight, and each tile's credit pulse increments its own.
+Only the last step of an output tile makes results, so the other steps never
+wait for the drain. The credit counters start at the step FIFO depth D = 12.
+Issue decrements all eight, and each tile's credit pulse increments its own.
 
 Issue and feeders
 ~~~~~~~~~~~~~~~~~
@@ -172,6 +173,8 @@ last. D covers the credit round trip of tile ``(1, 3)``: seven cycles from
 the address register to its input register, one to pop, two for the credit to
 reach the sequencer, one to issue, and one spare. The four PEs pop together,
 when each of them can take the step, and each pop sends one credit pulse.
+Each PE has a spare step register behind its intersect register, described
+below, so that one PE's stall does not stop the other three at once.
 
 A PE computes one output element in six stages:
 
@@ -191,14 +194,32 @@ leftover buffer therefore holds at most seven pairs. The lane group that
 carries the last pair of an output tile is marked, and the accumulator then
 moves the sum and NaN flag into a holding register and restarts from zero.
 
-A result-pending flag is set when a last step is popped and cleared when the
-holding register is inserted on the result bus. A PE does not pop another last
-step while the flag is set, so the holding register is never written while
-full, even with K_WORDS = 1.
+A step that the packer does not take in the cycle it reaches it moves to the
+spare step register, and the intersect register takes the next pop. The packer
+reads the spare register while it is full, so steps keep their order. This
+absorbs the cycle in which a packer drains its leftover at an output tile
+boundary, which would otherwise stop all four PEs of the tile. The spare
+register stays full until the pops pause, so it absorbs one stall at a time.
+On random 2:4 data at K_WORDS = 8 the sustained rate is 966 steps per
+1,000 cycles with the spare register and 930 without.
+
+A PE holds up to two results between the pop of a last step and the insert on
+the result bus, in the holding register and an output register. A count of
+pending results rises when a last step is popped and falls when a result is
+inserted, and a last step is not popped while the count is two. The output
+register sends the older result. The holding register sends directly while
+the output register is empty and otherwise moves there as soon as it frees
+up. When the accumulator writes the holding register, the previous result is
+therefore in the output register or leaves the holding register in the same
+cycle, so no result is overwritten, even with K_WORDS = 1. A result takes
+about eight cycles from pop to insert, so two in flight let a PE close an
+output tile every four to five cycles, faster than the eight cycles in which
+a bus row carries one.
 
 Results drain east on one 55-bit bus per PE row: valid, 3-bit column, output
 tile parity, NaN and the 49-bit sum, from bit 54 down. A PE inserts its result
-when the slot arriving from the west is empty. The column is ``2 x pos + j``
+when the slot arriving from the west is empty. A bus row serves eight PEs and
+carries one output tile in eight cycles at best. The column is ``2 x pos + j``
 for the PE in tile column ``j`` of the tile, where ``pos`` is the tile column,
 registered from ``pos_in`` and passed east as ``pos + 1``.
 
@@ -206,10 +227,110 @@ Drain
 ~~~~~
 
 The drain takes the four result buses from tile column 3 and files each result
-by row, column and parity into one of two slots. When the slot of the next
-output tile in order is full, four converters turn it into eight result beats.
-The sequencer starts output tile ``t`` only when the slot of tile ``t - 2``
-has been sent, so a result is never refused on the buses.
+into one of SLOTS = 5 slots of 32 words. Every PE inserts its results in output
+tile order, so the drain counts the results of each row and column modulo
+SLOTS, and the count names the slot. The parity bit of the bus is not needed
+for filing, and the checks compare it with the count. When the slot of the
+next output tile in order is full, four converters turn it into eight result
+beats. The slot is released to the sequencer in the cycle after its last beat
+moves to the output register. Up to SLOTS output tiles wait in the drain while
+``res_ready`` is low.
+
+A last step is issued only while fewer than SLOTS output tiles have their last
+step issued and their slot not released. A result therefore never finds its
+slot taken, and none is refused on the buses.
+
+SLOTS follows from the loop from the issue of a last step to the release of
+its slot. With every port ready the last result of an output tile comes from
+the east PE of tile (1, 3) in bus row 3, and the loop measures as follows on
+random 2:4 data at K_WORDS = 64:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cycles
+   * - issue to address register
+     - 1
+   * - address register to the input register of tile (1, 3)
+     - 7
+   * - step FIFO head and pop
+     - 1
+   * - intersect register and the packer's take
+     - 1
+   * - pack, multiply, align, reduce and accumulate into the holding register
+     - 5
+   * - wait for an empty slot behind the seven results of the row's western
+       PEs
+     - 7
+   * - east edge register, drain bus, held and file registers, slot full
+     - 5
+   * - eight beats, then the release register
+     - 8
+   * - window register, after which the next last step may issue
+     - 1
+   * - loop
+     - 36
+
+At the result port's pace of eight cycles per output tile, SLOTS output tiles
+cover ``8 x SLOTS`` cycles of the loop, so SLOTS must be at least
+``ceil(36 / 8)`` = 5, which leaves four cycles. Fully matched data at
+K_WORDS = 5 is the tightest case, because its output tiles take exactly eight
+cycles and its last steps queue behind four steps of eight pairs. There the
+last step still reaches tile (1, 3) two cycles before its PE can take it.
+With four slots an output tile takes at least 36 / 4 = 9 cycles. A sixth slot
+adds 1,030 registers and 1,892 cells to the drain and changes none of the
+rates below, which were measured with all ports ready in steady state (steps
+per 1,000 cycles, or mean cycles per output tile where stated).
+
+.. list-table::
+   :header-rows: 1
+
+   * - data
+     - K_WORDS
+     - SLOTS 4
+     - SLOTS 5
+     - SLOTS 6
+   * - random 2:4
+     - 8
+     - 888
+     - 966
+     - 966
+   * - random 2:4
+     - 16
+     - 983
+     - 983
+     - 983
+   * - random 2:4
+     - 32
+     - 989
+     - 989
+     - 989
+   * - random 2:4
+     - 64
+     - 994
+     - 994
+     - 994
+   * - five matches per PE and step
+     - 16
+     - 16 cycles
+     - 16 cycles
+     - 16 cycles
+   * - fully matched
+     - 5
+     - 9.24 cycles
+     - 8 cycles
+     - 8 cycles
+   * - fully matched
+     - 8
+     - 13 cycles
+     - 13 cycles
+     - 13 cycles
+   * - fully matched
+     - 16
+     - 26 cycles
+     - 26 cycles
+     - 26 cycles
 
 Clocks, resets and modes
 ------------------------
@@ -335,9 +456,14 @@ Budgets
      - budget
    * - tile cells
      - LANES 5 gives 28,070 cells at the first synthesis, against an
-       estimate of 27,000 (29,656 at LANES 6, 32,288 at LANES 7)
+       estimate of 27,000 (29,656 at LANES 6, 32,288 at LANES 7). The spare
+       step and output registers of the PEs take it from 28,189 to 31,624
+       cells and from 7,455 to 8,211 registers
    * - step FIFO depth
      - 12 entries against an 11-cycle credit loop
+   * - drain slots
+     - 5 against a 36-cycle loop from a last step's issue to the release of
+       its slot (40 cycles at eight cycles per output tile)
    * - bank read to capture in tile (1, 3)
      - 7 cycles of the 8 allowed
    * - tile-to-tile hop, setup
@@ -419,10 +545,12 @@ and the tile pins, padded by nobody, over 28.6 ps.
 Top cell count
 --------------
 
-The top's own logic synthesizes to 20,547 cells flat, against an estimate of
-14,000; the corrected size is 20,500 cells. Each unit synthesized on its own
-with the flow's script gives the split below (the sum is higher than the
-flat count, because flat synthesis shares logic across the unit borders).
+The top's own logic synthesizes to 26,875 cells flat, against an estimate of
+14,000 and the 28,000 cells planned in the top's sign-off limits. With two
+drain slots and the window on the first step it had 20,559. Each unit
+synthesized on its own with the flow's script gives the split below (the sum
+is higher than the flat count, because flat synthesis shares logic across
+the unit borders).
 
 .. list-table::
    :header-rows: 1
@@ -432,9 +560,9 @@ flat count, because flat synthesis shares logic across the unit borders).
      - registers
      - clock gates
    * - drain
-     - 10,216
-     - 2,836
-     - 77
+     - 16,636
+     - 6,027
+     - 173
    * - weight feeder
      - 3,532
      - 1,604
@@ -452,8 +580,8 @@ flat count, because flat synthesis shares logic across the unit borders).
      - 486
      - 0
    * - sequencer
-     - 777
-     - 136
+     - 796
+     - 137
      - 0
    * - activation bank
      - 755
