@@ -211,10 +211,11 @@ register sends the older result. The holding register sends directly while
 the output register is empty and otherwise moves there as soon as it frees
 up. When the accumulator writes the holding register, the previous result is
 therefore in the output register or leaves the holding register in the same
-cycle, so no result is overwritten, even with K_WORDS = 1. A result takes
-about eight cycles from pop to insert, so two in flight let a PE close an
-output tile every four to five cycles, faster than the eight cycles in which
-a bus row carries one.
+cycle, so no result is overwritten, even with K_WORDS = 1. A result counts
+as pending for nine cycles when its slot is free, so two in flight let a PE
+close an output tile every 4.5 cycles (measured at the tile with LANES 7 and
+fully matched data at K_WORDS 1 and 3), inside the eight cycles in which a bus
+row carries one.
 
 Results drain east on one 55-bit bus per PE row: valid, 3-bit column, output
 tile parity, NaN and the 49-bit sum, from bit 54 down. A PE inserts its result
