@@ -9,7 +9,7 @@ module stc_top_tb;
   localparam int ENTRY_CYCLES = 5;
   localparam int MAX_FAILURES = 8;
   localparam real FCLK_PERIOD = 2.0;
-  localparam real RESET_NS = 14.0;
+  localparam real RESET_NS = 17.4;
   localparam real SETTLE = 0.1;
 
   localparam logic [11:0] CTRL = 12'h000;
@@ -1192,7 +1192,7 @@ module stc_top_tb;
     int misses = 0;
     fclk_period = 5.0;
     for (int point = 0; point < 20; point++) begin
-      // both resets are held for eight cycles of the slower clock
+      // the shortest reset at these clocks is six cycles of each, 35.3 ns
       power_on(40.0);
       load_case("one_word");
       run_job();
@@ -1204,7 +1204,7 @@ module stc_top_tb;
       @(posedge fclk);
       offset = point * fclk_period / 20.0;
       #(offset);
-      reset_pulse(1, 0, 24.0);
+      reset_pulse(1, 0, 36.0);
       drop_job();
       wait_fclk(4);
       wait_out_of_reset();
