@@ -52,18 +52,19 @@ accumulate stage, or of the flow.
        old job ran again, or a START was lost while the compute side entered
        reset.
      - serious
-     - Each reset is synchronized into both domains, both ends of every
-       crossing are cleared while either is seen, a START during a reset gets
-       ERROR, and the minimum reset length covers both synchronizers.
-     - bench runs ``reset_compute``, ``reset_fabric``, ``reset_both`` and
-       ``reset_sweep``
+     - Each reset is synchronized into both domains, each toggle is cleared
+       only while its receiving side is seen in reset, a START during
+       ``rst_n`` gets ERROR, and the minimum reset length covers both
+       synchronizers.
+     - bench runs ``reset_compute``, ``reset_fabric``, ``reset_both``,
+       ``reset_sweep`` and ``reset_crossing``
    * - R6
      - With K_WORDS = 1 a PE popped two last steps before the first sum
        reached its holding register, so the second overwrote it and the
        drain waited for a result that never came.
      - serious
-     - A result-pending flag blocks the next last step until the held result
-       is on the bus.
+     - A count of pending results blocks the next last step while two are
+       held, in the holding register and an output register.
      - bench run ``short`` with the result port stalled; PE assertion that
        the holding register is never written while full
    * - R7

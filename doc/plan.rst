@@ -466,12 +466,15 @@ of run R1, 511 in run R3).
 Floorplan
 ---------
 
-The tile is logic only. Its core is sized from the synthesized cell area at
-58% utilization with every flop counted as SDFHx1. At LANES 5 the tile has
-5,056 um2 of such cells, and the core is the square of 92.88 um that holds
+The tile is logic only. Its core was sized from the synthesized cell area at
+58% utilization with every flop counted as SDFHx1. At LANES 5 the tile had
+5,056 um2 of such cells, and the core is the square of 92.88 um that held
 them at 58.6%, a whole number of rows, sites and M4 and M5 tracks. The die
 adds 1.08 um on each side, so the tile is 95.04 um square, a multiple of
-2.16 um that keeps every tile pin on the top's track grid.
+2.16 um that keeps every tile pin on the top's track grid. The PEs' spare
+step and output registers raise the area to about 5,494 um2, 63.7% of the
+same core. The outline stays, because the tile's and the top's die areas
+are at their limits.
 
 The top's die follows from the tile and the macros. The array is four tiles
 at a pitch of 104.976 um by two rows at 103.68 um, which leaves vertical

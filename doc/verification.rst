@@ -143,36 +143,37 @@ Runs
        correct jobs.
    * - ``reset_compute``
      - small3, one_word, small
-     - ``rst_n`` alone for 14 ns in mid-job after one and after two completed
+     - ``rst_n`` alone for 17.4 ns in mid-job after one and after two completed
        jobs. Fill beats presented from the first ``clk`` cycle after the rise,
        START in the cycle after the first STATUS read with IN_RESET 0. A
        60 ns ``rst_n`` with a START while IN_RESET reads 1. Then the START
        crossing with ``rst_n`` (below).
      - IN_RESET seen during the reset, ABORTED alone in STATUS after it,
-       K_WORDS and BUFFERS kept, ports quiet during the reset, the START
+       K_WORDS, BUFFERS and JOBS kept, ports quiet during the reset, the START
        accepted and its job correct. The START during reset gets ERROR and
        sets REFUSED alone. After each ``rst_n`` of the START crossing,
        DONE alone in STATUS and JOBS, K_WORDS and BUFFERS kept.
    * - ``reset_fabric``
      - small3
-     - ``frst_n`` alone for 14 ns in mid-job, the first transfer (a write to
-       BUFFERS) in the third ``fclk`` cycle after the rise. Then a word
+     - ``frst_n`` alone for 17.4 ns in mid-job, the first transfer (a write to
+       BUFFERS) with its address phase at the fourth rising ``fclk`` edge
+       after the rise. Then a word
        write to CTRL with ``frst_n`` falling 0.6 ns into its wait state and
        the bus reset with it. From the next ``fclk`` edge ``ahb_htrans`` is
        IDLE, ``ahb_hsel`` low and ``ahb_hready`` high, although a read was
        waiting in the address phase.
      - No result beat and no fill ready after the reset is seen, the AHB-Lite
-       port silent during ``frst_n``, K_WORDS, JOBS and STATUS at their reset
+       port ready and OKAY from the fourth ``fclk`` edge of ``frst_n``, K_WORDS, JOBS and STATUS at their reset
        values, the early write kept, then a correct job. The bus reset must
        fire no assertion, and the port must then read its reset values and
        run a correct job.
    * - ``reset_both``
      - small
-     - Both resets for exactly 14 ns from time 0, then both again in mid-job.
+     - Both resets for exactly 17.4 ns from time 0, then both again in mid-job.
      - Reset values after each, then a correct job.
    * - ``reset_sweep``
      - small
-     - A START followed by a 14 ns ``rst_n`` at each ``clk`` offset from 0 to
+     - A START followed by a 17.4 ns ``rst_n`` at each ``clk`` offset from 0 to
        12 after the START's data phase. A START whose address phase falls in
        each ``fclk`` cycle from 3 before to 3 after the cycle in which
        ``rst_n`` falls (shift -3 to 3).
@@ -230,17 +231,13 @@ indirectly or not at all:
   from the ports. The reset sweep crosses those cycles. Up to shift 0 the
   first data phase cycle of the START begins less than 2 ns after
   ``rst_n`` falls, before the fourth ``clk`` edge at which the compute side
-  enters reset, so OKAY is required there. From shift 1 the interface gives
-  no bound on when the fabric side sees the reset, and either outcome is
-  accepted.
+  enters reset, so OKAY is required there. From shift 1 the data phase
+  may come before or after the fabric side sees the reset, which the
+  interface bounds at four ``fclk`` cycles, and either outcome is accepted.
 * That an AHB-Lite output comes straight from a flip-flop is checked only
   as far as the ports show it, by the output monitor.
 * A write of another size than word to CTRL gets its ERROR with no wait
   state, as the Registers section states.
-* JOBS after ``rst_n`` alone must keep its value in ``reset_crossing`` and
-  in the START crossing of ``reset_compute``. After the mid-job resets of
-  ``reset_compute`` it may still read its old value or zero, and only the
-  increment across the next job is checked.
 * The rate within an output tile is taken from the steady tile interval,
   because the lane use inside a tile is not visible.
 * Scan chains and ``test_mode`` are not exercised, and ``scan_out`` is not

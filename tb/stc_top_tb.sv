@@ -1032,7 +1032,7 @@ module stc_top_tb;
     expect_read(BUFFERS, buffers);
     ahb_read(JOBS, value);
     jobs_expected = value;
-    if (value != jobs_before && value != 0) fail("JOBS changed by a compute reset");
+    if (value != jobs_before) fail("JOBS changed by a compute reset");
     wait_job();
     finish_job();
   endtask
@@ -1078,8 +1078,8 @@ module stc_top_tb;
     reset_pulse(0, 1);
     drop_job();
 
-    // first transfer in the third fclk cycle after the rise
-    wait_fclk(2);
+    // first address phase at the fourth fclk edge after the rise
+    wait_fclk(3);
     ahb_write(BUFFERS, buffers);
     expect_read(K_WORDS, 64);
     expect_read(BUFFERS, buffers);
@@ -1300,8 +1300,8 @@ module stc_top_tb;
     frst_n = 1;
     bus_reset = 0;
 
-    // first transfer in the third fclk cycle after the rise
-    wait_fclk(2);
+    // first address phase at the fourth fclk edge after the rise
+    wait_fclk(3);
     expect_read(K_WORDS, 64);
     expect_read(BUFFERS, 1);
     expect_read(JOBS, 0);
