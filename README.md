@@ -29,8 +29,28 @@ levels reads 116.2 ps at SS against 100 ps (71.7 ps at FF), which ended
 The table below holds that build's figures; `doc/release.rst` holds every
 earlier build's, and `runs/` the runs.
 
-**Release 1.3 is in preparation and has not been built.** It closes the
-skew over both levels in the top's clock tree, with the RTL unchanged:
+**The RTL on main has changed since release 1.2 and has not been laid
+out.** Four repairs, each with bench tests that fail on the earlier RTL:
+
+- The drain holds five output tiles, and the sequencer holds back an output
+  tile's last step rather than its first while none is free. Each PE keeps
+  two results in flight and a spare step register. Random 2:4 data now runs
+  at 966 to 994 steps per 1,000 cycles from K_WORDS 8 to 64 (was 363 at
+  K_WORDS 8 and 941 at 32), and fully matched data at the longer of
+  ceil(8 K_WORDS / LANES) and eight cycles per output tile. The tile grows
+  from 28,189 to 31,624 cells in the same outline.
+- The START and completion toggles are cleared only while their receiving
+  side is seen in reset, so a reset of either clock domain is never read as
+  a START or a completion, whichever side sees it first. The minimum reset
+  length is now six cycles of each clock and at least nine `clk` cycles
+  (17.4 ns at the nominal clocks).
+- The AHB-Lite wait-state assertion fires only where an address phase for
+  this slave would be lost, so a bus reset with `frst_n` passes.
+
+The layout figures below are of release 1.2, which has the earlier RTL.
+
+Release 1.3 is built from commit 40371a8 (the earlier RTL). It closes the
+skew over both levels in the top's clock tree:
 
 - The tile's flow writes its register latency behind the clock pin as the
   skew check reads it, and every clock stage of the top plans on it (the
