@@ -114,3 +114,112 @@ from ``stc_pe_intersect`` (``step_valid`` cleared by reset and a step count
 of eight or less), which were read from its RTL. The mutant run of the
 sign-off command was not repeated, so its count of survivors is unchanged.
 
+
+B2: the rate, reset crossing and bus reset repairs
+==================================================
+
+Checking ``stc_top`` at its ports against the interface document showed
+four defects, each repaired in the RTL with bench tests that fail on the
+earlier RTL (commit 40371a8) and pass on the repaired one (commit b4e7e57).
+Both columns below come from ``signoff run signoff/stc_top.toml --only
+design,bench`` with the same testbench, one on a copy with the earlier RTL.
+
+* Output tile t could start only once tile t-2 was sent, and the round trip
+  from an output tile's first step to its last beat is about K_WORDS + 36
+  cycles, so below K_WORDS 36 two output tiles took longer than 2 K_WORDS.
+  The drain now holds five output tiles and the sequencer holds back the
+  last step instead of the first. The plan's Drain section derives the five
+  from the 36-cycle loop.
+* A PE took a last step at most every nine cycles, because a last step
+  waited while the previous result was pending. Two results may now be in
+  flight. A spare step register per PE keeps one packer's stall at an
+  output tile boundary from stopping the other three PEs of its tile, which
+  alone took K_WORDS 8 from 930 to 966.
+* A reset's clear of one end of a toggle crossing could be read at the other
+  end as a completion (DONE and JOBS counting instead of ABORTED) or as a
+  START (a fill beat taken and lost). Each toggle is now cleared only while
+  its receiver is seen in reset, and the receivers absorb every edge during
+  their own reset.
+* The AHB-Lite wait-state assertion fired when the bus was reset with
+  ``frst_n`` during a CTRL write's wait state. It now fires only where an
+  address phase for this slave would be lost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench figure
+     - earlier RTL
+     - repaired RTL
+     - bound
+   * - random 2:4, K_WORDS 8, steps per 1,000 cycles
+     - 363
+     - 966
+     - at least 950
+   * - random 2:4, K_WORDS 16
+     - 615
+     - 981
+     - at least 950
+   * - random 2:4, K_WORDS 24
+     - 798
+     - 994
+     - at least 950
+   * - random 2:4, K_WORDS 32
+     - 941
+     - 988
+     - at least 950
+   * - random 2:4, K_WORDS 48
+     - 985
+     - 994
+     - at least 950
+   * - workload, K_WORDS 64, over W
+     - 979
+     - 986
+     - at least 950
+   * - fully matched, K_WORDS 5, cycles between output tiles
+     - 9 and 35 in turn
+     - 8
+     - 8
+   * - fully matched, K_WORDS 8
+     - 13 and 36 in turn
+     - 13
+     - 13
+   * - fully matched, K_WORDS 16
+     - 26 and 36 in turn
+     - 26
+     - 26
+   * - five matches per step, K_WORDS 16
+     - 16 and 36 in turn
+     - 16
+     - 16
+   * - completion crossing, fclk 5.0 ns, 20 reset placements
+     - 7 read DONE with JOBS counting
+     - every one ABORTED alone
+     - ABORTED alone, JOBS kept
+   * - START crossing, clk 8 ns, ``rst_n`` and ``frst_n``
+     - a ready rises and a beat is lost
+     - both readies low
+     - both readies low
+   * - bus reset in a CTRL wait state
+     - assertion fails
+     - passes
+     - no failure
+
+The goal figure ``bench_sustained_permille`` is now the lowest of these
+rates, 966 at K_WORDS 8.
+
+On the repaired RTL the bench passes 16 of 16 items at both levels, with
+coverage and mutants passing their bars, in ``.ci/run`` on a clean clone of
+b4e7e57 (8 of 8 steps). The mutant runs left survivors, which the test
+plan's section on surviving mutants lists. The tile's placement in the same
+run reads 5,621 um2 and 59% utilization, with 31,624 cells from synthesis
+against 28,189 before, in the same 95.04 um outline.
+
+The minimum reset length became six cycles of each clock and at least nine
+``clk`` cycles (17.4 ns at the nominal clocks), because a toggle's clear
+must reach its receiver while the receiver is still in reset. The bench's
+resets were lengthened to match, and the completion crossing at ``fclk``
+5.0 ns uses 36 ns (35.3 ns is the shortest there). The earlier RTL fails it
+at that length too.
+
+Not run here: gate-level simulation of the repaired RTL, and any layout
+(the records of the layout follow in the tile and top run records).
