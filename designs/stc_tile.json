@@ -39,7 +39,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_r0_c0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=matched", "+test=short"]
   },
   "spec": "doc/plan.rst",
   "model": "model/stc_model.py",
