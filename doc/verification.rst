@@ -256,7 +256,7 @@ Some rules of the plan are shown by runs other than the bench.
      - state
    * - 4,096 largest products fit the 49-bit accumulator
      - SBY induction proof on smtbmc with z3 (``make formal``)
-     - passes in 27 s
+     - passes in 48 s beside a layout run
    * - a result's NaN flag is set exactly when a beat with ``reduced_nan``
        was accepted since the last reset or close, the closing beat included
      - SBY induction proof on smtbmc with z3 (``make formal``)
@@ -264,7 +264,8 @@ Some rules of the plan are shown by runs other than the bench.
    * - with ``group_valid`` held at 1 the PE takes the same steps and its
        accumulator makes the same results, at LANES 5
      - SBY induction proof on smtbmc with z3 (``make formal``), run F1
-     - passes in 142 s
+     - passes on the RTL with the spare step and output registers, in 279 s
+       beside a layout run
    * - the leftover count never exceeds seven, and a holding register is
        never written while full
      - assertions in the PE, active in every bench run
@@ -284,24 +285,20 @@ Some rules of the plan are shown by runs other than the bench.
 Surviving mutants
 -----------------
 
-The tile's sign-off run R3 drew 30 mutants of all kinds and 20 of the
-control logic, and the top's bench left five of them alive. They passed the
-bounds (28 of 30 and 17 of 20 caught, against 85% and 70%), but each was a
-gap in the bench.
+The tile's mutants are placed in all eight copies of ``stc_tile`` inside the
+top's bench, and the tile's sign-off runs ``workload``, ``matched`` and
+``short`` on them. The top's mutants are drawn over the flattened top and run
+on all twelve runs. Random 2:4 data almost never matches all eight pairs of a
+step or carries a NaN, so after its own jobs and figures the ``workload`` run
+takes a job of the ``leftover`` case. This is one buffer at K_WORDS 29 with
+every step fully matched and a weight NaN in columns 5 and 8, checked beat by
+beat and for an output tile interval of 47 cycles (LANES/8). Its 29 steps end
+every output tile on seven leftover pairs, so the next tile's first step waits
+in every PE and the step FIFO of every tile holds more than four steps.
 
-The sign-off runs its mutants on the ``workload`` run alone, and random 2:4
-data almost never matches all eight pairs of a step or carries a NaN. After
-its own job and figures, the run now takes a second job from the
-``leftover`` case. This is one buffer at K_WORDS 29 with every step fully
-matched, and with a weight NaN in columns 5 and 8 (one even and one odd
-column of the block, which reach the two PE columns of a tile). Because 29
-steps leave every output tile on seven leftover pairs, the next tile's first
-step waits two cycles in each PE, and the step FIFO of every tile holds more
-than four steps. The job is checked beat by beat and for an output tile
-interval of 47 cycles (LANES/8). The workload figures are unchanged, but
-an activity taken over the whole run, such as the tile's power on the
-workload, now includes the second job. Each mutant below was applied by hand
-to a copy of the RTL and run on the ``workload`` run with Verilator.
+With the spare step register and the two results in flight, sign-off runs of
+the mutants on the ``workload`` run alone passed both bars and left the
+survivors below. The tile's draw is the same after the change of runs.
 
 .. list-table::
    :header-rows: 1
@@ -309,38 +306,79 @@ to a copy of the RTL and run on the ``workload`` run with Verilator.
    * - mutant
      - what the bench did not show
      - state
-   * - ``stc_pe_pack.sv`` line 66, bit 12 of ``leftover_next`` stuck at 0
-     - a leftover that reaches the upper lanes when more than LANES pairs
-       match
-     - Caught by ``workload``. Leftover pair 6 is written only when a step
-       of eight pairs meets four leftover pairs, and the ``leftover`` job
-       fails at result beat 0.
-   * - ``stc_pe_align.sv`` line 39, ``term_nan`` stuck at 0
-     - a NaN operand in the column of PE (0, 1)
-     - Caught by ``workload``. Column 5 reads as a number instead of the
-       canonical NaN at result beat 1.
-   * - ``stc_pe_intersect.sv`` line 105, ``step_first`` stuck at 0
-     - the first step of a job in PE (1, 0) being told apart from the rest
-     - Caught by ``workload``. The first step of the second output tile is
-       packed into the last lane group of the first, whose end mark is lost,
-       and the ``leftover`` job stops with no result beat.
-   * - ``stc_pe_pack.sv`` line 81, ``group_valid`` stuck at 1
+   * - tile, ``stc_pe_accumulate.sv`` line 57, bit 5 of ``result_sum``
+       inverted on the hold path of the holding register, PE (0, 0)
+     - a result that stays in the holding register for more than one cycle
+     - Caught by ``short`` (result beat 8). At K_WORDS 1 a PE can close
+       output tiles in consecutive cycles. East of tile column 0 its first
+       result then waits in the output register behind the results of the
+       western PEs, and the second waits in the holding register. In tile
+       column 0 the slot input is always empty, so no result waits there.
+   * - tile, the same line, ``close`` inverted as the load condition of
+       ``result_parity``, PE (1, 1)
+     - the output tile parity of a result that waits
+     - Caught by ``short`` through the drain's parity assertion. The parity
+       reaches no port of ``stc_top``, so this assertion is the only check
+       that sees it. The top's sign-off proved a mutant of the same load
+       (``close`` stuck at 1) equivalent for that reason.
+   * - tile, ``stc_pe_intersect.sv`` line 105, the hold input of
+       ``step_first`` stuck at 0, PE (1, 0)
+     - a first step that stays in the intersect register for more than one
+       cycle
+     - Caught by ``matched``: matched8 stops with result beats missing and
+       the watchdog ends the run. In the ``leftover`` job the first step now
+       waits in the spare register, whose mark the mutant leaves intact, so
+       that job passes. At K_WORDS 8 the last step of an output tile is held
+       in the spare register while the packer issues from six leftover pairs,
+       and the first step of the next output tile waits behind it in the
+       intersect register.
+   * - tile, ``stc_pe_pack.sv`` line 81, ``group_valid`` stuck at 1
      - an idle cycle of the packer between two groups
-     - Still alive, and proved equivalent by run F1 for every reset of two
-       cycles or more. Every lane of an idle group is zero and its end and
-       NaN marks are low, so the group adds zero to the accumulator and
-       changes no result, ready or slot. No port test that keeps the reset
-       rule can catch it.
-   * - ``stc_step_fifo.sv`` line 53, bit 2 of ``ring_count - 1`` stuck at 0
-     - the step FIFO drained from more than four entries
-     - Caught by ``workload``. A drain from five to eight entries leaves the
-       count four short, steps are lost, and the ``leftover`` job fails at
-       result beat 0.
+     - Still alive. Run F1 below still proves it equivalent on this RTL
+       (``make formal``, 279 s).
+   * - top, ``stc_pe.sv`` line 144, ``step_valid`` stuck at 0 in
+       ``spare_valid || step_valid``, tile (1, 0), PE (0, 1)
+     - a step that reaches an idle PE and is taken in the same cycle
+     - Still alive. The packer then reads only the spare register, so every
+       step passes through it and a step that reaches an idle PE is taken
+       one cycle later. The two registers still hold two steps, so no step
+       is lost or reordered, and all twelve runs pass. Only the cycle of
+       that PE's results and of its ready can move, and the bench checks no
+       cycle of a result beat, only intervals and rates. No port test was
+       found that shows it, and it is not proved equivalent.
 
-A sign-off run of the mutants alone (``--only mutants``) on this bench drew
-the same mutants as R3 and caught 30 of 30 of all kinds (100%) and 19 of 20
-of the control logic (95%). One further mutant of all kinds was proved
-equivalent, as in R3, and the ``group_valid`` mutant was the only survivor.
+The ``step_valid`` mutant was applied by hand to a copy of the RTL and run
+with Verilator. In all 32 PEs it gives rate8 a steady rate of 932 steps per
+1,000 cycles and fails ``workload``, close to the 930 that the design plan
+gives without the spare register. In the one PE alone the figures and
+intervals printed by ``workload``, ``matched``, ``lanes``, ``short`` and
+``backpressure`` are those of the RTL, and all twelve runs pass. A trial case
+at K_WORDS 7, in which the PEs of PE row 0 stall once after word 1 and those
+of PE row 1 once after word 3 of every output tile, kept every interval at
+eight cycles with the mutant in that PE and also in all 32, and was not
+added. Read from the RTL, a stall of the whole tile empties the step
+registers of the other three PEs just as a pause of the pops does, so one PE
+without its spare register seems to cost no more cycles than its own stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off run
+     - all modules
+     - control logic
+     - survivors
+   * - tile, ``workload``
+     - 29 of 30, 1 equivalent
+     - 17 of 20, 1 equivalent
+     - 28, 97, 98, 100
+   * - tile, ``workload``, ``matched`` and ``short``
+     - 30 of 30, 1 equivalent
+     - 19 of 20, 1 equivalent
+     - 100
+   * - top, all twelve runs
+     - 30 of 30, 1 equivalent, 1 set aside
+     - 19 of 20, 2 equivalent
+     - 108
 
 Equivalence of the ``group_valid`` mutant
 -----------------------------------------
@@ -373,14 +411,18 @@ sees is zero at every stage. The environment is bound by three rules:
 * ``step_valid`` is low in a cycle after a reset edge.
 * A valid step carries a ``step_count`` of eight or less.
 
-The last two are properties of ``stc_pe_intersect`` (its reset clears
-``step_valid``, and ``step_count`` is loaded with ``step_valid`` from a count
-of eight match bits). They were read from the RTL and are not proved by F1.
+The last two are properties of the packer's step inputs in ``stc_pe``. The
+intersect register and the spare step register behind it are both cleared
+by reset, ``step_count`` is loaded with ``step_valid`` from a count of eight
+match bits, and the spare register copies it only from a valid step. These
+were read from the RTL and are not proved by F1.
 The accumulator's own assertion on its holding register is removed from
 both copies, because it needs the PE's step admission, which the check
 leaves free. The proof therefore covers every handshake, legal or not.
-The intersect stage and the slot logic are not part of the check, and
-neither takes ``group_valid``. ``make formal`` proves LANES 5, the tile's
+The intersect stage, the spare step register, the output register and the
+slot logic are not part of the check, and none of them takes
+``group_valid``. The output register loads results only through
+``result_taken``, which the check leaves free. ``make formal`` proves LANES 5, the tile's
 value, and F1 also passed at LANES 6 by hand.
 
 Each rule is needed. A bounded run at depth 12 without one of them fails:
