@@ -274,7 +274,12 @@ Some rules of the plan are shown by runs other than the bench.
        as well as 6 mW per SRAM
      - the top's sign-off drop analysis, with the tile's power from its own
        workload run
-     - not yet run: the top grid has not been through a drop analysis
+     - measured in release 1.2 (run T19, 1.98%) with each supply fed over
+       its M9 block pins along their whole length; the sign-off
+       configuration now feeds it at the plan's bump points
+       (``signoff/stc_top.power.toml``, written by the power grid stage,
+       which fails when the grid's points differ from it), and that feed
+       has not been measured yet
    * - every scan chain shifts
      - scan shift simulation of both levels (``make check-scan-shift``)
      - on the tile's placed database

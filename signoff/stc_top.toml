@@ -1,4 +1,4 @@
-include = "signoff/stc_top.limits.toml"
+include = ["signoff/stc_top.limits.toml", "signoff/stc_top.power.toml"]
 design = "designs/stc_top.json"
 
 [files]

@@ -42,6 +42,8 @@ $(TOP_STAMPS)/pdn: $(TOP_BUILD)/2_floorplan.odb FORCE
 
 $(TOP_BUILD)/3_pdn.odb: $(TOP_STAMPS)/pdn
 	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/3_pdn.log flow/top/pdn.tcl
+	cmp $(TOP_BUILD)/power_sources.toml signoff/stc_top.power.toml || \
+	  { echo "pdn: the grid's feed points differ from signoff/stc_top.power.toml"; rm -f $@; exit 1; }
 
 # placement
 $(TOP_STAMPS)/place: $(TOP_BUILD)/3_pdn.odb $(TOP_TILE_VIEWS)/stc_tile_SS.lib FORCE

@@ -30,7 +30,8 @@ The table below holds that build's figures; `doc/release.rst` holds every
 earlier build's, and `runs/` the runs.
 
 **The RTL on main has changed since release 1.2 and has not been laid
-out.** Four repairs, each with bench tests that fail on the earlier RTL:
+out.** Three repairs, each with bench tests that fail on the earlier RTL
+(run B2 in `runs/function.rst`):
 
 - The drain holds five output tiles, and the sequencer holds back an output
   tile's last step rather than its first while none is free. Each PE keeps
@@ -38,7 +39,8 @@ out.** Four repairs, each with bench tests that fail on the earlier RTL:
   at 966 to 994 steps per 1,000 cycles from K_WORDS 8 to 64 (was 363 at
   K_WORDS 8 and 941 at 32), and fully matched data at the longer of
   ceil(8 K_WORDS / LANES) and eight cycles per output tile. The tile grows
-  from 28,189 to 31,624 cells in the same outline.
+  from 28,189 to 31,624 cells in the same outline, and the top's own logic
+  from 20,559 to 26,875 cells.
 - The START and completion toggles are cleared only while their receiving
   side is seen in reset, so a reset of either clock domain is never read as
   a START or a completion, whichever side sees it first. The minimum reset
@@ -47,10 +49,14 @@ out.** Four repairs, each with bench tests that fail on the earlier RTL:
 - The AHB-Lite wait-state assertion fires only where an address phase for
   this slave would be lost, so a bus reset with `frst_n` passes.
 
-The layout figures below are of release 1.2, which has the earlier RTL.
+The bench on main measures the sustained rate at K_WORDS 8 to 64, and its
+goal figure is the lowest of them (966 at K_WORDS 8, against 979 at
+K_WORDS 64 alone in release 1.2). One mutant of the top's sign-off draw
+survives (the test plan lists it).
 
-Release 1.3 is built from commit 40371a8 (the earlier RTL). It closes the
-skew over both levels in the top's clock tree:
+The flow on main carries the clock changes made for release 1.3, which
+has not been built. They close the skew over both levels in the top's clock
+tree, so far only in trials on release 1.2's placement:
 
 - The tile's flow writes its register latency behind the clock pin as the
   skew check reads it, and every clock stage of the top plans on it (the
@@ -104,7 +110,7 @@ at an SRAM pin rest on the kit's typical-only SRAM model.
 | clock slew, top | at most 60 ps at TT | 46.0 ps at `act_wr_values[214]_reg/CLK`, no pin over (sign-off) | T19 |
 | clock skew inside the tile | 30 ps at SS (release 1.2's plan; 45 ps behind the pin in the split of `doc/plan.rst` now) | 35.3 ps (sign-off `clock_skew_ns`); 41.3 ps at SS and 32.4 ps at FF behind the pin by `make check-clocks` | R15, T19 |
 | static IR drop, tile | 1.0% | 0.53% (sign-off) | R15 |
-| static IR drop, top | 2.0% | 1.98% (sign-off) | T19 |
+| static IR drop, top | 2.0% | 1.98% (sign-off, each supply fed over its whole M9 pins, not at the plan's bump points, which no run has measured) | T19 |
 | SLVT share | at most 35% per level | tile 6.7%, top 1.9% (final netlists) | R15, T19 |
 | sustained throughput, random 2:4 | at least 950 per 1,000 cycles | 979 | T19 bench |
 | power, workload at TT | | tile 22.7 mW, top 293.5 mW | R15, T19 |
