@@ -589,3 +589,33 @@ counts are from synthesis. Records of the runs are in this folder.
      - n/a
      - proved in 142 s
      - ``function.rst``
+   * - B2
+     - top
+     - bench on the rate, reset crossing and bus reset repairs, against the earlier RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 966 steps per 1,000 cycles at K_WORDS 8 (363 before), the lowest of K_WORDS 8 to 64
+     - ``function.rst``
+   * - N1
+     - tile
+     - trial: repaired RTL (commit 9eac874), 4 threads, stopped in detailed routing
+     - -15.4 after global routing and repair (flow)
+     - -269.5
+     - -0.5 ps (flow, global routing)
+     - not read
+     - not run
+     - 31,624 cells, 6,214 um2 (66%) after the clock tree
+     - ``repair_layout.rst``
+   * - N2
+     - top
+     - trial: repaired RTL on the tile views of commit 40371a8, 8 threads, stopped in the clock tree stage's hold repair
+     - -4.5 at placement, -93.7 after the clock tree
+     - -2,193 after the clock tree
+     - -170 ps before repair
+     - not read
+     - not run
+     - 38,410 instances placed; clock latency 303.3 to 755.3 ps (estimate)
+     - ``repair_layout.rst``

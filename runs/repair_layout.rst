@@ -1,0 +1,83 @@
+N1 and N2: first layout trials of the repaired RTL
+==================================================
+
+The rate repairs add a spare step register and an output register to every
+PE and three slots to the drain. Two trials took the repaired RTL (commit
+9eac874) into the flow on main to see what the next layout faces. Neither
+reached detailed routing, and no sign-off check ran on either.
+
+N1, the tile
+------------
+
+``make tile-views`` at 4 threads ran synthesis, floorplan, placement and the
+clock tree stage, and was stopped in detailed routing. The same stages of
+commit 40371a8's tile, run at 12 threads (a build that was stopped after its
+tile), stand beside it. Slack is the flow's own figure at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 40371a8
+     - repaired RTL (N1)
+   * - cells from synthesis
+     - 28,189
+     - 31,624
+   * - registers
+     - 7,455
+     - 8,211
+   * - design area after placement
+     - 5,070 um2
+     - 5,621 um2
+   * - design area after the clock tree stage
+     - 5,571 um2 (65%)
+     - 6,214 um2 (66%)
+   * - clock latency after the clock tree stage
+     - 187.8 to 243.2 ps
+     - 187.3 to 241.8 ps
+   * - setup after the clock tree stage's repair
+     - -0.0 ps
+     - -2.6 ps, TNS -4.3 ps
+   * - setup after global routing, before and after repair
+     - -24.7 and -2.6 ps
+     - -33.9 and -15.4 ps, TNS -269.5 ps
+   * - hold after global routing's repair
+     - +0.7 ps
+     - -0.5 ps
+
+The tile stays in its 95.04 um outline with about a tenth more cells. After
+global routing the repair leaves 15.4 ps of setup to the ECO stage,
+against 2.6 ps before, and half a picosecond of hold.
+
+N2, the top
+-----------
+
+The top's flow ran at 8 threads on the tile views of commit 40371a8's tile,
+which has the same pins and outline, so that the top could be judged before
+the new tile exists. It was stopped in the clock tree stage's hold repair.
+
+::
+
+  place_summary.txt: wns_ps -4.5  tns_ps -4.6  cells 38410
+  clock balance: registers 336.9 to 756.9, target 575.9, tile pins 302.7
+  5_cts.clock.txt: 303.3 u_drain.g_slot[2].g_row[3].g_column[1].stored[12]_reg/CLK
+                   755.3 u_drain.g_row[0].u_convert.shifted_word[28]_reg/CLK
+  port registers 558.8 to 693.8 ps, mean 574.7, farthest 119.1 ps from it
+  setup repair: WNS -153.6 -> -93.7 ps (u_drain.count[2][5]_reg/D), 139 endpoints left
+  hold: 1,920 endpoints, worst -170.4 ps (u_drain.g_row[0].u_convert.shifted_sign_reg/D)
+
+.. figure:: img/top_place_n2.png
+
+   N2 after placement: the drain (yellow) now fills the north-east corner
+   between the weight macros as well as the east strip.
+
+The drain fits the die. Its clock does not: the five slots' word gates and
+the converters behind the valid gates span 303 to 755 ps after the clock
+tree stage, against a target of 575.9 ps and the 595 ps insertion limit,
+and the worst setup and hold paths all lie in the drain. In release 1.2
+(T19) the drain's word-gate groups were the top's latest registers at
+574.5 ps. The clock tree of the drain is therefore the first thing the next
+layout must solve, before routing.
+
+Not run: detailed routing of either level, any ECO, the top on the repaired
+tile's own views, and every sign-off check.
