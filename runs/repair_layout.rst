@@ -6,6 +6,12 @@ PE and three slots to the drain. Two trials took the repaired RTL (commit
 9eac874) into the flow on main to see what the next layout faces. Neither
 reached detailed routing, and no sign-off check ran on either.
 
+The tile figures of commit 40371a8 come from the release 1.3 build, a clean
+``make signoff SIGNOFF_FLAGS=--record`` of that commit at 12 threads. It ran
+the tile's flow to its views and GDS in 4 h 17 min on a loaded machine and
+was then stopped, before the top, because the repaired RTL needs a new
+layout of both levels. Its tile was not compared with trial G2's.
+
 N1, the tile
 ------------
 
@@ -36,7 +42,7 @@ tile), stand beside it. Slack is the flow's own figure at SS.
      - 187.8 to 243.2 ps
      - 187.3 to 241.8 ps
    * - setup after the clock tree stage's repair
-     - -0.0 ps
+     - 0.0 ps
      - -2.6 ps, TNS -4.3 ps
    * - setup after global routing, before and after repair
      - -24.7 and -2.6 ps
