@@ -49,6 +49,12 @@ out.** Three repairs, each with bench tests that fail on the earlier RTL
 - The AHB-Lite wait-state assertion fires only where an address phase for
   this slave would be lost, so a bus reset with `frst_n` passes.
 
+Trials N1 and N2 (`runs/repair_layout.rst`) took the repaired RTL through
+the tile's global routing (setup -15.4 ps by the flow, in the same outline)
+and the top's clock tree stage, where the larger drain places but its clock
+spans 303 to 755 ps against a 575.9 ps target. No sign-off check has run on
+a layout of the repaired RTL.
+
 The bench on main measures the sustained rate at K_WORDS 8 to 64, and its
 goal figure is the lowest of them (966 at K_WORDS 8, against 979 at
 K_WORDS 64 alone in release 1.2). One mutant of the top's sign-off draw
