@@ -5,13 +5,42 @@ Release 1.3 (in preparation)
 ----------------------------
 
 Release 1.3 is to close the one target that release 1.2 misses, the skew
-over both levels (116.2 ps at SS by ``make check-clocks`` on T19). The RTL
-stays frozen; the work is in the top's clock tree stage and clock round,
-the tile's clock tree stage, the checks and the documents. Its build has
-not been made: the figures below come from trials, each named.
+over both levels (116.2 ps at SS by ``make check-clocks`` on T19), and to
+carry the RTL repairs below. Its build has not been made: the figures below
+come from trials and bench runs, each named.
 
-Changes so far
-~~~~~~~~~~~~~~
+RTL repairs
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - measured on
+   * - the drain holds five output tiles and the sequencer holds back an
+       output tile's last step while none is free; each PE keeps two
+       results in flight and a spare step register
+     - B2: random 2:4 data at 966 to 994 steps per 1,000 cycles from
+       K_WORDS 8 to 64 (363 at K_WORDS 8 before); fully matched output
+       tiles at 8, 13 and 26 cycles for K_WORDS 5, 8 and 16
+   * - each toggle of the job crossing is cleared only while its receiver
+       is seen in reset, and the receivers absorb edges during their own
+       reset; minimum reset six cycles of each clock and at least nine
+       ``clk`` cycles (17.4 ns nominal)
+     - B2: no completion or START read from a reset at ``fclk`` 5.0 ns or
+       ``clk`` 8 ns (7 of 20 and a lost beat before)
+   * - the AHB-Lite wait-state assertion fires only on an address phase
+       that would be lost
+     - B2: a bus reset in a CTRL wait state passes
+   * - the top's drop analysis is fed at the plan's bump points
+     - not measured yet
+   * - first layout trials of the repaired RTL
+     - N1 and N2 (``runs/repair_layout.rst``): the tile at -15.4 ps after
+       global routing, the drain's clock at 303 to 755 ps after the top's
+       clock tree stage
+
+Clock changes
+~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
