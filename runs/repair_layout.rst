@@ -83,7 +83,12 @@ tree stage, against a target of 575.9 ps and the 595 ps insertion limit,
 and the worst setup and hold paths all lie in the drain. In release 1.2
 (T19) the drain's word-gate groups were the top's latest registers at
 574.5 ps. The clock tree of the drain is therefore the first thing the next
-layout must solve, before routing.
+layout must solve, before routing. The tree stage's hand-built feeds (west,
+east, north-west and north-east taps, ``flow/top/cts.tcl``) were laid out
+for a drain in the east strip alone, and the part of the drain that now
+lies in the north-east corner hangs on the north feed, which climbs the
+east strip first. Which feed the late converter registers hang on was not
+traced, because the trial stopped before the stage wrote its database.
 
 Not run: detailed routing of either level, any ECO, the top on the repaired
 tile's own views, and every sign-off check.
