@@ -87,8 +87,23 @@ layout must solve, before routing. The tree stage's hand-built feeds (west,
 east, north-west and north-east taps, ``flow/top/cts.tcl``) were laid out
 for a drain in the east strip alone, and the part of the drain that now
 lies in the north-east corner hangs on the north feed, which climbs the
-east strip first. Which feed the late converter registers hang on was not
-traced, because the trial stopped before the stage wrote its database.
+east strip first. A rerun of the stage to its database (5,514 hold buffers,
+latency 298.5 to 727.5 ps after its repairs) traced the latest register, a
+converter of drain row 0 placed in that corner:
+
+::
+
+  clk_root/Y            918.4   clk_rise_1, _2        1004.0
+  clk_north_1, _2      1085.7   clk_north_east/Y      1154.9
+  three tree levels    1275.2
+  u_drain.g_row[0].u_file_gate.u_icg/GCLK (ICGx1)  slew 170.0  1363.9
+  two tree levels      1488.9
+  u_drain.g_row[0].u_convert.shifted_word[28]_reg/CLK  1529.1 (640 ps after the edge)
+
+The path climbs the east strip, runs west to the middle of the array and
+comes back east on the north-east tap, 267 ps before the clock gate, and
+the ICGx1 then drives a tree of three levels with 170 ps of slew. Both the
+feed and the gate's drive are for the next layout to change.
 
 Not run: detailed routing of either level, any ECO, the top on the repaired
 tile's own views, and every sign-off check.
