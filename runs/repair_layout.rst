@@ -101,8 +101,9 @@ converter of drain row 0 placed in that corner:
   u_drain.g_row[0].u_convert.shifted_word[28]_reg/CLK  1529.1 (640 ps after the edge)
 
 The path climbs the east strip, runs west to the middle of the array and
-comes back east on the north-east tap, 267 ps before the clock gate, and
-the ICGx1 then drives a tree of three levels with 170 ps of slew. Both the
+comes back east on the north-east tap, which it reaches 266 ps after the
+edge. The clock gate's output comes 475 ps after it, and the ICGx1 then
+drives a tree of three levels with 170 ps of slew. Both the
 feed and the gate's drive are for the next layout to change.
 
 Not run: detailed routing of either level, any ECO, the top on the repaired
