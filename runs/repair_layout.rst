@@ -103,7 +103,7 @@ converter of drain row 0 placed in that corner:
 The path climbs the east strip, runs west to the middle of the array and
 comes back east on the north-east tap, which it reaches 266 ps after the
 edge. The clock gate's output comes 475 ps after it, and the ICGx1 then
-drives a tree of three levels with 170 ps of slew. Both the
+drives a tree of two levels with 170 ps of slew at its output. Both the
 feed and the gate's drive are for the next layout to change.
 
 Not run: detailed routing of either level, any ECO, the top on the repaired
