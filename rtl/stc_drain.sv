@@ -164,6 +164,8 @@ module stc_drain #(
     end
   end
 
+  // The clear selects between two sums that do not depend on it, because it
+  // comes from res_ready late in the cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int p = 0; p < SLOTS; p++) begin
@@ -171,7 +173,7 @@ module stc_drain #(
       end
     end else begin
       for (int p = 0; p < SLOTS; p++) begin
-        count[p] <= (clear[p] ? 6'd0 : count[p]) + 6'(arrived[p]);
+        count[p] <= clear[p] ? 6'(arrived[p]) : count[p] + 6'(arrived[p]);
       end
     end
   end

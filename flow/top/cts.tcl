@@ -38,6 +38,98 @@ foreach inst [$block getInsts] {
 set west_x [expr {($west_rams_east + $array_left) / 2}]
 set north_y [expr {($row0_top + $north_rams_south) / 2}]
 
+proc centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# clock gates
+# Every gate is swapped for ICGx5 and copied so that each copy clocks at
+# most 40 registers within 50 um, at their centroid. The copies share the
+# gate's clock, enable and test inputs, so every register keeps the same
+# gated clock. On the repaired RTL (trial N2) the drain's row gates were the
+# RTL's ICGx1, each driving 32 to 65 registers, with up to 217 ps of slew at
+# their outputs, and the row-0 file gate clocked converter registers in the
+# east strip and file registers between the north weight rams, about 90 um
+# apart, from one point between them: that gate's registers came 694 to
+# 757 ps after the edge against a target of 575.9 ps. With copies of at most
+# 40 registers and the east tap below (trial N3a), the same converter
+# register was the latest at 641 ps; with the 50 um bound too (N3d), the
+# latest register of the top was a west feeder register at 600 ps (all on
+# N2's placement, before balancing). ICGx5 drives about as well as ICGx4DC
+# (62.6 against 58.1 ps into 23 fF at SS) with 66 ps of enable setup
+# against 111 (20 ps slews): in N3d, with ICGx4DC, the enables of the
+# drain's data gate and the pruner's beat gate, which come from the ports
+# res_ready and act_valid, missed setup by up to 97 ps, 137 ps of it the
+# gate's setup time.
+unset_case_analysis [get_ports {scan_en test_mode}]
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  replace_cell $gate ICGx5_ASAP7_75t_R
+}
+# Parts of at most size loads, each at most spread across: a part that is
+# larger is halved at the median of its longer side.
+proc gate_parts {members size spread} {
+  set xs [lmap m $members {lindex $m 0}]
+  set ys [lmap m $members {lindex $m 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] <= $size && max($width, $height) <= $spread * $::dbu} {
+    return [list [lmap m $members {lindex $m 2}]]
+  }
+  set members [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $members]
+  set half [expr {[llength $members] / 2}]
+  return [concat [gate_parts [lrange $members 0 [expr {$half - 1}]] $size $spread] \
+    [gate_parts [lrange $members $half end] $size $spread]]
+}
+
+# Returns the number of copies made.
+proc split_gates {size spread} {
+  set count 0
+  foreach gate [$::block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set master [$gate getMaster]
+    set members {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] x y
+      lappend members [list $x $y $iterm]
+    }
+    set index 0
+    foreach part [gate_parts $members $size $spread] {
+      lassign [centroid $part] x y
+      if {$index > 0} {
+        set name "[$gate getName]_copy$index"
+        set copy [odb::dbInst_create $::block $master $name]
+        foreach pin {CLK ENA SE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $::block ${name}_gclk]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach iterm $part {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        set placed $copy
+        incr count
+      } else {
+        set placed $gate
+      }
+      $placed setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $placed setPlacementStatus PLACED
+      incr index
+    }
+  }
+  return $count
+}
+puts "clock gate copies: [split_gates 40 50]"
+
 # sinks off the port net
 set port_net [[$block findBTerm clk] getNet]
 set ram_pins {}
@@ -89,17 +181,6 @@ proc clock_chain {name input x0 y0 x1 y1 stages} {
   return $net
 }
 
-proc centroid {iterms} {
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $iterms {
-    set box [$iterm getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
-  }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
-
 proc pin_x {iterm} {
   set box [$iterm getBBox]
   return [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -130,20 +211,26 @@ foreach row {0 1} {
 
 # region feeds
 # The other feeds leave the root rather than the split, so that the split
-# drives the two tile rows alone. The north feed climbs the east strip and
-# runs west along the feeder band to an H of two halves.
+# drives the two tile rows alone. The north feed climbs the east strip; its
+# west half runs west along the feeder band to a tap over the two western
+# tiles, and its east half goes from the top of the climb straight to the
+# centroid of its registers. Until trial N2 the east tap hung at the far
+# end of the westward run, over the two eastern tiles, so that the drain's
+# registers in the north-east corner were clocked up the east strip, west
+# and back east: 266 ps after the edge at the tap, against 200 ps in N3b.
 set center_x [expr {([pin_x $tile_pin(0,0)] + [pin_x $tile_pin(0,3)]) / 2}]
 set rise [clock_chain clk_rise $root $east_x $band_y(1) $east_x $north_y 2]
 set north [clock_chain clk_north $rise $east_x $north_y $center_x $north_y 2]
-foreach {side first second} {west 0 1 east 2 3} {
-  set x [expr {([pin_x $tile_pin(0,$first)] + [pin_x $tile_pin(0,$second)]) / 2}]
-  set tap(north_$side) [clock_buffer clk_north_$side $x $north_y $north]
-  set registers(north_$side) {}
-}
+set registers(north_west) {}
+set registers(north_east) {}
 foreach iterm $registers(north) {
   lassign [[$iterm getInst] getLocation] x y
   lappend registers([expr {$x < $center_x ? "north_west" : "north_east"}]) $iterm
 }
+set x [expr {([pin_x $tile_pin(0,0)] + [pin_x $tile_pin(0,1)]) / 2}]
+set tap(north_west) [clock_buffer clk_north_west $x $north_y $north]
+lassign [centroid $registers(north_east)] x y
+set tap(north_east) [clock_buffer clk_north_east $x $y $rise]
 
 lassign [centroid $registers(west)] x y
 set west [clock_chain clk_west $north $center_x $north_y $west_x $north_y 2]
