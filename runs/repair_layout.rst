@@ -108,3 +108,94 @@ feed and the gate's drive are for the next layout to change.
 
 Not run: detailed routing of either level, any ECO, the top on the repaired
 tile's own views, and every sign-off check.
+
+N3, the top's clock tree stage
+------------------------------
+
+Five runs of the clock tree stage (``flow/top/cts.tcl``) on N2's placed
+database and the same tile views, at 4 threads, each a change of the stage
+script only. N3a and N3b stop after balancing and print every gate's and
+register's clock arrival on placement estimates at SS; N3c to N3e run the
+whole stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - gate copies
+     - registers before balancing
+     - after balancing
+     - setup after the stage
+     - hold after the stage
+   * - N2
+     - none (commit 9eac874)
+     - 0
+     - 336.9 to 756.9 ps
+     - 558.7 to 755.3 ps
+     - -93.7 ps
+     - stopped in hold repair
+   * - N3a
+     - gates to ICGx4DC, copies of at most 40 registers; north-east tap fed from the top of the east climb
+     - 35
+     - 354.0 to 641.3 ps
+     - not run
+     - not run
+     - not run
+   * - N3b
+     - copies per 40 um bin as well
+     - 484
+     - 345.9 to 600.6 ps
+     - 559.5 to 600.6 ps
+     - not run
+     - not run
+   * - N3c
+     - N3b's script, whole stage
+     - 484
+     - 345.9 to 600.6 ps
+     - 559.5 to 600.6 ps
+     - -119.0 ps, TNS -2,550.8
+     - -18.8 ps (5,985 buffers)
+   * - N3d
+     - copies of at most 40 registers within 50 um, halved at the median of the longer side
+     - 296
+     - 348.7 to 600.4 ps
+     - 558.9 to 600.4 ps
+     - -116.7 ps, TNS -2,093.7
+     - -18.8 ps (5,933 buffers)
+   * - N3e
+     - N3d with ICGx5 in place of ICGx4DC (commit a25d51a)
+     - 296
+     - 348.7 to 600.4 ps
+     - 558.9 to 600.4 ps
+     - -88.7 ps, TNS -1,340.9
+     - -18.8 ps (5,753 buffers)
+
+What the runs showed:
+
+- The row-0 file gate of the drain clocked converter registers in the east
+  strip (about x 500, y 150 um) and file registers between the north weight
+  rams (about x 410, y 240 um) from one point between them, through the
+  RTL's ICGx1: N2's gate output read 217 ps of slew, and its registers 694
+  to 757 ps. A copy count alone (N3a) kept that gate whole, since it has 39
+  registers, and its converter registers stayed the latest at 641 ps.
+- With the spread bound the drain is no longer the late end: the latest
+  registers are the west feeder's ungated registers at 600 ps, as far from
+  the edge as in release 1.2.
+- The north-east tap reads 200 ps after the edge when fed from the top of
+  the climb (N3b), against 266 ps at the end of the westward run (N2).
+- After N3c and N3d the worst setup paths were enables: the drain's data
+  gate (res_ready through two gates, -96.8 ps) and the pruner's beat gate
+  (act_valid, -71.4 ps), with 137 ps of ICGx4DC setup at enable slews of
+  93 to 174 ps. ICGx5 has 66 ps of setup at 20 ps slews against 111 for
+  ICGx4DC, and drives about as well (62.6 against 58.1 ps into 23 fF at SS).
+- Next came the drain's fill counts: res_ready, through the load and the
+  slot's clear, selected a count that then went through the adder, 14
+  levels and -104.9 ps in N3d. The RTL now selects between two sums
+  (``count + arrived`` and ``arrived``) that do not wait for the clear;
+  bench 16 of 16 with the same figures (signoff --only design,bench).
+- Hold after the stage is -18.8 ps at FF in all three whole runs, on the
+  weight feeder's shift stages; hold repair at placement estimates added
+  5,753 to 5,985 buffers.
+
+Not run: any later stage, and N3e's script on the new RTL (run N4).

@@ -619,3 +619,13 @@ counts are from synthesis. Records of the runs are in this folder.
      - not run
      - 38,410 instances placed; clock latency 303.3 to 755.3 ps (estimate)
      - ``repair_layout.rst``
+   * - N3
+     - top
+     - trial: clock tree stage variants on N2's placement, 4 threads (N3e: commit a25d51a's script)
+     - -88.7 after the clock tree (N3e)
+     - -1,340.9 (N3e)
+     - -18.8 ps (flow, N3c to N3e)
+     - not read
+     - not run
+     - clock 558.9 to 600.4 ps after balancing (estimate), 296 gate copies
+     - ``repair_layout.rst``
