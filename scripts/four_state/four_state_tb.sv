@@ -4,7 +4,7 @@ module four_state_tb;
 
   localparam real CLK_PERIOD = 0.889;
   localparam real FCLK_PERIOD = 2.0;
-  parameter real RESET_LENGTH = 14.0;
+  parameter real RESET_LENGTH = 17.4;
   localparam int CHECK_CYCLES = 64;
 
   logic clk = 1'b0;
@@ -70,7 +70,7 @@ module four_state_tb;
     #(RESET_LENGTH);
     rst_n = 1'b1;
     frst_n = 1'b1;
-    $display("INFO resets released at %0t ps after %0.1f ns", $time, RESET_LENGTH);
+    $display("INFO resets released at %0.1f ns after %0.1f ns", $realtime, RESET_LENGTH);
     repeat (CHECK_CYCLES) begin
       @(negedge clk);
       judge("act_ready", act_ready);

@@ -38,7 +38,7 @@ yosys -q -l "$out/elaborate.log" -p "read_slang --top stc_top \
   $rtl $out/fakeram7_256x256.v $out/fakeram_256x64.v $out/fakeram_256x128.v $out/icg_stub.v; \
   hierarchy -top stc_top; proc; write_verilog -noattr $out/stc_top.v"
 
-iverilog -g2012 -o "$out/four_state.vvp" -s four_state_tb -Pfour_state_tb.RESET_LENGTH=${FOUR_STATE_RESET_NS:-14.0} \
+iverilog -g2012 -o "$out/four_state.vvp" -s four_state_tb -Pfour_state_tb.RESET_LENGTH=${FOUR_STATE_RESET_NS:-17.4} \
   "$out/stc_top.v" "$out"/fakeram*.v "$out/icg.v" scripts/four_state/four_state_tb.sv \
   > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; exit 1; }
 

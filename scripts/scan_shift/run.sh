@@ -65,7 +65,7 @@ for level in $levels; do
     libraries+=" $lib_dir/asap7sc7p5t_OA_${vt}_TT_nldm_211120.lib.gz $lib_dir/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz"
     libraries+=" $lib_dir/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib"
   done
-  cells=$(grep -v -x -e 'ICGx1_ASAP7_75t_R' -e 'ICGx4DC_ASAP7_75t_R' -e 'fakeram.*' -e stc_tile "$work/cells.txt" | tr '\n' ' ')
+  cells=$(grep -v -x -e 'ICGx1_ASAP7_75t_R' -e 'ICGx4DC_ASAP7_75t_R' -e 'ICGx5_ASAP7_75t_R' -e 'fakeram.*' -e stc_tile "$work/cells.txt" | tr '\n' ' ')
   yosys -q -l "$work/models.log" -p "$(printf 'read_liberty -ignore_miss_func %s; ' $libraries) \
     select -assert-mod-count $(echo $cells | wc -w) $cells; select $cells; abc -g AND,OR,MUX; opt_clean; write_verilog -noattr -selected $work/cells.v" \
     > /dev/null 2>&1 || { grep ERROR "$work/models.log"; echo "FAIL cell models"; status=1; continue; }
