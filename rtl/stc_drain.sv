@@ -31,7 +31,6 @@ module stc_drain #(
   logic [2:0]  beat;
   logic        last_beat;
   logic        load;
-  logic        data_clk;
   logic [127:0] beat_data;
 
   // per row: input register and converter
@@ -279,15 +278,14 @@ module stc_drain #(
     end
   end
 
-  stc_clock_gate u_data_gate (
-    .clk       (clk),
-    .enable    (load),
-    .test_mode (test_mode),
-    .gated_clk (data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
-    res_data <= beat_data;
+  // The output register takes a beat through an enable on its data input,
+  // not behind a clock gate: load follows res_ready, which arrives late in
+  // the cycle, and a gate's enable must settle a gate's setup time before
+  // the gate's clock, which runs ahead of its registers' clock.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      res_data <= beat_data;
+    end
   end
 
 endmodule
