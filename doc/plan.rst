@@ -601,12 +601,15 @@ figure is a late arrival at a register clock pin on extracted wires, as
      - 10 ps
      - 10 ps
 
-The top's registers span from its early leaves to the drain's word-gate
-groups, which sit behind a clock gate with no pad in front of them and so
-set the late end; the port registers among them hold the other port
-registers within 35 ps of their mean (10 ps inside the 5% of the period
-that sign-off allows), so the top's target lies 25 ps below its latest
-register. The tiles' clock pins are a designed part of the top's tree:
+The top's registers span from its early leaves to its latest leaves that
+need no pad, the west feeder's registers at the far end of the west feed.
+Every clock gate of the top is swapped for an ICGx5 and copied at the tree
+stage, so that each copy clocks at most 40 registers within 50 um; with the
+RTL's ICGx1 gates, one to a gate, the drain's row gates set the late end,
+about 180 ps past the target on placement estimates (trial N2). The port
+registers among them hold the other port registers within 35 ps of their
+mean (10 ps inside the 5% of the period that sign-off allows), so the top's
+target lies 25 ps below its latest register. The tiles' clock pins are a designed part of the top's tree:
 all eight are padded level, at the latency that puts the middle of the
 tiles' register window (55 ps at SS) on the top's target, read with the
 tile's register latency as the skew check reads it
@@ -628,9 +631,10 @@ and the tile pins, padded by nobody, over 28.6 ps.
 Top cell count
 --------------
 
-The top's own logic synthesizes to 26,875 cells flat, against an estimate of
-14,000 and the 28,000 cells planned in the top's sign-off limits. With two
-drain slots and the window on the first step it had 20,559. Each unit
+The top's own logic synthesizes to 27,082 cells flat (commit 5e304a7),
+against an estimate of 14,000 and the 28,000 cells planned in the top's
+sign-off limits. With two drain slots and the window on the first step it
+had 20,559. Each unit
 synthesized on its own with the flow's script gives the split below (the sum
 is higher than the flat count, because flat synthesis shares logic across
 the unit borders).
@@ -643,9 +647,9 @@ the unit borders).
      - registers
      - clock gates
    * - drain
-     - 16,636
+     - 16,775
      - 6,027
-     - 173
+     - 172
    * - weight feeder
      - 3,532
      - 1,604

@@ -40,7 +40,7 @@ out.** Three repairs, each with bench tests that fail on the earlier RTL
   K_WORDS 8 and 941 at 32), and fully matched data at the longer of
   ceil(8 K_WORDS / LANES) and eight cycles per output tile. The tile grows
   from 28,189 to 31,624 cells in the same outline, and the top's own logic
-  from 20,559 to 26,875 cells.
+  from 20,559 to 27,082 cells.
 - The START and completion toggles are cleared only while their receiving
   side is seen in reset, so a reset of either clock domain is never read as
   a START or a completion, whichever side sees it first. The minimum reset
