@@ -16,7 +16,6 @@ module stc_pruner (
   output logic         wr_last
 );
 
-  logic         beat_clk;
   logic         beat_valid;
   logic [255:0] beat_data;
   logic         beat_buffer;
@@ -44,13 +43,10 @@ module stc_pruner (
   logic [31:0]  high_index;
 
   // input register
-  stc_clock_gate u_beat_gate (
-    .clk       (clk),
-    .enable    (in_valid),
-    .test_mode (test_mode),
-    .gated_clk (beat_clk)
-  );
-
+  // It takes a beat through an enable on its data inputs, not behind a clock
+  // gate: in_valid follows act_valid, which arrives late in the cycle, and a
+  // gate's enable must settle a gate's setup time before the gate's clock,
+  // which runs ahead of its registers' clock.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
@@ -59,12 +55,14 @@ module stc_pruner (
     end
   end
 
-  always_ff @(posedge beat_clk) begin
-    beat_data   <= in_data;
-    beat_buffer <= in_buffer;
-    beat_addr   <= in_addr;
-    beat_half   <= in_half;
-    beat_last   <= in_last;
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      beat_data   <= in_data;
+      beat_buffer <= in_buffer;
+      beat_addr   <= in_addr;
+      beat_half   <= in_half;
+      beat_last   <= in_last;
+    end
   end
 
   // keep two of four per group
