@@ -655,9 +655,9 @@ the unit borders).
      - 1,604
      - 0
    * - pruner
-     - 2,244
+     - 2,904
      - 771
-     - 4
+     - 3
    * - weight bank
      - 2,093
      - 269
