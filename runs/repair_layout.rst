@@ -199,3 +199,54 @@ What the runs showed:
   5,753 to 5,985 buffers.
 
 Not run: any later stage, and N3e's script on the new RTL (run N4).
+
+N4 and N5, the top from synthesis on the new RTL
+------------------------------------------------
+
+Both ran the top's flow from synthesis at 4 threads on the tile views of
+commit 40371a8's tile, as N2 did: N4 at commit 1293fbe (the fill count
+repair and N3e's tree stage), N5 at commit 5e304a7 (the drain's output
+register on a data enable as well).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - N4
+     - N5
+   * - top's logic after synthesis
+     - 26,959 cells (as N2)
+     - 27,082 cells, 176 clock gates
+   * - setup after placement (flow)
+     - +15.7 ps
+     - +4.6 ps
+   * - gate copies at the tree stage
+     - 137
+     - 224
+   * - registers before and after balancing
+     - 323.9 to 596.2 ps; 555.3 to 596.2 ps
+     - 336.2 to 624.4 ps; 560.0 to 601.4 ps
+   * - port registers after the tree stage
+     - not kept
+     - 560.1 to 590.6 ps, mean 574.1, farthest 16.5 ps from it
+   * - setup after the tree stage's repair
+     - -64.5 ps, TNS -553.5
+     - -38.9 ps, TNS -2,234.3
+   * - hold after the tree stage's repair
+     - -1.6 ps (5,654 buffers)
+     - -6.7 ps (5,638 buffers)
+   * - design area after the tree stage
+     - 100,010 um2 (63%)
+     - 100,360 um2 (63%)
+
+In N4 the fill counts met timing, and the worst paths were the enables of
+the drain's data gate (res_ready, -55.8 ps, with 80.5 ps of ICGx5 setup
+at 165 ps of enable slew and the gate's clock 408 ps after the edge,
+about 150 ps ahead of its registers) and of the pruner's beat gate
+(act_valid, -24.0 ps). The drain's output register now takes its beats
+through a data enable (commit 5e304a7). In N5 the 128 output registers
+are the worst endpoints (-47.8 ps at SS on the placement estimate): the
+path from res_ready through the load to the 128 enables has a 104 ps wire
+from the port's buffer. The pruner's beat gate reads -43.2 ps in N5, and
+its input register takes act_valid's beats through a data enable from
+commit db85d07 on. No trial has run on that commit.
