@@ -204,7 +204,7 @@ N4 and N5, the top from synthesis on the new RTL
 ------------------------------------------------
 
 Both ran the top's flow from synthesis at 4 threads on the tile views of
-commit 40371a8's tile, as N2 did: N4 at commit 1293fbe (the fill count
+commit 40371a8's tile, as N2 did: N4 at commit a25d51a (the fill count
 repair and N3e's tree stage), N5 at commit 5e304a7 (the drain's output
 register on a data enable as well).
 
