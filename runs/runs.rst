@@ -629,3 +629,23 @@ counts are from synthesis. Records of the runs are in this folder.
      - not run
      - clock 558.9 to 600.4 ps after balancing (estimate), 296 gate copies
      - ``repair_layout.rst``
+   * - N4
+     - top
+     - trial: commit a25d51a from synthesis on the tile views of commit 40371a8, 4 threads, to the clock tree stage
+     - +15.7 at placement, -64.5 after the clock tree
+     - -553.5 after the clock tree
+     - -1.6 ps (flow, after the clock tree)
+     - not read
+     - not run
+     - clock 555.3 to 596.2 ps after balancing (estimate), 137 gate copies
+     - ``repair_layout.rst``
+   * - N5
+     - top
+     - trial: commit 5e304a7 as N4, stopped in detailed routing
+     - +4.6 at placement, -38.9 after the clock tree, -46.5 after global routing
+     - -2,234.3 after the clock tree
+     - -6.7 ps (flow, after the clock tree)
+     - not read
+     - not run
+     - 27,082 cells synthesized; clock 560.0 to 601.4 ps after balancing (estimate); no global-route overflow
+     - ``repair_layout.rst``
