@@ -38,6 +38,18 @@ RTL repairs
      - N1 and N2 (``runs/repair_layout.rst``): the tile at -15.4 ps after
        global routing, the drain's clock at 303 to 755 ps after the top's
        clock tree stage
+   * - the top's clock tree stage swaps every clock gate for ICGx5 and
+       copies it so that each copy clocks at most 40 registers within
+       50 um; the north-east tap is fed from the top of the east climb
+     - N3 on N2's placement: registers 558.9 to 600.4 ps after balancing
+       (558.7 to 755.3 ps before); setup after the stage -88.7 ps (-93.7)
+   * - the drain's fill counts select between two sums, not a cleared
+       count that then goes through the adder
+     - N4: the counts met setup after the tree stage (-104.9 ps in N3d)
+   * - the drain's output register and the pruner's input register take
+       their beats through data enables, not behind clock gates
+     - N4 and N5: the data gate's enable at -55.8 ps in N4; the pruner's
+       change has no layout run yet
 
 Clock changes
 ~~~~~~~~~~~~~
