@@ -631,7 +631,7 @@ and the tile pins, padded by nobody, over 28.6 ps.
 Top cell count
 --------------
 
-The top's own logic synthesizes to 27,082 cells flat (commit 5e304a7),
+The top's own logic synthesizes to 27,747 cells flat (commit 0d88971),
 against an estimate of 14,000 and the 28,000 cells planned in the top's
 sign-off limits. With two drain slots and the window on the first step it
 had 20,559. Each unit

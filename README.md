@@ -40,7 +40,7 @@ out.** Three repairs, each with bench tests that fail on the earlier RTL
   K_WORDS 8 and 941 at 32), and fully matched data at the longer of
   ceil(8 K_WORDS / LANES) and eight cycles per output tile. The tile grows
   from 28,189 to 31,624 cells in the same outline, and the top's own logic
-  from 20,559 to 27,082 cells.
+  from 20,559 to 27,747 cells (with the changes below).
 - The START and completion toggles are cleared only while their receiving
   side is seen in reset, so a reset of either clock domain is never read as
   a START or a completion, whichever side sees it first. The minimum reset
@@ -49,11 +49,24 @@ out.** Three repairs, each with bench tests that fail on the earlier RTL
 - The AHB-Lite wait-state assertion fires only where an address phase for
   this slave would be lost, so a bus reset with `frst_n` passes.
 
-Trials N1 and N2 (`runs/repair_layout.rst`) took the repaired RTL through
+Three further RTL changes serve the top's timing, each with bench 16 of
+16 and the same figures: the drain's fill counts select between two sums
+instead of sending a cleared count through the adder, and the drain's
+output register and the pruner's input register take their beats through
+data enables rather than behind clock gates, since their enables follow
+`res_ready` and `act_valid` late in the cycle. The top's own logic is then
+27,747 cells (commit 0d88971; 27,082 before the pruner's change, trial N5).
+
+Trials N1 to N5 (`runs/repair_layout.rst`) took the repaired RTL through
 the tile's global routing (setup -15.4 ps by the flow, in the same outline)
-and the top's clock tree stage, where the larger drain places but its clock
-spans 303 to 755 ps against a 575.9 ps target. No sign-off check has run on
-a layout of the repaired RTL.
+and the top's clock tree stage. The top's tree stage now swaps every clock
+gate for ICGx5 and copies it so that each copy clocks at most 40 registers
+within 50 um, and feeds the north-east corner from the top of the east
+climb: the drain's clock, which spanned up to 755 ps against a 575.9 ps
+target in N2, lies inside the top's 560.0 to 601.4 ps after balancing in
+N5 (placement estimates), with setup -38.9 ps and hold -6.7 ps after the
+stage's repair, on the tile views of the earlier tile. No sign-off check
+has run on a layout of the repaired RTL.
 
 The bench on main measures the sustained rate at K_WORDS 8 to 64, and its
 goal figure is the lowest of them (966 at K_WORDS 8, against 979 at
