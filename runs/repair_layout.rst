@@ -251,6 +251,11 @@ from the port's buffer. The pruner's beat gate reads -43.2 ps in N5, and
 its input register takes act_valid's beats through a data enable from
 commit db85d07 on. No trial has run on that commit.
 
+.. figure:: img/top_cts_n5.png
+
+   N5 after the clock tree stage: the drain (yellow) in the north-east
+   corner and the east strip, as in N2.
+
 N5's route stage ran its first global route with no overflow on any layer
 (8.7% of the resources used, 710,044 um of wire) and read -46.5 ps of setup
 and -45.1 ps of hold before the stage's hold repair; it was stopped in its
