@@ -254,7 +254,8 @@ commit db85d07 on. No trial has run on that commit.
 .. figure:: img/top_cts_n5.png
 
    N5 after the clock tree stage: the drain (yellow) in the north-east
-   corner and the east strip, as in N2.
+   corner and the east strip, as in N2 (drawn by flow/common/svg_image.py
+   from the stage's 5_cts.svg).
 
 N5's route stage ran its first global route with no overflow on any layer
 (8.7% of the resources used, 710,044 um of wire) and read -46.5 ps of setup
