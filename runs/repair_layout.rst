@@ -261,3 +261,28 @@ N5's route stage ran its first global route with no overflow on any layer
 (8.7% of the resources used, 710,044 um of wire) and read -46.5 ps of setup
 and -45.1 ps of hold before the stage's hold repair; it was stopped in its
 detailed route, to give the cores to the release build.
+
+R16, the tile of the repaired RTL
+---------------------------------
+
+The tile's flow ran to its views and GDS in a clean checkout of commit
+2dc878c (``make tile-views`` and the tile's clock files and GDS, 10
+threads), from 02:09 to 07:34; the tile's inputs have not changed on main
+since. ``make report-tile`` (8 threads) read the final database:
+
+::
+
+  6_route.slack.txt   after global routing and repair: wns -15.4, tns -269.5, hold -0.5 ps
+  6_3_eco.slack.txt   extracted, before the ECO's repair: setup -2.0, hold +2.1 ps
+  6_3_eco.log         detailed routing after the ECO: 0 violations
+  6_final.SS.txt      wns max 0.0, tns max 0.0, worst slack min 20.4 ps
+                      clock latency 185.2 to 262.0 ps (report_clock_skew 76.8 ps)
+  6_final.FF.txt      wns max 0.0, tns max 0.0, worst slack min 1.1 ps
+  6_final.area.txt    6,355 um2, 67% utilization
+
+.. figure:: img/tile_final_r16.png
+
+   R16's final layout (the flow's ``6_final.png``).
+
+The flow's figures meet setup and hold at both corners. Not run: the tile's
+sign-off, the own checks, and the top on these views.

@@ -649,3 +649,13 @@ counts are from synthesis. Records of the runs are in this folder.
      - not run
      - 27,082 cells synthesized; clock 560.0 to 601.4 ps after balancing (estimate); no global-route overflow
      - ``repair_layout.rst``
+   * - R16
+     - tile
+     - tile of the repaired RTL, clean checkout of commit 2dc878c, 10 threads, to views and GDS
+     - 0.0 at SS (flow's final report)
+     - 0.0
+     - +1.1 ps at FF (flow's final report)
+     - not read
+     - not run
+     - 6,355 um2 (67%); 0 routing violations after the ECO
+     - ``repair_layout.rst``
