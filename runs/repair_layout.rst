@@ -262,6 +262,18 @@ N5's route stage ran its first global route with no overflow on any layer
 and -45.1 ps of hold before the stage's hold repair; it was stopped in its
 detailed route, to give the cores to the release build.
 
+N6, the top at commit e781c7d
+-----------------------------
+
+N6 ran as N5 did (4 threads, the tile views of commit 40371a8) on commit
+e781c7d, with the pruner's input register on a data enable, to the end of
+the clock tree stage: 27,747 cells synthesized with 175 clock gates,
+setup +18.0 ps after placement, 62 gate copies, registers 559.3 to
+616.5 ps after balancing, and after the stage's repair setup -39.4 ps
+(TNS -4,363.8) and hold +1.7 ps with 4,714 hold buffers. The worst path
+now starts at the port wgt_valid (445 ps external delay) and ends in the
+sequencer (``u_sequencer.wgt_left[6]_reg``); it was not traced further.
+
 R16, the tile of the repaired RTL
 ---------------------------------
 

@@ -649,6 +649,16 @@ counts are from synthesis. Records of the runs are in this folder.
      - not run
      - 27,082 cells synthesized; clock 560.0 to 601.4 ps after balancing (estimate); no global-route overflow
      - ``repair_layout.rst``
+   * - N6
+     - top
+     - trial: commit e781c7d as N5, to the clock tree stage
+     - +18.0 at placement, -39.4 after the clock tree
+     - -4,363.8 after the clock tree
+     - +1.7 ps (flow, after the clock tree)
+     - not read
+     - not run
+     - 27,747 cells synthesized; clock 559.3 to 616.5 ps after balancing (estimate)
+     - ``repair_layout.rst``
    * - R16
      - tile
      - tile of the repaired RTL, clean checkout of commit 2dc878c, 10 threads, to views and GDS
