@@ -65,8 +65,13 @@ within 50 um, and feeds the north-east corner from the top of the east
 climb: the drain's clock, which spanned up to 755 ps against a 575.9 ps
 target in N2, lies inside the top's 560.0 to 601.4 ps after balancing in
 N5 (placement estimates), with setup -38.9 ps and hold -6.7 ps after the
-stage's repair, on the tile views of the earlier tile. No sign-off check
-has run on a layout of the repaired RTL.
+stage's repair, on the tile views of the earlier tile; N6, on the RTL of
+main, reads setup -39.4 ps (from `wgt_valid`) and hold +1.7 ps there. The
+tile of the repaired RTL (R16, clean checkout of 2dc878c, whose tile
+inputs main still has) is routed through its ECO in the same outline at
+6,355 um2 (67%), with setup and hold met at SS and FF by the flow's final
+report (hold +1.1 ps at FF). No sign-off check has run on a layout of the
+repaired RTL, and the top has not run on R16's views.
 
 The bench on main measures the sustained rate at K_WORDS 8 to 64, and its
 goal figure is the lowest of them (966 at K_WORDS 8, against 979 at
