@@ -103,7 +103,7 @@ tile-flow-ci: $(TILE_BUILD)/3_pdn.odb
 	@grep -q '^tile-flow-ci: clean$$' $(TILE_LOGS)/ci.log
 
 check-floorplan-tile: $(TILE_BUILD)/4_place.odb
-	CHECK_DB=$< CHECK_SETTINGS=flow/tile/floorplan.tcl $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_DB=$< CHECK_SETTINGS=flow/tile/floorplan.tcl CHECK_PENDING=signoff/pending $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 early-tile: $(TILE_BUILD)/4_place.odb
 	signoff run signoff/stc_tile.toml --early $<

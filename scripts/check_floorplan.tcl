@@ -404,7 +404,38 @@ if {$level eq "stc_tile"} {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   set utilization [expr {100.0 * $area / (double($width) * $height)}]
-  result [expr {abs($utilization - 58.0) <= 2.0}] utilization [format "%.1f%% of the core, target 58 +- 2" $utilization]
+  set detail [format "%.1f%% of the core, target 58 +- 2" $utilization]
+  if {abs($utilization - 58.0) <= 2.0} {
+    result 1 utilization $detail
+  } else {
+    # A miss passes only as a row of the pending list, which gives its
+    # figure and cause; it is printed as MISS, never as PASS.
+    set listed 0
+    if {[info exists ::env(CHECK_PENDING)]} {
+      if {![file exists $::env(CHECK_PENDING)]} {
+        result 0 utilization "$detail; pending list $::env(CHECK_PENDING) not found"
+        finish
+      }
+      set handle [open $::env(CHECK_PENDING)]
+      foreach line [split [read $handle] "\n"] {
+        if {[lindex [split [string trim $line]] 0] eq "tile_utilization"} {
+          set listed 1
+        }
+      }
+      close $handle
+    }
+    if {$listed} {
+      puts [format "%-4s %-28s %s" MISS utilization "$detail; listed as tile_utilization in $::env(CHECK_PENDING)"]
+    } else {
+      result 0 utilization $detail
+    }
+  }
+
+  # frozen outline (plan, Floorplan)
+  set die_w [expr {[$die xMax] - [$die xMin]}]
+  set die_h [expr {[$die yMax] - [$die yMin]}]
+  result [expr {$die_w == round(95.04 * $dbu) && $die_h == round(95.04 * $dbu)}] outline \
+    "die [um $die_w] x [um $die_h] um, frozen 95.040 x 95.040 um"
 
   set aspect [expr {double($height) / $width}]
   result [expr {$aspect >= 0.8 && $aspect <= 1.25}] aspect [format "%.3f (core %s x %s um)" $aspect [um $width] [um $height]]

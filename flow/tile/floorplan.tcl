@@ -32,16 +32,15 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {$cell_area / double($dbu) / $dbu}]
 
-set utilization 0.58
-set aspect 1.0
+# frozen outline
+# The core was sized at 58% of the scan-counted cells of the tile at RTL
+# freeze (5,056 um2) and then frozen, because the tile's and the top's die
+# areas are at their limits. The die is a multiple of 2.16 um, which is a
+# whole number of rows, sites and M4/M5 tracks, so abutted copies stay on one
+# track grid. The utilization that the cells reach in it is reported below.
 set margin 1.08
-# The die is kept to a multiple of 2.16 um, which is a whole number of rows,
-# sites and M4/M5 tracks, so abutted copies stay on one track grid.
-set step 2.16
-set core_width [expr {sqrt($cell_area / $utilization / $aspect)}]
-set core_height [expr {$core_width * $aspect}]
-set die_width [expr {$step * round(($core_width + 2 * $margin) / $step)}]
-set die_height [expr {$step * round(($core_height + 2 * $margin) / $step)}]
+set die_width 95.04
+set die_height 95.04
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
