@@ -474,7 +474,9 @@ adds 1.08 um on each side, so the tile is 95.04 um square, a multiple of
 2.16 um that keeps every tile pin on the top's track grid. The PEs' spare
 step and output registers raise the area to about 5,494 um2, 63.7% of the
 same core. The outline stays, because the tile's and the top's die areas
-are at their limits.
+are at their limits, and the floorplan stage builds it as fixed figures.
+The tile therefore misses the 58% target at 63.7%, which the pending list
+carries as ``tile_utilization`` and the floorplan check reports as a miss.
 
 The top's die follows from the tile and the macros. The array is four tiles
 at a pitch of 104.976 um by two rows at 103.68 um, which leaves vertical

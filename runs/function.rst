@@ -212,7 +212,8 @@ coverage and mutants passing their bars, in ``.ci/run`` on a clean clone of
 b4e7e57 (8 of 8 steps). The mutant runs left survivors, which the test
 plan's section on surviving mutants lists. The tile's placement in the same
 run reads 5,621 um2 and 59% utilization, with 31,624 cells from synthesis
-against 28,189 before, in the same 95.04 um outline.
+against 28,189 before, on a 99.36 um die: the floorplan stage of that commit
+sized the core at 58% of the cells, instead of the frozen 95.04 um outline.
 
 The minimum reset length became six cycles of each clock and at least nine
 ``clk`` cycles (17.4 ns at the nominal clocks), because a toggle's clear

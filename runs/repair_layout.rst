@@ -29,6 +29,9 @@ tile), stand beside it. Slack is the flow's own figure at SS.
    * - cells from synthesis
      - 28,189
      - 31,624
+   * - die and core (floorplan sized at 58%)
+     - 95.04 um, 8,626.7 um2
+     - 99.36 um, 9,447.8 um2
    * - registers
      - 7,455
      - 8,211
@@ -36,8 +39,8 @@ tile), stand beside it. Slack is the flow's own figure at SS.
      - 5,070 um2
      - 5,621 um2
    * - design area after the clock tree stage
-     - 5,571 um2 (65%)
-     - 6,214 um2 (66%)
+     - 5,571 um2 (65% of its core)
+     - 6,214 um2 (66% of its core)
    * - clock latency after the clock tree stage
      - 187.8 to 243.2 ps
      - 187.3 to 241.8 ps
@@ -51,7 +54,10 @@ tile), stand beside it. Slack is the flow's own figure at SS.
      - +0.7 ps
      - -0.5 ps
 
-The tile stays in its 95.04 um outline with about a tenth more cells. After
+The tile's floorplan stage then sized the core from the cell area at 58%,
+so with about a tenth more cells N1 was built on a 99.36 um die (9,872 um2,
+over the tile's die-area goal of 9,040 um2). In the frozen 92.88 um core its
+6,214 um2 would be 72.0%. After
 global routing the repair leaves 15.4 ps of setup to the ECO stage,
 against 2.6 ps before, and half a picosecond of hold.
 
@@ -291,10 +297,17 @@ since. ``make report-tile`` (8 threads) read the final database:
                       clock latency 185.2 to 262.0 ps (report_clock_skew 76.8 ps)
   6_final.FF.txt      wns max 0.0, tns max 0.0, worst slack min 1.1 ps
   6_final.area.txt    6,355 um2, 67% utilization
+  2_floorplan.area.txt core 97.20 x 97.20 um, die 99.36 x 99.36 um
 
 .. figure:: img/tile_final_r16.png
 
    R16's final layout (the flow's ``6_final.png``).
 
-The flow's figures meet setup and hold at both corners. Not run: the tile's
-sign-off, the own checks, and the top on these views.
+The flow's figures meet setup and hold at both corners, but on a 99.36 um
+die: the floorplan stage of 2dc878c sized the core at 58% of the cells, so
+R16's 6,355 um2 are 67% of a 9,447.8 um2 core, and 73.7% of the frozen
+92.88 um core. R16's die of 9,872 um2 is over the tile's die-area goal
+(9,040 um2), and a top on its views would be over the top's (162,000 um2),
+so R16 is not signed off and does not feed the top. The floorplan stage now
+builds the frozen 95.04 um outline (R17). Not run on R16: the tile's
+sign-off, the own checks, and the top on its views.

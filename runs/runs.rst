@@ -607,7 +607,7 @@ counts are from synthesis. Records of the runs are in this folder.
      - -0.5 ps (flow, global routing)
      - not read
      - not run
-     - 31,624 cells, 6,214 um2 (66%) after the clock tree
+     - 31,624 cells, 6,214 um2 (66% of a 99.36 um die's core) after the clock tree
      - ``repair_layout.rst``
    * - N2
      - top
@@ -667,5 +667,5 @@ counts are from synthesis. Records of the runs are in this folder.
      - +1.1 ps at FF (flow's final report)
      - not read
      - not run
-     - 6,355 um2 (67%); 0 routing violations after the ECO
+     - 6,355 um2 (67%) on a 99.36 um die, over the 9,040 um2 goal; 0 routing violations after the ECO
      - ``repair_layout.rst``

@@ -7,8 +7,11 @@ proc result {ok name detail} {
   }
 }
 
+set misses 0
+
 proc finish {} {
-  puts [expr {$::failures ? "check_floorplan: $::failures failed" : "check_floorplan: all passed"}]
+  set listed [expr {$::misses ? ", $::misses listed miss(es) (MISS above)" : ""}]
+  puts [expr {$::failures ? "check_floorplan: $::failures failed$listed" : "check_floorplan: all passed$listed"}]
   exit [expr {$::failures ? 1 : 0}]
 }
 
@@ -425,6 +428,7 @@ if {$level eq "stc_tile"} {
       close $handle
     }
     if {$listed} {
+      incr ::misses
       puts [format "%-4s %-28s %s" MISS utilization "$detail; listed as tile_utilization in $::env(CHECK_PENDING)"]
     } else {
       result 0 utilization $detail

@@ -105,10 +105,10 @@ check-pin-offsets:
 check-utilization:
 	@mkdir -p $(CHECKS_BUILD)
 	@status=0; \
-	UTIL_DB=$(UTIL_TILE_DB) UTIL_STAGE=$(UTIL_TILE_STAGE) $(OPENROAD_CHECK) scripts/utilization.tcl > $(CHECKS_BUILD)/utilization_tile.log 2>&1 || status=1; \
+	UTIL_DB=$(UTIL_TILE_DB) UTIL_STAGE=$(UTIL_TILE_STAGE) UTIL_PENDING=signoff/pending $(OPENROAD_CHECK) scripts/utilization.tcl > $(CHECKS_BUILD)/utilization_tile.log 2>&1 || status=1; \
 	UTIL_DB=$(UTIL_TOP_DB) UTIL_STAGE=$(UTIL_TOP_STAGE) $(OPENROAD_CHECK) scripts/utilization.tcl > $(CHECKS_BUILD)/utilization_top.log 2>&1 || status=1; \
 	for level in tile top; do \
-	  grep -E '^(PASS|FAIL|INFO)|^utilization|^Error' $(CHECKS_BUILD)/utilization_$$level.log; \
+	  grep -E '^(PASS|FAIL|INFO|MISS)|^utilization|^Error' $(CHECKS_BUILD)/utilization_$$level.log; \
 	  grep -q '^utilization: all passed$$' $(CHECKS_BUILD)/utilization_$$level.log || status=1; \
 	done; exit $$status
 

@@ -39,8 +39,13 @@ out.** Three repairs, each with bench tests that fail on the earlier RTL
   at 966 to 994 steps per 1,000 cycles from K_WORDS 8 to 64 (was 363 at
   K_WORDS 8 and 941 at 32), and fully matched data at the longer of
   ceil(8 K_WORDS / LANES) and eight cycles per output tile. The tile grows
-  from 28,189 to 31,624 cells in the same outline, and the top's own logic
-  from 20,559 to 27,747 cells (with the changes below).
+  from 28,189 to 31,624 cells, and the top's own logic from 20,559 to
+  27,747 cells (with the changes below). The tile keeps its frozen 95.04 um
+  outline, in which its cells fill 63.7% of the core against the 58%
+  target: a miss, listed as `tile_utilization` in `signoff/pending` with
+  its cause, because the tile's and the top's die areas are at their goals.
+  The CI floorplan check and `make check-utilization` print it as MISS
+  and pass it only while that row stands.
 - The START and completion toggles are cleared only while their receiving
   side is seen in reset, so a reset of either clock domain is never read as
   a START or a completion, whichever side sees it first. The minimum reset
@@ -58,7 +63,7 @@ data enables rather than behind clock gates, since their enables follow
 27,747 cells (commit 0d88971; 27,082 before the pruner's change, trial N5).
 
 Trials N1 to N5 (`runs/repair_layout.rst`) took the repaired RTL through
-the tile's global routing (setup -15.4 ps by the flow, in the same outline)
+the tile's global routing (setup -15.4 ps by the flow, on a 99.36 um die)
 and the top's clock tree stage. The top's tree stage now swaps every clock
 gate for ICGx5 and copies it so that each copy clocks at most 40 registers
 within 50 um, and feeds the north-east corner from the top of the east
@@ -67,11 +72,13 @@ target in N2, lies inside the top's 560.0 to 601.4 ps after balancing in
 N5 (placement estimates), with setup -38.9 ps and hold -6.7 ps after the
 stage's repair, on the tile views of the earlier tile; N6, on the RTL of
 main, reads setup -39.4 ps (from `wgt_valid`) and hold +1.7 ps there. The
-tile of the repaired RTL (R16, clean checkout of 2dc878c, whose tile
-inputs main still has) is routed through its ECO in the same outline at
-6,355 um2 (67%), with setup and hold met at SS and FF by the flow's final
-report (hold +1.1 ps at FF). No sign-off check has run on a layout of the
-repaired RTL, and the top has not run on R16's views.
+tile of the repaired RTL R16 (clean checkout of 2dc878c) is routed
+through its ECO with setup and hold met at SS and FF by the flow's final
+report (hold +1.1 ps at FF), but on a 99.36 um die: the floorplan stage of
+that commit sized the core at 58% of the cells, which gave 9,872 um2 against
+the tile's die-area goal of 9,040 um2, so R16 is not signed off and does not
+feed the top. The floorplan stage now builds the frozen outline. No sign-off
+check has run on a layout of the repaired RTL in that outline.
 
 The bench on main measures the sustained rate at K_WORDS 8 to 64, and its
 goal figure is the lowest of them (966 at K_WORDS 8, against 979 at
