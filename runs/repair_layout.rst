@@ -311,3 +311,101 @@ R16's 6,355 um2 are 67% of a 9,447.8 um2 core, and 73.7% of the frozen
 so R16 is not signed off and does not feed the top. The floorplan stage now
 builds the frozen 95.04 um outline (R17). Not run on R16: the tile's
 sign-off, the own checks, and the top on its views.
+
+N7, the clock network held during the tree stage's repair
+---------------------------------------------------------
+
+N6's worst path after the clock tree stage ends at
+``u_sequencer.wgt_left[6]_reg``, whose clock path passes ``wire9320``, a
+BUFx16f on the north run's west end; the capture clock there read 498.6 ps
+at SS in an STA session on N6's database (placement estimates), against
+the stage's balanced window of 559.3 to 616.5 ps. The idea tested in N7
+was that the stage's ``repair_design`` had put that buffer in after the
+balance. N7 reran the clock tree stage on N6's placement (3 threads) with a
+``repair_design`` before the balance and every clock net marked do not touch
+during the repair after it. Its figures are N6's to the last digit
+(registers 559.3 to 616.5 ps after balancing, setup -39.4 ps, TNS -4,363.8,
+hold +1.7 ps, 4,714 hold buffers). N6's log shows why: the seven wire
+buffers come from the register trees' own clock net repair (``Found 6 long
+wires``, ``Inserted 8 buffers in 6 nets``), before the balance. The gap
+between the balance and the path report comes from the derates: the balance
+reads each register's latest arrival (``arrival_max_rise``, 5% late
+derate), and a capture clock is timed early (5% early derate); the two
+differ by 10% of the latency, about 52 ps at 525 ps, of which pessimism
+removal gives back the common path's share. The rest of the gap was not
+traced. The change
+was dropped and is not on main.
+
+The path itself, traced on N6's database: ``wgt_valid`` enters at the north
+edge at x = 259.7 um, over the index pair, and the sequencer sits at
+x = 18 to 65 um. The port's own delay, a BUFx16f repeater and the wire
+take 130 ps before the first gate (``wgt_valid`` 59.2 ps with 69.2 ps of
+slew into 20.8 fF, ``wire5486`` 42.5 ps, 28.1 ps of wire), then ten
+gates take 157 ps to the register.
+
+N8, the weight handshake beside the sequencer
+---------------------------------------------
+
+N8 moved ``wgt_valid`` and ``wgt_ready`` from the head of the weight bus
+(x = 259.7 um) to the north edge just east of the sequencer's reset and
+scan pins, and ran the top from its floorplan to the clock tree stage on
+the tile views of commit 40371a8 (3 threads, commit e8d4b4b's flow with
+the pin change). Flow figures at SS on placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - N6
+     - N8
+   * - setup after placement
+     - +18.0 ps
+     - +10.1 ps
+   * - registers after balancing
+     - 559.3 to 616.5 ps
+     - 559.8 to 619.3 ps
+   * - setup after the stage's repair
+     - -39.4 ps, TNS -4,363.8 ps
+     - -27.1 ps, TNS -1,896.6 ps
+   * - hold after the stage's repair
+     - +1.7 ps, 4,714 buffers
+     - -5.4 ps, 5,097 buffers
+
+The sequencer's paths from ``wgt_valid`` leave the worst 40. All of those
+now end in ``res_data`` (-22.4 ps at ``res_data[67]_reg``) or the drain's
+fill counts (-13.7 ps at ``u_drain.count[0][2]_reg``), all from
+``res_ready``: the result pins are centred on the array at y = 98 um on
+the east edge, while the drain's counts and slot file sit at y = 246 to
+254 um between the north-east weight rams and the output registers at
+y = 210 to 227 um. On ``res_data[67]`` the port, a repeater and a
+BUFx12f over the long wire take 90 ps before the first gate. The worst
+hold, -5.4 ps, is a scan input in the weight feeder.
+
+N9, the result port at the array's north edge
+---------------------------------------------
+
+N9 kept N8's weight handshake and centred the result pins on the east edge
+at the array's north edge (y = 197 to 222 um) instead of its middle, beside
+the drain's output registers and below its counts. Same tile views, 3
+threads, floorplan to the clock tree stage:
+
+::
+
+  place_summary.txt: wns_ps 20.9
+  clock balance: registers 354.6 to 621.3, target 575.9, tile pins 302.8
+  clock balance round 3: 0 leaves padded, registers 558.1 to 621.3, tile pins 353.3
+  5_cts.ports.txt: port registers 560.3 to 598.7 ps, mean 574.0, farthest 24.8 ps from it
+  5_cts.slack.txt: worst slack max -9.1, worst slack min -0.4, tns max -9.8
+  hold buffers 5288
+
+Setup after the stage went from -27.1 ps (TNS -1,896.6) in N8 to -9.1 ps
+(TNS -9.8), and hold from -5.4 to -0.4 ps. In an STA session on N9's
+database the one endpoint left is ``u_sequencer.wgt_word[5]_reg``
+(-4.6 ps); the next, the pruner's beat registers, have +3.7 ps. The port
+registers lie within 24.8 ps of their mean, inside the plan's 35 ps.
+
+.. figure:: img/top_cts_n9.png
+
+   N9 after the clock tree stage (drawn by flow/common/svg_image.py from
+   the stage's ``5_cts.svg``): the drain (yellow) gathers in the north-east
+   corner beside the result pins.

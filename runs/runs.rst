@@ -659,6 +659,36 @@ counts are from synthesis. Records of the runs are in this folder.
      - not run
      - 27,747 cells synthesized; clock 559.3 to 616.5 ps after balancing (estimate)
      - ``repair_layout.rst``
+   * - N7
+     - top
+     - trial: N6's clock tree stage with a slew repair before the balance and the clock nets held in the repair after it, 3 threads
+     - -39.4 after the clock tree (as N6)
+     - -4,363.8 (as N6)
+     - +1.7 ps (flow, after the clock tree)
+     - not read
+     - not run
+     - figures equal to N6's; the change was dropped
+     - ``repair_layout.rst``
+   * - N8
+     - top
+     - trial: weight handshake pins beside the sequencer, floorplan to the clock tree stage on the tile views of commit 40371a8, 3 threads
+     - +10.1 at placement, -27.1 after the clock tree
+     - -1,896.6 after the clock tree
+     - -5.4 ps (flow, after the clock tree)
+     - not read
+     - not run
+     - worst paths from res_ready into res_data
+     - ``repair_layout.rst``
+   * - N9
+     - top
+     - trial: N8 with the result pins at the array's north edge, as N8
+     - +20.9 at placement, -9.1 after the clock tree
+     - -9.8 after the clock tree
+     - -0.4 ps (flow, after the clock tree)
+     - not read
+     - not run
+     - port registers within 24.8 ps of their mean
+     - ``repair_layout.rst``
    * - R16
      - tile
      - tile of the repaired RTL, clean checkout of commit 2dc878c, 10 threads, to views and GDS

@@ -280,18 +280,31 @@ set ahb [concat fclk frst_n ahb_hsel [bus ahb_haddr 12] [bus ahb_htrans 2] ahb_h
 set x [line_up $ahb M5 north $x $step]
 set sequencer [list rst_n scan_in\[8\] scan_out\[8\] scan_in\[9\] scan_out\[9\] scan_in\[10\] scan_out\[10\]]
 set x [line_up $sequencer M5 north [expr {$x + 1.0}] $step]
+# The weight handshake sits beside the sequencer, which alone takes
+# wgt_valid and drives wgt_ready. At the head of the weight bus, over the
+# index pair, wgt_valid ran about 195 um west to the sequencer: 130 ps of
+# port, wire and repeater before its first gate, and after the clock tree
+# stage of trial N6 the worst setup path (-39.4 ps) ran from it into
+# u_sequencer.wgt_left[6].
+set x [line_up {wgt_valid wgt_ready} M5 north [expr {$x + 1.0}] $step]
 set act [concat act_valid act_ready [bus act_data 256]]
 set x [on_track [expr {max($x + 1.0, [to_um $array_x] - 256 * $step)}] 0.012 0.048]
 line_up $act M5 north $x $step
 
-# north edge, over the gap of the index pair
-set wgt [concat wgt_valid wgt_ready [bus wgt_data 256]]
-set x [on_track [expr {[to_um $pair_center(index)] - 129 * $step}] 0.012 0.048]
+# north edge, weight data over the gap of the index pair
+set wgt [bus wgt_data 256]
+set x [on_track [expr {[to_um $pair_center(index)] - 128 * $step}] 0.012 0.048]
 line_up $wgt M5 north $x $step
 
-# east edge: results beside the drain, centred on the array
+# east edge: results beside the drain, centred on the array's north edge
+# The drain's slot file and fill counts, which res_ready steers, sit in the
+# north-east corner between the weight rams (y = 246 to 254 um in trial N8)
+# and its output registers just below it (y = 210 to 227 um). Centred on the
+# array (y = 98 um), the port left res_ready about 270 um of wire to the
+# counts, and after N8's clock tree stage the worst setup paths, -22.4 ps
+# into res_data, ran from it.
 set res [concat res_valid res_ready [bus res_data 128]]
-set y [on_track [expr {[to_um [expr {$array_y + $array_height / 2}]] - 65 * $step}] 0.012 0.048]
+set y [on_track [expr {[to_um [expr {$array_y + $array_height}]] - 65 * $step}] 0.012 0.048]
 line_up $res M4 east $y $step
 
 # tile-row chains enter and leave at the height of their tile row
