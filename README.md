@@ -71,7 +71,11 @@ climb: the drain's clock, which spanned up to 755 ps against a 575.9 ps
 target in N2, lies inside the top's 560.0 to 601.4 ps after balancing in
 N5 (placement estimates), with setup -38.9 ps and hold -6.7 ps after the
 stage's repair, on the tile views of the earlier tile; N6, on the RTL of
-main, reads setup -39.4 ps (from `wgt_valid`) and hold +1.7 ps there. The
+main, reads setup -39.4 ps (from `wgt_valid`) and hold +1.7 ps there.
+With the weight handshake pins moved beside the sequencer and the result
+pins to the east edge at the array's north edge, next to the drain (trials
+N8 and N9, floorplan to the clock tree stage on the same views), it reads
+setup -9.1 ps (TNS -9.8 ps) and hold -0.4 ps. The
 tile of the repaired RTL R16 (clean checkout of 2dc878c) is routed
 through its ECO with setup and hold met at SS and FF by the flow's final
 report (hold +1.1 ps at FF), but on a 99.36 um die: the floorplan stage of
