@@ -102,6 +102,21 @@ tile-flow-ci: $(TILE_BUILD)/3_pdn.odb
 	  echo "tile-flow-ci: the SDC names objects that do not exist"; exit 1; fi
 	@grep -q '^tile-flow-ci: clean$$' $(TILE_LOGS)/ci.log
 
+# saved layouts of record (scripts/layout.sh)
+.PHONY: save-tile-layout restore-tile-layout save-top-layout restore-top-layout
+save-tile-layout: $(TILE_VIEWS) $(TILE_BUILD)/views/stc_tile_clock_SS.txt $(TILE_BUILD)/views/stc_tile_clock_FF.txt \
+  $(TILE_BUILD)/6_final.gds $(TILE_REPORTS)/6_final.SS.txt $(TILE_REPORTS)/6_final.FF.txt
+	TILE_BUILD=$(TILE_BUILD) NUM_THREADS=$(NUM_THREADS) scripts/layout.sh save tile
+
+restore-tile-layout:
+	TILE_BUILD=$(TILE_BUILD) scripts/layout.sh restore tile
+
+save-top-layout: $(TOP_BUILD)/6_final.gds
+	TOP_BUILD=$(TOP_BUILD) NUM_THREADS=$(NUM_THREADS) scripts/layout.sh save top
+
+restore-top-layout: restore-tile-layout
+	TOP_BUILD=$(TOP_BUILD) scripts/layout.sh restore top
+
 check-floorplan-tile: $(TILE_BUILD)/4_place.odb
 	CHECK_DB=$< CHECK_SETTINGS=flow/tile/floorplan.tcl CHECK_PENDING=signoff/pending $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
