@@ -678,3 +678,52 @@ and was stopped in its detailed routing (11,435 violations after iteration
   clock round 1            port registers 510.8 to 580.4 ps before the round, farthest 42.8 ps from their mean;
                            tile pins 288.1 to 293.1 ps, pin target 307.6; 458 pads out, 7 pins padded
   wires                    348 nets changed
+
+R19, R17's tile flow on a third machine, through its views
+----------------------------------------------------------
+
+The machine was replaced again, with every database of R18 and T21. The
+tile's flow ran in a clean checkout of commit 3b2eaa9 (tile inputs as in
+efd2ca1) at 12 threads on 29 December: ``make build/tile/6_route.odb``
+from 14:33, then ``make tile-views``, the tile's clock files, GDS, netlist
+and ``make report-tile`` from 16:02. This machine routes the tile about
+2.7 times as fast as R18's did.
+
+::
+
+  synthesis to clock tree  14:33 to 14:39
+  route stage              14:39 to 15:58; detailed routing 1 h 12 min (cpu 11 h 20 min)
+                           violations 12,679, 3,659, 2,970, 329, 38, 19, 14, 14, 0 after iterations 0 to 8
+  6_route.slack.txt        wns -11.2, tns -45.0, hold +5.3 ps (as R17)
+  6_3_eco.slack.txt        extracted, before the ECO's repair: setup -7.6, hold -1.4 ps (as R17)
+  ECO                      16:02 to 17:33; detailed routing 1 h 25 min, 17,133 violations at the
+                           start of iteration 1, 0 after iteration 9
+  6_final.SS.txt           wns 0.0, tns 0.0, worst slack min 16.1 ps, latency 182.3 to 265.2 ps
+  6_final.FF.txt           wns 0.0, tns 0.0, worst slack min 9.9 ps
+  6_final.area.txt         6,325 um2, 73% utilization
+  views, GDS, reports      done at 17:37
+
+Every figure that R17's record gives reads the same, and the flow's
+pictures of the route stage and of the final database are byte for byte
+R17's (``img/tile_final_r17.png``). The run's routed stages, final files,
+views and stamps are kept in ``layout/stc_tile`` (``make
+save-tile-layout``), since this machine will not outlive the work either.
+``make restore-tile-layout`` rebuilds the tile to its clock tree stage,
+whose database came out byte for byte as R19's in a second checkout, and
+puts the rest back; make then finds every later stage of the tile up to
+date. With a clock-tree hash changed in the manifest, the restore stops.
+
+An ECO that keeps the wires
+---------------------------
+
+With detailed routing the longest stage, an ECO that removes only the
+wires of the nets it changes was tried on R19's route-stage database, in a
+copy of the flow at two threads: 3 port buffers, 12 doubled buffers and
+the repair changed 366 nets, and 185 more on clock gate pins lost their
+wires for the via keep-outs. The router's first iteration stood at
+498,294 violations at 30% after 13 minutes, so it routes every guide again
+beside the kept wires, as in the top's run T5 (980,852). The trial was
+stopped, and the ECO keeps removing every signal wire. On the platform's
+``gcd`` the same way of working kept 334 of 441 nets as they were, with
+no gain in time (52 s against 58 s).
+

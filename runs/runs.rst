@@ -759,3 +759,23 @@ counts are from synthesis. Records of the runs are in this folder.
      - 0 violations after detailed routing (router's count), 31.6 min
      - 38,912 cells placed; port registers within 14.6 ps of their mean
      - ``repair_layout.rst``
+   * - R19
+     - tile
+     - R17's flow on a third machine, clean checkout of commit 3b2eaa9, 12 threads, to its views; the tile's layout of record, kept in ``layout/stc_tile``
+     - 0.0 (flow's final report, SS)
+     - 0.0
+     - +16.1 ps at SS, +9.9 ps at FF (flow's final report)
+     - 0
+     - 0 violations after the ECO's detailed routing (router's count), 1 h 25 min
+     - 6,325 um2 (73%); every report as R17's
+     - ``repair_layout.rst``
+   * - U1 to U3
+     - tile
+     - trials: syntheses and placements of commit 3b2eaa9 for the utilization target
+     - +39.2 ps at placement for the best with the platform's cells (U2 + U3)
+     - not read
+     - not judged
+     - not run
+     - not run
+     - 59.7% (U2 + U3); 57.2% with the fractional-drive cells (U1c), never routed
+     - ``utilization_trials.rst``
