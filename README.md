@@ -30,8 +30,8 @@ The table below holds that build's figures; `doc/release.rst` holds every
 earlier build's, and `runs/` the runs.
 
 **The RTL on main has changed since release 1.2. Its tile is laid out
-and signed off in the frozen outline (R17); its top is not yet signed
-off.** Three repairs, each with bench tests that fail on the earlier RTL
+and signed off in the frozen outline (R17, built again as R19 and kept in
+`layout/stc_tile`); its top is not yet signed off.** Three repairs, each with bench tests that fail on the earlier RTL
 (run B2 in `runs/function.rst`):
 
 - The drain holds five output tiles, and the sequencer holds back an output
@@ -45,6 +45,10 @@ off.** Three repairs, each with bench tests that fail on the earlier RTL
   outline, in which its cells fill 63.7% of the core against the 58%
   target: a miss, listed as `tile_utilization` in `signoff/pending` with
   its cause, because the tile's and the top's die areas are at their goals.
+  Of three trials in synthesis and placement (`runs/utilization_trials.rst`),
+  the best with the platform's cells reaches 59.7%, and the one that reaches
+  57.2% uses fractional-drive cells that the platform bars for pin access
+  and that have never been routed.
   The CI floorplan check and `make check-utilization` print it as MISS
   and pass it only while that row stands.
 - The START and completion toggles are cleared only while their receiving
@@ -95,17 +99,22 @@ buffer of its own; on T20's placement (trial T20a) setup after the stage
 reads +0.8 ps and hold -1.1 ps on placement estimates, with the port
 registers within 13.1 ps of their mean (`runs/repair_layout.rst`).
 
-No database of R17 or T20 is left: the machine that held them was
-replaced. R17's flow ran again (R18, 12 threads) and reads as R17 through
-its route stage, whose detailed routing took 3 h 19 min; it was stopped
-as the ECO started, because the ECO routes the whole tile again in about
-the same time. On trial views written from R18's route stage, the top
-(T21) reaches its routed database with no overflow and 0 routing
-violations, at setup -53.1 ps and hold -31.2 ps on global-route estimates
-before the ECO's rounds. A clean build of both levels with their sign-off
-runs takes about ten hours on one machine. The top of the repaired RTL
-therefore still has no layout of record, no sign-off run, no own checks
-and no table of its own below.
+R19 is R17's tile flow run again at 12 threads in a clean checkout of
+commit 3b2eaa9 on a faster machine (route stage 1 h 19 min, ECO 1 h 31
+min). Every report reads as R17's, and its final picture is byte for byte
+R17's. Its routed stages, final files, views and stamps are kept in
+`layout/stc_tile`, because a clean build of both levels with their sign-off
+runs is longer than a machine here has lasted: `make restore-tile-layout`
+builds the tile to its clock tree stage, stops unless that database is the
+one R19 was routed from, and puts the rest back, so that make finds the
+tile up to date and the top can start at once.
+
+The top of the repaired RTL has no layout of record yet. Its last build,
+T21, ran on trial views of R18's route stage and reached its routed
+database with no overflow and 0 routing violations, at setup -53.1 ps and
+hold -31.2 ps on global-route estimates before the ECO's rounds. The top
+therefore still has no sign-off run, no own checks and no table of its own
+below.
 
 The bench on main measures the sustained rate at K_WORDS 8 to 64, and its
 goal figure is the lowest of them (966 at K_WORDS 8, against 979 at
@@ -197,6 +206,8 @@ itself. Python 3 runs the reference model with its standard library only.
 | `make synth-tile`, `floorplan-tile`, `place-tile`, `tile-views` | the tile's stages, each with its checkpoint in `build/tile/` |
 | `make synth-top`, `floorplan-top`, `pdn-top`, `place-top` | the top's stages in `build/top/` |
 | `make synth-tile-trial LANES=n` | a cell count of the tile at another LANES |
+| `make restore-tile-layout`, `restore-top-layout` | the saved layout of record of a level (`layout/`) back into `build/`, after its clock tree stage is rebuilt and found identical |
+| `make save-tile-layout`, `save-top-layout` | a level's routed stages, final files, views and stamps into `layout/` (12 threads, as built) |
 | `make formal` | the SBY proofs that the accumulator holds 4,096 largest products, that its NaN flag follows the accepted beats, and that the packer mutant with `group_valid` held at 1 is equivalent |
 | `make signoff` | every level to GDS, the sign-off command at both levels and the project's own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
@@ -223,3 +234,4 @@ regenerates the test cases in `tests/cases/`.
 | `designs/` | design descriptions for sign-off |
 | `doc/` | specification, plan, review and test plan |
 | `runs/` | the run table and records |
+| `layout/` | saved layouts of record, generated by `make save-tile-layout` with their manifest |
