@@ -713,6 +713,16 @@ whose database came out byte for byte as R19's in a second checkout, and
 puts the rest back; make then finds every later stage of the tile up to
 date. With a clock-tree hash changed in the manifest, the restore stops.
 
+The sign-off command ran on R19 in the same checkout (``signoff run
+signoff/stc_tile.toml``, 3 threads, 26 minutes), not as a record run:
+
+::
+
+  SIGNOFF PASS stc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  record       16 of 16 items passed (R17's rows in signoff.csv)
+  die_area_um2 9032.6016, setup_slack_func_SS_ns 0.000944, hold_slack_ns 0.007927
+  cell_area_um2 6289.7, power_mw 22.915, ir_drop_pct 0.855, drc_violations 0
+
 An ECO that keeps the wires
 ---------------------------
 
