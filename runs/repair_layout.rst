@@ -737,3 +737,40 @@ stopped, and the ECO keeps removing every signal wire. On the platform's
 ``gcd`` the same way of working kept 334 of 441 nets as they were, with
 no gain in time (52 s against 58 s).
 
+T22, the top on R19's final views
+---------------------------------
+
+The top's flow ran in R19's checkout (commit 3b2eaa9, whose top flow is
+cd07de9's) on R19's final tile views, ``make build/top/6_final.gds`` at 12
+threads from 17:37 to 19:23 on 29 December. It is the first top of the
+repaired RTL on the tile's final views that reaches its GDS.
+
+::
+
+  place_summary.txt        wns_ps 20.3, 38,912 cells
+  5_cts.slack.txt          setup +0.8 ps, hold -1.1 ps (as trial T20a on R17's views)
+  5_cts.ports.txt          port registers 552.9 to 578.8 ps, mean 566.0, farthest 13.1 ps from it
+  first global route       no overflow; setup -48.8, hold -32.7, TNS -2,377.4 ps
+  hold repair              1,103 hold buffers
+  second global route      no overflow; setup -51.8, hold -31.1, TNS -5,363.3 ps
+  detailed routing         7,639 violations after iteration 0, 0 after iteration 4 (16 min)
+  6_3_eco_1, extracted     setup -57.6, hold -28.9 ps (hold TNS -357.8) before the clock round
+  clock round 1            port registers 510.5 to 571.2 ps before, 508.3 to 549.1 after;
+                           tile pins 287.9 to 292.9 ps, 466 pads out, 7 pins padded; routed in 15 min
+  6_3_eco, extracted       setup -22.1, hold -13.5 ps before the repair round, +21.5 and +15.0 after it
+  repair round             9,351 nets changed, routed in 14 min; slew round 956 nets, routed in 15 min
+  6_3_eco.area.txt         100,249 um2, 63%; 9,136 hold buffers
+  6_final.slack.txt        setup +11.9 ps at SS, hold +0.2 ps at FF (flow's final report)
+  6_final.clock.txt        skew over both levels 80.6 ps at SS and 75.4 ps at FF,
+                           insertion at most 578.3 ps, neighbouring tile pins within 5.0 ps
+
+.. figure:: img/top_final_t22.png
+
+   T22's final layout (the flow's ``6_final.png``): the eight tiles, the
+   ten SRAMs, and the drain in the north-east corner.
+
+By the flow's own figures the skew over both levels, 116.2 ps at SS in
+release 1.2's T19, now reads 80.6 ps against the 100 ps bound. These are
+the flow's figures on its own parasitics; sign-off and the project's own
+checks judge the layout.
+

@@ -779,3 +779,13 @@ counts are from synthesis. Records of the runs are in this folder.
      - not run
      - 59.7% (U2 + U3); 57.2% with the fractional-drive cells (U1c), never routed
      - ``utilization_trials.rst``
+   * - T22
+     - top
+     - the top of commit 3b2eaa9 on R19's final views, to its GDS, 12 threads
+     - +11.9 (flow's final report, SS)
+     - 0.0
+     - +0.2 ps at FF (flow's final report)
+     - 0
+     - 0 violations after each of the ECO's three detailed routings (router's count)
+     - 100,249 um2 (63%), 9,136 hold buffers; skew over both levels 80.6 ps at SS (flow)
+     - ``repair_layout.rst``
