@@ -774,3 +774,23 @@ release 1.2's T19, now reads 80.6 ps against the 100 ps bound. These are
 the flow's figures on its own parasitics; sign-off and the project's own
 checks judge the layout.
 
+The sign-off command ran on T22 in the same checkout (``signoff run
+signoff/stc_top.toml``, 12 threads, not a record run, from 19:23). It
+fails slack at one endpoint:
+
+::
+
+  fail hold/func/FF: -0.000499 ns (at least 0), wgt_valid to u_sequencer.wgt_part[0]_reg/D; 1 of 24310 endpoints miss
+  fail hold/shift/FF: -0.000499 ns, the same path
+  passed by 20:02     lock, size, structure, equiv, design, bench, coverage, rtl, gatesim, crossings,
+                      mutants, placement, lvs, grid, electrical, parasitics, corners, power
+
+The input's reference is the port register ``u_drain...stored[28]_reg``
+at 300.5 ps, and the capturing register's leaf buffer drives 30 registers
+at a 27 ps slew, so its clock arrives at 381.4 ps; four hold buffers on the
+path leave it 0.5 ps short, where the flow's final report read +0.2 ps.
+The drop with the plan's bump points, drc and routing were still running
+when the run was left at the end of the working window, so none of them
+was read. T22's routed stages are kept in ``layout/stc_top`` as the base
+for a closing hold ECO on the routed database.
+

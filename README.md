@@ -109,11 +109,18 @@ builds the tile to its clock tree stage, stops unless that database is the
 one R19 was routed from, and puts the rest back, so that make finds the
 tile up to date and the top can start at once.
 
-The top of the repaired RTL has no layout of record yet. Its last build,
-T21, ran on trial views of R18's route stage and reached its routed
-database with no overflow and 0 routing violations, at setup -53.1 ps and
-hold -31.2 ps on global-route estimates before the ECO's rounds. The top
-therefore still has no sign-off run, no own checks and no table of its own
+The top of the repaired RTL on R19's final views, T22, reached its GDS
+in 1 h 46 min at 12 threads (`runs/repair_layout.rst`): setup +11.9 ps at
+SS and hold +0.2 ps at FF by the flow's final report, and a skew over both
+levels of 80.6 ps at SS and 75.4 ps at FF on the flow's parasitics. Its
+sign-off run (not a record run) fails slack: hold misses by 0.5 ps at FF
+in both modes at one of 24,310 endpoints, from the input `wgt_valid` to
+`u_sequencer.wgt_part[0]_reg`, whose leaf of 30 registers is clocked 81 ps
+after the port's reference register. Its other checks had passed up to
+power when the run was left; the static drop with the plan's bumps, drc
+and routing had not been read. T22 is kept in `layout/stc_top` as the base
+for a closing hold ECO on its routed database. The top of the repaired RTL
+therefore still has no sign-off, no own checks and no table of its own
 below.
 
 The bench on main measures the sustained rate at K_WORDS 8 to 64, and its
