@@ -789,8 +789,20 @@ The input's reference is the port register ``u_drain...stored[28]_reg``
 at 300.5 ps, and the capturing register's leaf buffer drives 30 registers
 at a 27 ps slew, so its clock arrives at 381.4 ps; four hold buffers on the
 path leave it 0.5 ps short, where the flow's final report read +0.2 ps.
-The drop with the plan's bump points, drc and routing were still running
-when the run was left at the end of the working window, so none of them
-was read. T22's routed stages are kept in ``layout/stc_top`` as the base
+Read later in the same run:
+
+::
+
+  FAIL ir      drop/VDD 3.1594 % (at most 2), 22.1 mV at u_tile_r0_c3 (441.888, 162)
+               drop/VSS 4.6289 % (at most 2), 32.4 mV at u_act_bank.g_buffer[0].u_index.u_ram (10.52, 22.944)
+               static, VDD and VSS each fed at the 180 points of power.sources (the plan's bumps)
+  FAIL clocks  port_skew/func/FF/clk 0.046952 ns (at most 0.04445), u_pruner.beat_data[16]_reg/CLK at 0.37,
+               mean 0.323; 25 of 748 port registers over
+  PASS drc     3 of 3, on 333 of the die's 1,664 windows
+  PASS constrained, exceptions
+
+This is the first measure of the top's drop with the plan's bump feed; the
+cause of the excess was not looked into. Routing had not finished when the
+run was left at the end of the working window. T22's routed stages are kept in ``layout/stc_top`` as the base
 for a closing hold ECO on the routed database.
 

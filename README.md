@@ -116,9 +116,15 @@ levels of 80.6 ps at SS and 75.4 ps at FF on the flow's parasitics. Its
 sign-off run (not a record run) fails slack: hold misses by 0.5 ps at FF
 in both modes at one of 24,310 endpoints, from the input `wgt_valid` to
 `u_sequencer.wgt_part[0]_reg`, whose leaf of 30 registers is clocked 81 ps
-after the port's reference register. Its other checks had passed up to
-power when the run was left; the static drop with the plan's bumps, drc
-and routing had not been read. T22 is kept in `layout/stc_top` as the base
+after the port's reference register. It also fails ir and clocks. With the
+plan's bump feed (one bump per rail every 50 um, as three points on the
+nearest M9 strap) the static drop reads 3.16% on VDD (at `u_tile_r0_c3`)
+and 4.63% on VSS (at the corner of the activation index SRAM at (10.5,
+22.9) um) against the top's 2.0% share, whose cause has not been found.
+The port registers' skew at FF reads 47.0 ps against 44.45 ps (25 of 748
+over, latest `u_pruner.beat_data[16]_reg`). Its drc passed on 333 of
+1,664 windows, and every other check it finished passed; routing had not
+finished when the run was left. T22 is kept in `layout/stc_top` as the base
 for a closing hold ECO on its routed database. The top of the repaired RTL
 therefore still has no sign-off, no own checks and no table of its own
 below.
@@ -185,7 +191,7 @@ now those of R17's record run.
 | clock slew, top | at most 60 ps at TT | 46.0 ps at `act_wr_values[214]_reg/CLK`, no pin over (sign-off) | T19 |
 | clock skew inside the tile | 30 ps at SS (release 1.2's plan; 45 ps behind the pin in the split of `doc/plan.rst` now) | 35.3 ps (sign-off `clock_skew_ns`); 41.3 ps at SS and 32.4 ps at FF behind the pin by `make check-clocks` | R15, T19 |
 | static IR drop, tile | 1.0% | 0.53% (sign-off) | R15 |
-| static IR drop, top | 2.0% | 1.98% (sign-off, each supply fed over its whole M9 pins, not at the plan's bump points, which no run has measured) | T19 |
+| static IR drop, top | 2.0% | 1.98% (sign-off, each supply fed over its whole M9 pins, not at the plan's bump points); with the plan's bump points 3.16% on VDD and 4.63% on VSS in T22's plain sign-off run of the repaired RTL, not a release build | T19, T22 |
 | SLVT share | at most 35% per level | tile 6.7%, top 1.9% (final netlists) | R15, T19 |
 | sustained throughput, random 2:4 | at least 950 per 1,000 cycles | 979 | T19 bench |
 | power, workload at TT | | tile 22.7 mW, top 293.5 mW | R15, T19 |
