@@ -114,9 +114,11 @@ Runs
      - Every result beat (NaN, signed zeros, subnormals, pruner ties, repeated
        weight indices, largest sums).
    * - ``short``
-     - short
+     - short, chain
      - Fill at 70 and 80 percent, ``res_ready`` low for 300 cycles and then in
-       stretches of 50 to 400 cycles between random stalls.
+       stretches of 50 to 400 cycles between random stalls. Then a job of
+       chain (K_WORDS 6) with both fill ports valid whenever a beat is left
+       and ``res_ready`` high.
      - Every result beat, BUSY held and nothing taken while the result port
        is held.
    * - ``backpressure``
@@ -364,6 +366,31 @@ eight cycles with the mutant in that PE and also in all 32, and was not
 added. Read from the RTL, a stall of the whole tile empties the step
 registers of the other three PEs just as a pause of the pops does, so one PE
 without its spare register seems to cost no more cycles than its own stalls.
+
+The credit reset of the tile (``stc_tile.sv`` line 83, ``credit`` reset to
+1 instead of 0) is not in the sign-off draw. It was applied by hand to a copy
+of the RTL in all eight copies of ``stc_tile``, with the assertions removed as
+in the sign-off's mutants, and run with Verilator. The tile's credit register
+then reads 1 in the three cycles after the compute reset in which the top's
+credit register already samples it, so every credit counter starts at 15
+against a step FIFO of 12 entries. This can only show at the ports when the
+credits, not the drain window, stop the issue while a tile cannot pop.
+``workload``, ``matched`` and all other runs pass with the mutant, because
+their FIFOs never hold more than 12 steps even with 15 credits.
+
+The ``chain`` job of ``short`` makes that case. At K_WORDS 6 the output tiles
+close faster than a PE row's result chain takes their results. The four PEs
+of tile (0, 3) stall for 21 cycles at the last step of output tile 2, each
+with two results waiting for a free slot, while only four output tiles are
+open, so the sequencer issues on. A monitor added to a copy of the bench read
+the step FIFOs of tiles (0, 3) and (1, 3) full at 12 entries with their credit
+counters at zero, and 15 entries with the mutant, whose ring then overwrites
+its oldest step. The run fails at result beat 25 of chain.
+
+With the mutant in one copy alone, in tile (0, 3) or in tile (0, 0), the same
+job passes. The other seven counters still start at 12 and hold the issue to
+12 steps in flight, so the three extra credits of that copy are never used.
+No port test was found for a single copy, and it is not proved equivalent.
 
 .. list-table::
    :header-rows: 1

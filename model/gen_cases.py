@@ -337,6 +337,10 @@ CASES = {
     "lanes16": lanes_case(0x1A0014, 16),
     "one_word": random_case(0x1A0015, 1),
     "two_words": random_case(0x1A0016, 2, 2),
+    # at K_WORDS 6 the output tiles close faster than a PE row's result chain
+    # takes their results, so the tiles of column 3 wait on the chain and the
+    # credits alone keep more than 12 steps from their step FIFOs
+    "chain": random_case(0x1A0017, 6),
 }
 
 

@@ -847,6 +847,13 @@ module stc_top_tb;
     res_rate = 100;
     wait_job();
     finish_job();
+
+    // output tiles at the pace of the result chain, with the step FIFOs of
+    // tile column 3 full
+    act_rate = 100;
+    wgt_rate = 100;
+    load_case("chain");
+    run_job();
   endtask
 
   task automatic test_backpressure();
