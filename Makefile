@@ -173,8 +173,17 @@ handoff: $(TILE_VIEWS) $(TILE_BUILD)/views/stc_tile_clock_SS.txt $(TILE_BUILD)/v
 
 # sign-off
 # Every level is built to GDS, then the sign-off command and the project's own
-# checks run on the final databases.
-signoff: $(TILE_VIEWS) $(TILE_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds
-	NUM_THREADS=$(NUM_THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff.sh
+# checks run on the final databases. The tile's run needs only the tile, so
+# with make -j it runs while the top is finished; the top's run reads the
+# tile's report and comes after it.
+.PHONY: signoff signoff-tile signoff-top
+signoff-tile: $(TILE_VIEWS) $(TILE_BUILD)/6_final.gds
+	NUM_THREADS=$(NUM_THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff.sh tile
+
+signoff-top: signoff-tile $(TOP_BUILD)/6_final.gds
+	NUM_THREADS=$(NUM_THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff.sh top
+
+signoff: signoff-tile signoff-top
+	NUM_THREADS=$(NUM_THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff.sh own
 
 FORCE:

@@ -683,15 +683,16 @@ The top lands on them from its M6 straps (0.288 um wide, one pair every
 5.4 um) with a two-cut via at each crossing, through a macro grid that
 joins M5 to M6 over every tile. In run T5 this gives 324 vias per net on
 each tile of row 0 and 306 on each tile of row 1, where 17 M6 pairs cross
-the tile instead of 18.
+the tile instead of 18. One more M6 strap per net runs along each tile row
+through the middle of the tiles' pin straps, 0.384 um apart, with a via to
+every pin strap of its net and to every M7 strap that it crosses (588 vias
+in all).
 
 The top's supply pins are M9 straps only, 2.0 um wide, one per net every
 8 um, with VDD and VSS 4 um apart. M8 carries 2.0 um straps, one per net
 every 6 um, and has no pins. A 16 um bump pad therefore always covers two
-or three M9 straps of its own net. M1 to M7 are those that the placement
-and routing were built beside. The M8 and M9 straps are drawn by the
-closing stage on the routed database (run T23), since neither layer
-carries a signal.
+or three M9 straps of its own net. The whole grid is drawn again on the
+placement of the ECO rounds, before the final route routes every net.
 
 .. list-table::
    :header-rows: 1

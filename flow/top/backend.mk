@@ -3,12 +3,13 @@ TOP_CORNER_VIEWS := $(addprefix $(TOP_TILE_VIEWS)/,stc_tile_SS.lib stc_tile_FF.l
 TOP_BACKEND_TCL := flow/top/corners.tcl flow/top/picture.tcl $(TOP_TCL)
 TILE_GDS := $(TILE_BUILD)/6_final.gds
 
-.PHONY: cts-top route-top eco-top close-top finish-top gds-top
+.PHONY: cts-top route-top eco-top reroute-top slew-top finish-top gds-top
 
 cts-top: $(TOP_BUILD)/5_cts.odb
 route-top: $(TOP_BUILD)/6_route.odb
 eco-top: $(TOP_BUILD)/6_3_eco.odb
-close-top: $(TOP_BUILD)/6_4_close.odb
+reroute-top: $(TOP_BUILD)/6_4_reroute.odb
+slew-top: $(TOP_BUILD)/6_5_slew.odb
 finish-top: $(TOP_BUILD)/6_final.odb
 gds-top: $(TOP_BUILD)/6_final.gds
 
@@ -45,19 +46,29 @@ $(TOP_STAMPS)/eco: $(TOP_BUILD)/6_3_eco_1.odb FORCE
 $(TOP_BUILD)/6_3_eco.odb: $(TOP_STAMPS)/eco
 	ECO_ROUND=2 $(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_3_eco.log flow/top/eco.tcl
 
-# closing stage: the power grid of record and the port registers' clock
-# swaps, with no signal wire touched; its feed points are the sign-off
-# configuration's
-$(TOP_STAMPS)/close: $(TOP_BUILD)/6_3_eco.odb FORCE
-	$(call stamp,,$< flow/top/close.tcl flow/top/grid.tcl flow/top/setup.tcl flow/common/platform.tcl)
+# final route: the grid of record and the port registers' clock swaps on
+# the ECO rounds' placement, every net routed again; its feed points are
+# the sign-off configuration's
+# The closing stage (flow/top/close.tcl) that drew the grid on the routed
+# database is no longer built.
+$(TOP_STAMPS)/reroute: $(TOP_BUILD)/6_3_eco.odb FORCE
+	$(call stamp,,$< flow/top/reroute.tcl flow/top/grid.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(TOP_BACKEND_TCL))
 
-$(TOP_BUILD)/6_4_close.odb: $(TOP_STAMPS)/close
-	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_4_close.log flow/top/close.tcl
+$(TOP_BUILD)/6_4_reroute.odb: $(TOP_STAMPS)/reroute
+	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_4_reroute.log flow/top/reroute.tcl
 	cmp $(TOP_BUILD)/power_feed.toml signoff/stc_top.power.toml || \
-	  { echo "close: the grid's feed points differ from signoff/stc_top.power.toml"; rm -f $@; exit 1; }
+	  { echo "reroute: the grid's feed points differ from signoff/stc_top.power.toml"; rm -f $@; exit 1; }
+
+# slew round on the final route's extracted wires
+$(TOP_STAMPS)/slew: $(TOP_BUILD)/6_4_reroute.odb FORCE
+	$(call stamp,,$< flow/top/reroute_slew.tcl flow/top/slew_fix.tcl $(TOP_SDC) $(TOP_CORNER_VIEWS) $(TOP_BACKEND_TCL))
+
+$(TOP_BUILD)/6_5_slew.odb: $(TOP_STAMPS)/slew
+	$(TOP_ENV) $(OPENROAD_RUN) -log $(TOP_LOGS)/6_5_slew.log flow/top/reroute_slew.tcl
+	cat $(TOP_REPORTS)/6_5_slew.txt
 
 # fill, final database and the routed reports
-$(TOP_STAMPS)/finish: $(TOP_BUILD)/6_4_close.odb FORCE
+$(TOP_STAMPS)/finish: $(TOP_BUILD)/6_5_slew.odb FORCE
 	$(call stamp,,$< flow/top/finish.tcl flow/top/swap.tcl flow/top/slew_fix.tcl $(TOP_BACKEND_TCL))
 
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/finish

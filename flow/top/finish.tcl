@@ -18,9 +18,9 @@ source flow/top/picture.tcl
 exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
   -log $build/logs/6_final_swap.log flow/top/swap.tcl >@ stdout 2>@ stderr
 set bare [odb::dbDatabase_create]
-odb::read_db $bare $build/6_4_close.odb
+odb::read_db $bare $build/6_5_slew.odb
 set bare_block [[$bare getChip] getBlock]
-set swaps [open $build/6_4_close.swaps.txt]
+set swaps [open $build/6_5_slew.swaps.txt]
 set count 0
 foreach line [split [read $swaps] "\n"] {
   if {[string trim $line] eq ""} continue
@@ -35,11 +35,11 @@ foreach line [split [read $swaps] "\n"] {
   incr count
 }
 close $swaps
-odb::write_db $bare $build/6_4_close.swapped.odb
+odb::write_db $bare $build/6_5_slew.swapped.odb
 odb::dbDatabase_destroy $bare
 puts "finish: $count threshold-voltage swaps"
 
-read_db $build/6_4_close.swapped.odb
+read_db $build/6_5_slew.swapped.odb
 read_corner_libs
 set_flow_rc
 set report $build/reports/6_final

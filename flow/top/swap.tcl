@@ -11,16 +11,16 @@
 source flow/top/setup.tcl
 source flow/top/corners.tcl
 
-read_db $build/6_4_close.odb
+read_db $build/6_5_slew.odb
 read_corner_libs
 set_flow_rc
 set_dont_use $dont_use_cells
 set report $build/reports/6_final
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_4_close.final.spef
+write_spef $build/6_5_slew.final.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/6_4_close.final.spef
+  read_spef -corner $corner $build/6_5_slew.final.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/stc_top.func.sdc
@@ -256,22 +256,41 @@ proc skew_step {check summary} {
 }
 
 # Hold by threshold voltage on the data path. Where hold still misses after
-# the clock step, the cells of the missing paths (the launching register
-# and every cell after it, not the SRAMs) go one flavour slower, one at a
-# time, each kept under the same rule as the clock step's hold swaps. In
-# trial F3 on T18's ECO database the clock step took a RAM's write-data
+# the clock step, the cells of the paths under the target (the launching
+# register and every cell after it, not the SRAMs) go one flavour slower,
+# one at a time. A swap is kept if it lowers the hold shortfall, the sum
+# over endpoints of what each lacks to the target, with the worst hold, the
+# worst setup (or 0 ps) and the total negative setup slack no worse. The
+# worst slack alone refused every swap where several endpoints shared it.
+# In trial F3 on T18's ECO database the clock step took a RAM's write-data
 # hold from -10.6 to -0.9 ps, with the hold buffers on that path already
 # RVT.
+set hold_target 2.0
+
+proc hold_paths {} {
+  return [find_timing_paths -path_delay min -slack_max $::hold_target \
+    -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+}
+
+proc hold_shortfall {} {
+  set sum 0.0
+  foreach path [hold_paths] {
+    set sum [expr {$sum + $::hold_target - [sta::time_sta_ui [$path slack]]}]
+  }
+  return $sum
+}
+
 proc hold_data_step {summary} {
   lassign [skew_state] wns tns whs port_far
   set setup_floor [expr {min($wns, 0.0)}]
-  puts $summary [format "hold data step: before, setup %.1f ps (total %.1f), hold %.1f ps" $wns $tns $whs]
+  set shortfall [hold_shortfall]
+  puts $summary [format "hold data step: before, setup %.1f ps (total %.1f), hold %.1f ps, shortfall %.1f ps to %.1f ps" \
+    $wns $tns $whs $shortfall $::hold_target]
   set kept 0
   set refused [dict create]
-  for {set pass 1} {$pass <= 4 && $whs < 0} {incr pass} {
+  for {set pass 1} {$pass <= 4 && $shortfall > 0} {incr pass} {
     set cells {}
-    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 \
-        -endpoint_path_count 1 -sort_by_slack] {
+    foreach path [hold_paths] {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin is_port]} continue
@@ -291,20 +310,82 @@ proc hold_data_step {summary} {
       }
       $inst swapMaster [[ord::get_db] findMaster $to]
       lassign [skew_state] wns2 tns2 whs2 port_far2
-      set ok [expr {$whs2 > $whs + 0.05 && $wns2 >= $setup_floor && $tns2 >= $tns - 0.05}]
-      puts $summary [format "  pass %d: %s %s -> %s: setup %.1f (total %.1f), hold %.1f: %s" \
-        $pass [string map {\\ {}} [$inst getName]] $was $to $wns2 $tns2 $whs2 [expr {$ok ? "kept" : "refused"}]]
+      set shortfall2 [hold_shortfall]
+      set ok [expr {$shortfall2 < $shortfall - 0.05 && $whs2 >= $whs - 0.05 && $wns2 >= $setup_floor && $tns2 >= $tns - 0.05}]
+      puts $summary [format "  pass %d: %s %s -> %s: setup %.1f (total %.1f), hold %.1f, shortfall %.1f: %s" \
+        $pass [string map {\\ {}} [$inst getName]] $was $to $wns2 $tns2 $whs2 $shortfall2 [expr {$ok ? "kept" : "refused"}]]
       if {$ok} {
         incr kept
-        lassign [list $wns2 $tns2 $whs2] wns tns whs
+        lassign [list $wns2 $tns2 $whs2 $shortfall2] wns tns whs shortfall
       } else {
         $inst swapMaster [[ord::get_db] findMaster $was]
         dict set refused [$inst getName] 1
       }
-      if {$whs >= 0} break
+      if {$shortfall <= 0} break
     }
   }
-  puts $summary [format "hold data step: %d cells swapped; setup %.1f ps (total %.1f), hold %.1f ps" $kept $wns $tns $whs]
+  puts $summary [format "hold data step: %d cells swapped; setup %.1f ps (total %.1f), hold %.1f ps, shortfall %.1f ps" \
+    $kept $wns $tns $whs $shortfall]
+  return $kept
+}
+
+# the worst slew at SS over a net's pins
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      error "swap: no timing pin for $name"
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Slew by threshold voltage. A pin above 290 ps at SS (sign-off's limit is
+# 320 ps) gets its driver one flavour faster, which keeps every wire. A
+# swap is kept if the pin's slew falls, with setup and hold held as in the
+# hold data step. The slew round before this stage works to 256 ps, but its
+# own route moves long nets again.
+proc slew_step {summary} {
+  lassign [skew_state] wns tns whs port_far
+  set setup_floor [expr {min($wns, 0.0)}]
+  set hold_floor [expr {min($whs, $::hold_target)}]
+  set block [ord::get_db_block]
+  lassign [slew_pins 290 $::report.slew_step.txt] drivers loads
+  set names [dict keys $drivers]
+  dict for {net_name items} $loads {
+    set driver [[$block findNet $net_name] getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] getName] ni $names} {
+      lappend names [[$driver getInst] getName]
+    }
+  }
+  set kept 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    set output [$inst getFirstOutput]
+    set before_slew [net_slew [$output getNet]]
+    set was [[$inst getMaster] getName]
+    set to [next_flavour $was faster]
+    if {$to eq ""} {
+      puts $summary [format "  slew: %s %s has no faster flavour (%.1f ps)" $name $was $before_slew]
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    set after_slew [net_slew [$output getNet]]
+    lassign [skew_state] wns2 tns2 whs2 port_far2
+    set ok [expr {$after_slew < $before_slew && $whs2 >= $hold_floor && $wns2 >= $setup_floor && $tns2 >= $tns - 0.05}]
+    puts $summary [format "  slew: %s %s -> %s: %.1f to %.1f ps, setup %.1f, hold %.1f: %s" \
+      $name $was $to $before_slew $after_slew $wns2 $whs2 [expr {$ok ? "kept" : "refused"}]]
+    if {$ok} {
+      incr kept
+      lassign [list $wns2 $tns2 $whs2] wns tns whs
+    } else {
+      $inst swapMaster [[ord::get_db] findMaster $was]
+    }
+  }
+  puts $summary "slew step: [llength $names] drivers, $kept swapped"
   return $kept
 }
 
@@ -320,10 +401,15 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {$kept > 0} {
   vt_repair $report.swap.txt
 }
+unset_case_analysis [get_ports {scan_en test_mode}]
+set summary [open $report.swap.txt a]
+slew_step $summary
+close $summary
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 tee -file $report.swap.txt -append {report_worst_slack -max -digits 1}
 tee -file $report.swap.txt -append {report_worst_slack -min -digits 1}
 
-set out [open $build/6_4_close.swaps.txt w]
+set out [open $build/6_5_slew.swaps.txt w]
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
