@@ -913,3 +913,46 @@ via's centre lies on a routed M7 strap, and this one's M7 enclosure
 reaches past the strap's north end towards a signal wire. The drop on VDD
 is 0.2 mV over the bound, at the middle of a tile pin strap, where the
 estimate puts the analysis's feed of each tile.
+
+
+T24, the final route on T23's ECO placement
+-------------------------------------------
+
+T24 is T23's database after the ECO rounds (``6_3_eco.odb``, restored
+from ``layout/stc_top`` after the top was rebuilt to its clock tree stage
+and found identical) with a final route stage in place of the closing
+stage, built at 12 threads on 31 December (commit 42a42cf). T23's M7
+fault came from the closing stage keeping old vias under a new grid, and
+its VDD drop from the analysis's feed of each tile at the middle of its pin
+straps. The grid trials of T23 put grid G5 at 1.61% on VDD and 1.47% on
+VSS, but G5 adds M6, which signals use over the tiles.
+
+The final route stage (``flow/top/reroute.tcl``) makes the closing stage's
+clock threshold-voltage swaps, takes every signal wire and every supply
+shape off, draws G5 whole with pdngen (``flow/top/grid.tcl``) and routes
+every net again. No via survives from an earlier grid. The slew round
+(``flow/top/reroute_slew.tcl``) then repeats the ECO's slew step on the
+extracted wires and routes again, because the new route had moved long
+nets.
+
+::
+
+  grid                  2 tile rows, 588 feed vias
+  global route          3,867 clock nets (M4 to M7), 0 overflow, 690,150 um
+  detailed route        12,022 violations after iteration 0, 1,380 after 1, 0 at the end (41 min)
+  extracted, before     setup -18.9 ps, hold -12.2 ps; 255 pins over 256 ps, of which 245 are
+                        constant tile inputs; worst net6019 at 346.8 ps
+  slew round            10 loads buffered, 4 tile row clock drivers to BUFx24, 1 leaf split;
+                        routed again, 11,927 violations after iteration 0, 0 at the end
+  finish swaps          setup -17.3 to +12.5 ps (threshold-voltage repair), hold -12.4 to -3.0 ps
+                        (2 clock buffers), to +2.2 ps (10 data cells, shortfall 34.3 to 0 ps)
+  6_final.slack.txt     setup +12.5 ps at SS, hold +3.4 ps at SS and +2.2 ps at FF
+  6_final.clock.txt     skew over both levels 74.9 ps at SS, 86.0 ps at FF; tile pins within 7.0 ps
+
+A first form of the stage routed before the constraints were read, so that
+the global router found no clock net and let the clocks down to M2; it was
+stopped at detailed routing.
+
+.. figure:: img/top_final_t24.png
+
+   T24's final layout (the flow's ``6_final.png``).

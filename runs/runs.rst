@@ -799,3 +799,13 @@ counts are from synthesis. Records of the runs are in this folder.
      - T22's wires, no signal wire changed
      - 100,249 um2 (63%); skew over both levels 84.0 ps at SS (flow); drop estimate 2.04% VDD, 1.99% VSS
      - ``repair_layout.rst``
+   * - T24
+     - top
+     - T23's ECO placement with the grid of record and an M6 feed strap per net and tile row, every net routed again, slew round routed again, to its GDS, 12 threads
+     - +12.5 (flow's final report, SS)
+     - 0.0
+     - +2.2 ps at FF (flow's final report)
+     - 0
+     - 0 router violations
+     - skew over both levels 74.9 ps at SS, 86.0 ps at FF (flow)
+     - ``repair_layout.rst``
