@@ -6,8 +6,9 @@ Release 1.3 (in preparation)
 
 Release 1.3 is to close the one target that release 1.2 misses, the skew
 over both levels (116.2 ps at SS by ``make check-clocks`` on T19), and to
-carry the RTL repairs below. Its build has not been made: the figures below
-come from trials and bench runs, each named.
+carry the RTL repairs below. Its layouts (tile R19, top T24) are signed off
+in a record run, but no release run has been made: the figures below come
+from trials, bench runs and that record run, each named.
 
 RTL repairs
 ~~~~~~~~~~~
@@ -32,8 +33,11 @@ RTL repairs
    * - the AHB-Lite wait-state assertion fires only on an address phase
        that would be lost
      - B2: a bus reset in a CTRL wait state passes
-   * - the top's drop analysis is fed at the plan's bump points
-     - not measured yet
+   * - the top's drop analysis is fed at the plan's bump points, and the
+       grid of record (2 um M8 and M9 straps at 6 and 8 um per net, one M6
+       feed strap per net and tile row) is drawn before the final route
+     - T24 record run: VDD 1.85%, VSS 1.96% against 2.0%; both levels
+       SIGNOFF PASS (``runs/repair_layout.rst``)
    * - first layout trials of the repaired RTL
      - N1 and N2 (``runs/repair_layout.rst``): the tile at -15.4 ps after
        global routing, the drain's clock at 303 to 755 ps after the top's

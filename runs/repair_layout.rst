@@ -956,3 +956,21 @@ stopped at detailed routing.
 .. figure:: img/top_final_t24.png
 
    T24's final layout (the flow's ``6_final.png``).
+
+``make -k -j2 signoff SIGNOFF_FLAGS=--record NUM_THREADS=12`` ran on R19
+and T24 (commit 42a42cf), the tile's run beside the top's finish stage and
+the top's after it:
+
+::
+
+  stc_tile   SIGNOFF PASS, 27 passed (setup +0.9 ps, hold +7.9 ps, drop 0.85%)
+  stc_top    SIGNOFF PASS, 29 passed, about 1 h 55 min
+             slack: setup +13.2 ps at SS (act_data[10] into the pruner), hold +2.2 ps at FF
+             ir: drop/VDD 1.8491 %, 12.9 mV at _40549_ (262.224, 310.23)
+                 drop/VSS 1.9601 %, 13.7 mV at u_act_bank.g_buffer[0].u_index.u_ram (10.52, 22.944)
+             clocks: port_skew/func/SS/clk 41.4 ps (at most 44.45), FF 33.6 ps, TT 25.3 ps
+             routing, drc (36 windows), lvs, electrical: pass
+
+The VSS drop keeps 0.04% of margin at the activation index SRAM's corner,
+and the port register skew at SS is over the plan's 35 ps budget, though
+within sign-off's bound.

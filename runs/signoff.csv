@@ -15,16 +15,16 @@ stc_tile,timed_endpoints,33986
 stc_tile,wire_length_um,230442
 stc_top,bench_cycles,4151
 stc_top,bench_sustained_permille,966
-stc_top,cell_area_um2,6749.48
+stc_top,cell_area_um2,6751.14
 stc_top,core_area_um2,158421
 stc_top,die_area_um2,161984
 stc_top,excepted_endpoints,192
 stc_top,exceptions,21
-stc_top,hold_slack_ns,0.002505
+stc_top,hold_slack_ns,0.002213
 stc_top,max_delays_ns,0.889
 stc_top,period_ns,0.889
-stc_top,power_mw,300.824
-stc_top,setup_slack_ns,0.012001
+stc_top,power_mw,300.847
+stc_top,setup_slack_ns,0.013183
 stc_top,synth_cells,27747
 stc_top,timed_endpoints,48926
-stc_top,wire_length_um,605425
+stc_top,wire_length_um,604362
